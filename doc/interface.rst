@@ -1,0 +1,229 @@
+.. ===========================================================================
+.. interface.rst : ports, registers and reset behaviour
+.. ===========================================================================
+
+============================
+Usedom-CDR interface
+============================
+
+1 Ports
+=======
+
+The block has the ports below. Budgets are counted from the mean clock
+arrival at the registers. Bit 0 of a bus is its least significant bit.
+
+1.1 West edge: ADC samples
+--------------------------
+
+============  =====  ======  ===========================================================
+Port          Dir    Width   Function
+============  =====  ======  ===========================================================
+adc_data      in     128     sixteen 8-bit samples, sample 0 (oldest) in bits 7:0
+adc_valid     in     1       1: the word is valid; 0: its samples are taken as 0 and
+                             invalid
+============  =====  ======  ===========================================================
+
+Both are sampled at every rising edge of ``clk``, with an input budget of
+400 ps. A word is accepted only while the engine runs.
+
+1.2 East edge: UI stream
+------------------------
+
+============  =====  ======  ===========================================================
+Port          Dir    Width   Function
+============  =====  ======  ===========================================================
+ui_center     out    80      y_k of slot k in bits 10k+9:10k
+ui_decision   out    8       decision d_k of slot k
+ui_valid      out    8       slot k is placed and holds valid data
+ui_phase      out    32      phase p_j of the span (s4.27)
+============  =====  ======  ===========================================================
+
+The outputs are registered and change only after a rising edge of ``clk``,
+with an output budget of 450 ps. In a cycle that carries span j,
+``ui_valid[k]`` is 1 when k < n_j and dv_k = 1, and ``ui_center`` and
+``ui_decision`` are 0 in every slot whose ``ui_valid`` bit is 0. In a cycle
+that carries no span (stopped, warm-up, core reset) all outputs are 0.
+
+1.3 South edge: capture readout and trigger
+-------------------------------------------
+
+============  =====  ======  ===========================================================
+Port          Dir    Width   Function
+============  =====  ======  ===========================================================
+cap_data      out    64      capture word (spec section 5.1)
+cap_valid     out    1       ``cap_data`` holds a word
+cap_ready     in     1       the receiver takes the word at this edge
+trig_event    in     1       one-cycle trigger pulse
+trig_run      in     1       run (1) or stop (0), a level
+============  =====  ======  ===========================================================
+
+All are in ``clk`` with a budget of 550 ps. ``cap_valid`` is 0 during a core
+reset.
+
+1.4 South edge: scan
+--------------------
+
+============  =====  ======  ===========================================================
+Port          Dir    Width   Function
+============  =====  ======  ===========================================================
+scan_en       in     1       1: scan shift; also the test enable of the clock gates
+scan_in       in     8       chain inputs; chain 7 is the ``pclk`` chain
+scan_out      out    8       chain outputs; 0 in the RTL, connected by scan insertion
+============  =====  ======  ===========================================================
+
+``scan_en`` is held at 0 in functional operation.
+
+1.5 North edge: APB, clocks and resets
+--------------------------------------
+
+============  =====  ======  ===========================================================
+Port          Dir    Width   Function
+============  =====  ======  ===========================================================
+apb_addr      in     16      byte address; bits 1:0 are ignored
+apb_sel       in     1       PSEL
+apb_enable    in     1       PENABLE
+apb_write     in     1       PWRITE
+apb_wdata     in     32      PWDATA
+apb_rdata     out    32      PRDATA, 0 on writes and on errors
+apb_ready     out    1       PREADY
+apb_slverr    out    1       PSLVERR, valid with PREADY
+clk           in     1       core clock, 1.0 GHz
+rst_n         in     1       core reset, active low, asynchronous
+pclk          in     1       APB clock, 100 MHz
+presetn       in     1       APB reset, active low, asynchronous
+============  =====  ======  ===========================================================
+
+The APB signals are in ``pclk``, with a budget of 4.0 ns.
+
+2 APB transfers
+===============
+
+The port is an APB slave with wait states. A transfer starts with the setup
+phase (``apb_sel`` 1, ``apb_enable`` 0). Its request crosses to ``clk``, is
+executed there, and the acknowledge crosses back, after which ``apb_ready`` is
+1 for one access cycle. A transfer takes about 6 to 10 ``pclk`` cycles. The
+next transfer waits until the acknowledge of the previous one has fallen.
+
+A transfer ends with ``apb_slverr`` 1 and has no effect when:
+
+- it starts while the core is in reset (the status crosses to ``pclk``; such a
+  transfer is answered in its first access cycle),
+- its address is not in the register map,
+- it accesses a coefficient table while CTRL.ENABLE is 1.
+
+Every register write is idempotent: writing the same value twice has the
+effect of writing it once. This matters for a transfer that was executed just
+before a core reset and is executed again after it (section 5).
+
+3 Registers
+===========
+
+The registers are 32 bits wide at the offsets below. Fields not listed read 0
+and ignore writes. Writes to read-only registers are ignored and end with
+OKAY.
+
+=======  ================  ======  ============  ===========================================
+Offset   Name              Access  Reset         Function
+=======  ================  ======  ============  ===========================================
+0x0000   ID                RO      0x55430100    block identifier
+0x0004   CTRL              RW      0x00000000    bit 0 ENABLE
+0x0008   UI_PERIOD         RW      0x10000000    UI length loaded into T at a start, u5.27
+0x000C   LOOP_GAIN         RW      0x0000160E    bits 4:0 KP, bits 12:8 KI
+0x0010   DFE_TAPS          RW      0x00000000    bits 9:0 h1, bits 25:16 h2 (two's complement)
+0x0014   CAPTURE_CFG       RW      0x00000080    bits 7:0 PRE_DEPTH
+0x0018   STATUS            mixed   0x00000000    bit 0 RUNNING (RO), bit 1 SLIP (W1C),
+                                                 bit 2 CAPTURE_PENDING (RO)
+0x001C   SLIP_COUNT        RC      0x00000000    bits 15:0, dropped UIs, saturates at 65535
+0x0020   MISSED_TRIGGERS   RC      0x00000000    bits 15:0, missed triggers, saturates
+0x0024   PHASE             RO      0x00000000    the phase register p (s4.27)
+0x0028   UI_LENGTH         RO      0x00000000    the UI-length register T (u5.27)
+=======  ================  ======  ============  ===========================================
+
+Notes on the fields:
+
+- RUNNING is run(m) of the spec, section 4. CAPTURE_PENDING is 1 while a
+  closed segment has not been transferred completely.
+- SLIP is set by every dropped UI and cleared by writing 1 to bit 1. A drop in
+  the cycle of the clearing write leaves it set.
+- RC registers are cleared by any write. An event in the cycle of the clearing
+  write is counted after the clear, so the register then reads 1.
+- PHASE and UI_LENGTH read the registers of stage N0. While the engine is
+  stopped they hold the values of the last update.
+- KP and KI are shifts: the loop uses 2^-KP and 2^-KI (spec section 2.7). The
+  reset value gives KP = 14 and KI = 22.
+- UI_PERIOD is stored as written and clamped to 2.0 .. 6.0 when it is loaded.
+
+4 Coefficient tables
+====================
+
+The tables are mapped at 0x2000 to 0x3FFF:
+
+=============  ==============================================
+Address bits   Meaning
+=============  ==============================================
+15:13          001
+12:10          slot k
+9:3            table word a
+2              0: bits 31:0 of the word; 1: bits 63:32
+=============  ==============================================
+
+A write to the low half stores the data in a staging register on the ``pclk``
+side and changes no table. A write to the high half writes the high half and
+the staged low half to the word in one access. A read of either half reads
+the word from the table and returns that half. The staging register is shared
+by all slots and is cleared by an APB reset only. All table accesses need
+CTRL.ENABLE = 0.
+
+5 Resets and conflicts
+======================
+
+5.1 Core reset alone
+--------------------
+
+A core reset (``rst_n`` low) clears the datapath, the loop state, the capture
+state and every register of section 3. The table contents are kept. While the
+core is in reset the east outputs and ``cap_valid`` are 0, ADC words and
+trigger inputs are ignored, and the clock gates are held open. The APB side
+keeps running:
+
+- A transfer that starts while the core is in reset ends at once with
+  ``apb_slverr`` 1 and has no effect.
+- A transfer whose request was already raised when the reset came completes
+  only on the acknowledge, so it waits through the reset, is executed after it
+  and ends with OKAY (or with ``apb_slverr`` if its address is unmapped). A
+  write executed before the reset and again after it is harmless because
+  writes are idempotent.
+- After the reset CTRL.ENABLE is 0, so the engine is stopped until software
+  sets it again.
+
+5.2 APB reset alone
+-------------------
+
+An APB reset (``presetn`` low) clears the ``pclk`` side of the bridge and the
+table staging register. The engine and all registers of section 3 are not
+affected, and the engine keeps running. ``apb_ready`` is 0 during the reset.
+A transfer cut by the APB reset may or may not have been executed. After the
+reset the bridge waits for the acknowledge of any cut request to fall before
+it raises the next request.
+
+5.3 Conflicts
+-------------
+
+The outcome wherever two requests meet on one register or resource:
+
+===============================================  ==========================================================
+Case                                             Outcome
+===============================================  ==========================================================
+table access while CTRL.ENABLE is 1              ``apb_slverr``, no change, read data 0
+counter event in the cycle of its clearing write counted after the clear (reads 1)
+SLIP set and cleared in one cycle                set wins
+both capture banks closed                        no bank written; triggers counted missed until the
+                                                 older segment's last word is transferred
+trigger before PRE_DEPTH words since arming      not accepted, counted missed
+trigger while a segment is already triggered     not accepted, counted missed
+trigger in a cycle without a span                ignored, not counted
+``trig_run`` falls during a readout              the readout continues to the end of every closed segment
+``trig_run`` falls with a triggered segment      segment closed, incomplete (bit 50 on its last word)
+ENABLE written 0 while running                   as ``trig_run`` falling
+APB transfer across a core reset                 section 5.1
+===============================================  ==========================================================

@@ -1,0 +1,513 @@
+.. ===========================================================================
+.. spec.rst : Usedom-CDR engine specification
+.. ===========================================================================
+
+==================================
+Usedom-CDR engine specification
+==================================
+
+1 Design
+========
+
+Usedom-CDR is the equalizing clock-recovery engine of one input channel of
+the acquisition ASIC. It is hardened as one flat ASAP7 block, ``usedom_cdr``,
+clocked at 1.0 GHz. Every cycle it takes sixteen 8-bit ADC samples (16 GS/s),
+places up to eight unit intervals (UI) in that 16-sample span with a golden-PLL
+phase accumulator, interpolates and equalizes each UI through its own
+coefficient table, resolves the eight decisions with a two-tap speculative DFE
+and updates a type-II loop. The recovered stream leaves on the east edge. Two
+capture banks record phase and decisions around each trigger and are read out
+on the south edge. A 32-bit APB port on the north edge, in its own clock
+domain, holds configuration, status and the coefficient tables.
+
+The engine is sized by ``NUM_SLOTS`` (6 to 8). It is built with 8 slots, which
+gives the top rate of 8 Gb/s NRZ (1 Gb/s per slot). The block holds about
+50,000 standard cells and ten SRAM macros.
+
+The ports and registers are specified in the *Usedom-CDR interface* document.
+
+2 Number formats and algorithm
+==============================
+
+2.1 Formats
+-----------
+
+The formats below are used by the RTL and the reference model alike.
+
+=================================  ==============================================================
+Quantity                           Format
+=================================  ==============================================================
+sample, coefficient                8-bit two's complement; coefficients are s1.6 (value / 64)
+filter output y, edge value        10-bit two's complement, see 2.4
+phase p                            32-bit two's complement s4.27, in sample periods
+slot position c_k                  34-bit two's complement s6.27
+UI length T                        32-bit unsigned u5.27, in sample periods, 2.0 to 6.0
+DFE taps h1, h2                    10-bit two's complement, scale of y
+phase error err                    14-bit two's complement
+phase correction Pcorr             s4.27, saturated to +/-1.0 sample (+/-2^27 LSB)
+frequency correction Tcorr         signed, 27 fraction bits, saturated to +/-2^30 LSB
+=================================  ==============================================================
+
+2.2 Samples and spans
+---------------------
+
+The samples taken at clock edge e are written x(e) = x(e)[0..15], sample 0
+being the oldest. When ``adc_valid`` is low at edge e, all sixteen samples of
+x(e) are replaced by 0 and the word is marked invalid, so that no invalid or
+unknown value reaches a decision, the error or an output.
+
+Each cycle one span of 16 samples is placed. The span of index j is cut from a
+32-sample history H_j, which holds two consecutive input words:
+H_j[0..15] is the older word and H_j[16..31] the newer one (their timing is
+given in section 3). The span is H_j[8..23], so span sample s is H_j[s + 8].
+
+2.3 Phase accumulator
+---------------------
+
+Span j has phase p_j and UI length T_j. Its slots lie at
+
+    c_k = p_j + k * T_j,   k = 0 .. 7
+
+measured from span sample 0. Slot k is placed when c_k < 16. The placed slots
+form a prefix of n_j slots, and n_j >= 2 because p_j < 7 and T_j <= 6.
+
+The recurrence uses the corrections Pcorr and Tcorr that are current for the
+update (section 3.3):
+
+    r_k = p_j + k * T_j - 16 - Pcorr,   k = 2 .. 9
+
+    p_(j+1) = r_n        if r_n >= -2.0
+    p_(j+1) = r_(n+1)    if r_n <  -2.0      (a dropped UI, or slip)
+
+    T_(j+1) = clamp(T_j - Tcorr, 2.0, 6.0)
+
+with n = n_j. The candidates are formed in s6.27, so no term wraps. A drop can
+only occur with n = 8, at T near 2.0 and p near -2.0, that is when the data is
+faster than 8 UIs per span. Each drop increments SLIP_COUNT, sets the sticky
+STATUS.SLIP bit and marks span j+1, whose slot-0 error is then zeroed (2.6).
+The phase stays within -2.0 <= p < 7.0.
+
+At a start (section 4) p is loaded with 0 and T with UI_PERIOD clamped to
+2.0 .. 6.0.
+
+2.4 Slot filters
+----------------
+
+For a placed slot at c = c_k, the integer part i = floor(c) lies in -2 .. 15.
+The slot reads the six-sample window
+
+    w[t] = H_j[i + 5 + t],   t = 0 .. 5   (span samples i-3 .. i+2)
+
+and the table word W = TABLE_k[a], where the address a is the top seven
+fraction bits of c (bits 26:20 of c in s6.27).
+
+================  ==============================================================
+Word bits         Field
+================  ==============================================================
+7:0               center tap C0, applied to w[2] (span sample i-1)
+15:8              center tap C1, applied to w[3] (span sample i)
+23:16             center tap C2, applied to w[4] (span sample i+1)
+31:24             center tap C3, applied to w[5] (span sample i+2)
+39:32             edge tap E0, applied to w[q]
+47:40             edge tap E1, applied to w[q+1]
+50:48             edge pair q; values 5, 6 and 7 select pair 4
+63:51             reserved: stored and read back, not used by the datapath
+================  ==============================================================
+
+The outputs are
+
+    y    = sat10((C0*w[2] + C1*w[3] + C2*w[4] + C3*w[5] + 32) >>> 6)
+    edge = sat10((E0*w[q] + E1*w[q+1] + 32) >>> 6)
+
+where >>> is the arithmetic shift (rounding half up) and sat10 saturates to
+-512 .. 511.
+
+The slot holds valid data (dv_k = 1) when every window sample comes from a
+valid input word: the window touches the older word of H_j when i <= 10 and
+the newer word when i >= 6.
+
+2.5 Decision-feedback equalizer
+-------------------------------
+
+With s(1) = +1 and s(0) = -1, the decision of slot k is
+
+    d_k = 1 when y_k - h1 * s(d_(k-1)) - h2 * s(d_(k-2)) >= 0, else 0
+
+computed exactly in 12 bits. For k = 0 and 1 the earlier decisions are the two
+decisions carried from the previous span, which are those of its last two
+placed slots, d_(n-1) and d_(n-2). The data-valid flag of the last placed slot,
+dv_(n-1), is carried with them. Decisions of slots holding invalid data are
+computed like the others (their samples are 0) and are carried on.
+At a start the carried decisions and the carried valid flag are 0.
+
+2.6 Phase detector and error
+----------------------------
+
+The error of slot k is
+
+    e_k = edge_k * (d_k - d_(k-1))
+
+(so e_k is +edge_k on a rising transition, -edge_k on a falling one, 0
+otherwise). It is counted only when slot k is placed, dv_k = 1 and the previous
+slot holds valid data (dv_(k-1), or for k = 0 the carried flag), and for k = 0
+only when span j was not marked by a drop. The span error is
+
+    err_j = sum over k of e_k
+
+which lies within -4096 .. 4088 and is carried in 14 bits.
+
+2.7 Loop filter
+---------------
+
+From err, the loop filter forms
+
+    Pcorr = sat(floor(err * 2^(27 - KP)), -2^27, +2^27)
+    Tcorr = sat(floor(err * 2^(27 - KI)), -2^30, +2^30)
+
+in LSBs of 2^-27 sample, with KP and KI from the LOOP_GAIN register
+(0 to 31; a shift by a negative amount is an arithmetic shift right). A
+positive error means late sampling, so both corrections reduce p and T. The
+saturation of Tcorr does not change T_(j+1), because T stays within 2.0 to 6.0.
+
+3 Pipeline and timing
+=====================
+
+3.1 Stages
+----------
+
+The engine is pipelined for the 1.0 GHz clock. Span j is handled in the
+stages below, each one clock cycle long. Cycle s + j + d is the cycle in
+which the results of stage d are held in registers, where s is the first
+cycle after a start (section 4).
+
+=====  =====  ============================================================
+Stage  d      Work
+=====  =====  ============================================================
+N0     0      p_j, T_j in the phase and UI-length registers
+N1     1      slot positions c_k, placed flags, n_j and the drop mark
+N2     2      slot positions carried west to each slot
+S0     3      table address into the SRAM; window selected from H_j
+S1     4      SRAM read; table word registered
+S2     5      edge pair selected; six 8x8 products in carry-save form
+S3     6      sums, rounding and saturation; y_k and edge_k registered
+S4     7      y, edge and dv carried east to the loop region
+D0     8      four speculative compares per slot
+D1     9      resolve chain; decisions and the carry registered
+P0     10     per-slot error e_k
+P1     11     reduction to err_j
+L0     12     Pcorr, Tcorr and K = -16 - Pcorr registered
+N0     13     p_(j+13), T_(j+13) registered
+=====  =====  ============================================================
+
+The history H_j is on the history bus during cycle s + j + 2 and holds
+x(s + j) as its older word and x(s + j + 1) as its newer word. The east
+outputs carry span j during cycle s + j + 10.
+
+3.2 Phase loop latency
+----------------------
+
+The phase loop latency is counted from the cycle in which p_j is registered
+to the cycle in which the error of span j changes p. The error err_j is
+registered in cycle s + j + 11, the corrections in s + j + 12, and they enter
+the update that writes p_(j+13) in cycle s + j + 13. The latency is therefore
+13 cycles, within the limit of 20. The margin of 7 cycles is kept for
+transport stages that the layout may call for.
+
+The p and T recurrence (N0) and the decision carry (D1) are single-cycle
+loops by architecture. The recurrence forms all candidates r_2 .. r_9 in
+parallel from p, a multiple of T and K, with the lower-limit test of each
+candidate beside its adder and the placement signs of p + k*T - 16 on a
+parallel path, and selects by n last. The DFE compares all four thresholds of
+each slot in D0 and resolves the eight decisions with a chain of 4:1
+selections in D1.
+
+3.3 Corrections in use
+----------------------
+
+The update that writes p_(j+1) and T_(j+1) in cycle s + j + 1 uses the
+corrections of err_(j-12). For j < 12 the corrections are 0, so spans 0 to
+12 advance with Pcorr = Tcorr = 0.
+
+4 Run control, start and warm-up
+================================
+
+The engine runs in cycle m when ``trig_run`` was sampled high at edge m,
+CTRL.ENABLE is 1 and the core is out of reset. This is written run(m).
+
+- A start occurs in the first cycle m0 with run(m0) = 1 after a cycle
+  without. The first cycle after the start is s = m0 + 1: p and T are loaded
+  (2.3), the corrections and the DFE carry are cleared, and span 0 is placed.
+- While the engine runs, every stage advances each cycle. In a cycle without
+  run the datapath holds its state, and the east outputs are all 0 from the
+  next cycle on. ``trig_run`` sampled low at edge m therefore gives zero
+  outputs from cycle m + 1.
+- After a start the east outputs stay 0 until span 0 reaches them in cycle
+  s + 10 (a warm-up of the pipeline depth), and the loop uses the corrections
+  of err_0 and later only (3.3).
+- Changes of CTRL.ENABLE, LOOP_GAIN, DFE_TAPS and UI_PERIOD take effect in
+  some cycle between the start and the end of their APB transfer. A
+  cycle-exact start is made by raising ``trig_run`` with ENABLE already 1.
+  The gains and taps are changed while the engine is stopped.
+
+5 Capture
+=========
+
+5.1 Words
+---------
+
+In every cycle in which the east outputs carry a span (an active cycle) one
+capture word is formed from those outputs:
+
+==========  ================================================================
+Bits        Field
+==========  ================================================================
+31:0        ``ui_phase``
+39:32       ``ui_decision``
+47:40       ``ui_valid``
+48          trigger: this word is the accepted trigger word
+49          segment end: last word of a segment (set at readout)
+50          incomplete: the segment was closed by a stop (set at readout, on
+            the last word)
+63:51       span index j since the last start, modulo 8192
+==========  ================================================================
+
+5.2 Banks and triggers
+----------------------
+
+Two banks of 256 words each take the capture words. One of them at most is the
+write bank, which stores every capture word in a ring. A bank is armed when it
+becomes the write bank (after a core reset bank 0 is the write bank), and it
+is armed again at every start.
+
+- ``trig_event`` sampled high at edge m refers to the capture word of cycle m.
+  It is accepted when cycle m is active, the write bank is armed and waiting,
+  and at least PRE_DEPTH words (CAPTURE_CFG) have been written to it since it
+  was armed. The word is then marked as the trigger.
+- From the trigger word on, the bank takes 256 - PRE_DEPTH more words
+  including the trigger word, and is then closed. Its segment is the
+  PRE_DEPTH words before the trigger word, the trigger word, and the words
+  after it, 256 in all.
+- A trigger pulse in an active cycle that is not accepted (no write bank, too
+  few words since arming, or a segment already triggered) increments
+  MISSED_TRIGGERS. Pulses in other cycles are ignored.
+- When the engine stops with a triggered segment still open, the segment is
+  closed in the first cycle without run and marked incomplete. An armed bank
+  that has seen no trigger stays the write bank and is armed again at the
+  next start.
+- When a bank closes, the other bank becomes the write bank if it is free,
+  from the next capture word on. Otherwise no bank is written until a readout
+  ends.
+
+5.3 Readout
+-----------
+
+Closed segments are read out on the ``cap_*`` port in the order in which they
+closed, oldest word first, each word once, with bit 49 (and bit 50 if the
+segment is incomplete) set on the last word. The port follows the valid/ready
+rule: a word is transferred at an edge with ``cap_valid`` and ``cap_ready``
+both high, and ``cap_data`` holds while ``cap_valid`` is high and ``cap_ready``
+low. The first word of a segment is offered at most 8 cycles after the
+segment closes or after the previous segment's last transfer, and with
+``cap_ready`` held high the words follow one per cycle.
+
+A bank becomes free at the edge that transfers its last word. If no bank is
+being written at that time, the freed bank becomes the write bank and is armed,
+and it takes the capture words from the next cycle on.
+
+6 Memories
+==========
+
+The ten macros are the ASAP7 kit's, which come with typical Liberty views
+only. Every figure that depends on their timing or power is an estimate and
+carries a derate of 10%.
+
+=========================  ====================  ================  =========================
+Instance                   Macro                 Size (um)         Use
+=========================  ====================  ================  =========================
+u_slot[k].u_table          fakeram7_128x64       16.72 x 21.60     coefficient table, slot k
+u_capture.u_bank[b]        fakeram_256x64        16.72 x 42.00     capture bank b
+=========================  ====================  ================  =========================
+
+Each macro sits behind a wrapper (``cdr_table_ram``, ``cdr_capture_ram``).
+The kit ships only an empty stub of ``fakeram7_128x64``, so the project has
+its own behavioural model of it. The macros' clock pins are on the register
+clock tree of their domain.
+
+The tables are written and read over APB only while CTRL.ENABLE is 0. An
+access while ENABLE is 1 ends with ``apb_slverr`` and changes nothing, because
+every slot reads its table in every running cycle.
+
+7 Clocks, resets and modes
+==========================
+
+7.1 Clocks
+----------
+
+``clk`` (1.0 GHz) and ``pclk`` (100 MHz) are asynchronous. The only crossing is
+the APB bridge: a request level goes to ``clk`` through a two-flop synchronizer
+with the held address and data qualified by it, and an acknowledge level
+returns the same way. The core-in-reset status crosses to ``pclk`` through its
+own synchronizer.
+
+Three root clock gates sit near the die center and drive nearly the whole
+``clk`` tree:
+
+=================  =========================================  ==============================================
+Gate               Registers                                  Enable
+=================  =========================================  ==============================================
+u_cg_slots         input, history, slots, tables              run, core reset, table access pending
+u_cg_loop          NCO, transport, DFE, detector, loop        run, core reset
+u_cg_capture       capture control and banks                  run or the cycle after, core reset, a closed
+                                                              segment not yet read out, ``cap_valid``
+=================  =========================================  ==============================================
+
+The enables come from registers on the ungated branch beside the gates. The
+test enable of every gate is ``scan_en``. The run control, the register file,
+the bridge's ``clk`` side and the east output registers are ungated (about
+400 flip-flops).
+
+7.2 Resets
+----------
+
+``rst_n`` and ``presetn`` are asynchronous inputs, each held low for at least
+4 cycles of its own clock. Each is synchronized into its own domain by a
+two-flop synchronizer and used as a synchronous reset, because no ASAP7 scan
+flip-flop has an asynchronous reset.
+
+A reset sequencer in ``clk`` stretches the synchronized core reset to at least
+8 cycles and holds every root gate open for that time and one cycle beyond,
+so that gated registers see the reset. When ``rst_n`` is first sampled low at
+edge e, the outputs are reset from cycle e + 3.
+
+The effect of each reset alone is given in the interface document, section 5.
+
+7.3 Modes
+---------
+
+==========  ==========  ===========  ===========  =============================
+Mode        scan_en     clk period   pclk period  Use
+==========  ==========  ===========  ===========  =============================
+func        0           1.0 ns       10 ns        normal operation
+shift       1           10 ns        10 ns        scan shift
+==========  ==========  ===========  ===========  =============================
+
+Scan is full, with 8 chains of one clock each, stitched by placement. Chains 0
+to 6 hold ``clk`` flip-flops and chain 7 the ``pclk`` flip-flops. No chain ends
+on the first stage of a synchronizer.
+
+8 Floorplan and clocking
+========================
+
+8.1 Outline
+-----------
+
+Utilization is (standard-cell area + macro area) / core area, 46% at the
+floorplan. The macros take 8 x 361.2 + 2 x 702.2 = 4,294 um2. With the plan's
+6,500 um2 of cells the core is (6,500 + 4,294) / 0.46 = 23,465 um2, or 168 x
+140 um at 1.2:1 with the long side west to east. The outline is set from the
+first full synthesis and frozen with the RTL.
+
+8.2 Placement
+-------------
+
+The floorplan follows the data flow from west to east:
+
+::
+
+   north: APB pins (east half), pclk, presetn, clk, rst_n (center)
+   +-------------------------------------------------------------+
+   | T0      T1      T2      T3      |  APB bridge, registers     |
+   | slot0   slot1   slot2   slot3   |  NCO, loop filter          |
+   |====== history bus, west to east =====|  DFE, detector        | east: ui_*
+   | slot4   slot5   slot6   slot7   |  east output registers     |
+   | T4      T5      T6      T7      |  C0  C1  capture control   |
+   +-------------------------------------------------------------+
+   south: scan ports (west half), trig_*, cap_* (east third)
+   west: adc_* pins, input registers and history at the bus head
+
+The tables T0 to T3 are flush with the north core edge and T4 to T7 with the
+south edge, in R0, so that their pins (all on M4 at the macro's west side)
+face the slot logic west of them. The capture banks are flush with the south
+edge in the east third, in MY, with their pins facing the capture control to
+the east. Slot k starts only at span samples 2k-2 to 15, so its window
+selection is 18:1 for slot 0 and 4:1 for slot 7, and it taps the history bus
+beside it.
+
+8.3 Clock tree
+--------------
+
+The three root gates are placed near the die center. The SRAM clock pins are
+on the register tree of their domain, not on a separate macro tree, because
+scattered SRAMs on their own tree arrive up to 165 ps apart on this kit. The
+targets are an insertion delay of at most 300 ps and a skew of at most 30 ps
+at SS.
+
+9 Power grid
+============
+
+The rails are on M1 and M2, with straps on M5, M6 and M7. The M7 straps are
+the block's supply pins, and M8 and M9 are left to the chip. M5 straps cross
+each macro's M4 supply pins. The static drop is at most 2% per rail, with 3 mW
+per table and 4 mW per capture bank.
+
+The feed points are the crossings of the M7 pins with the chip's M8 straps.
+Every macro lies at the north or south edge, the ends of the M7 pins, and
+draws 44% of the current, so the integration notes require M8 straps at most
+25 um apart with the outermost within 10 um of the north and south edges. The
+drop is checked twice, the second time with the M8 straps shifted by half
+their pitch.
+
+10 Budgets
+==========
+
+10.1 Timing
+-----------
+
+All timing targets hold at SS (0.63 V, 100 C) with 5% OCV, and hold also at
+FF. The clock uncertainty is 30 ps for setup and 8 ps for hold.
+
+================================  ===================================================
+Item                              Budget
+================================  ===================================================
+logic per stage, ideal clocks     at most 700 ps of the 1000 ps period
+uncertainty and OCV               30 ps + 5% of the path
+clock-to-output, setup, wires     the rest, about 200 ps
+ADC input                         400 ps after the mean clock arrival
+east outputs                      450 ps before the next edge
+capture and trigger               550 ps
+APB                               4.0 ns of the 10 ns ``pclk`` period
+clock insertion, skew             300 ps, 30 ps
+macro input hold margin           50 ps
+================================  ===================================================
+
+10.2 Area and cells
+-------------------
+
+=========================  ====================================================
+Item                       Plan
+=========================  ====================================================
+standard cells             about 50,000 placed; ceiling 100,000
+flip-flops                 about 5,500, all scan
+SLVT                       at most 28% of cells (aim 20%); LVT first
+=========================  ====================================================
+
+10.3 Power
+----------
+
+Full load is the sustained 8 Gb/s PRBS31 workload. The planned figures are
+about 40 mW in standard cells and 32 mW in macros (estimate). With
+``trig_run`` low and the readout drained, the standard-cell power is at most
+15% of the full-load figure, which is why the root gates sit near the clock
+root.
+
+11 Verification
+===============
+
+The reference model in ``model/`` is behavioural SystemVerilog, bit exact and
+cycle exact at the east outputs, and exact in the sequence of capture words
+and register values. The self-checking testbench in ``tb/`` runs the model
+beside the design and compares the east outputs in every cycle. Its workload
+run is sustained 8 Gb/s PRBS31 through a short ISI channel at 2.0 samples per
+UI, followed by an idle window with ``trig_run`` low. It reports the figures
+``throughput_gbps`` (valid decisions per ns after lock) and
+``loop_latency_cycles`` (measured at the ports).
