@@ -1,0 +1,79 @@
+.. ===========================================================================
+.. design_review.rst : plan review findings and their coverage
+.. ===========================================================================
+
+====================
+Design review
+====================
+
+1 Scope
+=======
+
+The plan of the engine was reviewed against the requirements before design
+work began, by working concrete cases through it: operation at the rate
+limits, invalid data, resets and mode changes, and the timing, area and power
+budgets. Each fault below was shown with a failing case. The plan was then
+fixed, and the specification carries the fixes.
+
+2 Findings
+==========
+
+The table gives each finding, its severity, the fix and the test or run that
+covers it.
+
+====  =====================================================  ========  ===================================================  ==========================================
+ID    Failing case                                           Severity  Fix                                                  Covered by
+====  =====================================================  ========  ===================================================  ==========================================
+R1    The phase recurrence had no operand for n = 8 (T 2.0,  high      Slot positions and candidates in s6.27; candidates   ``cdr_nco`` synthesized alone at SS with
+      p 0.5 needs c_8 = 16.5); c_k >= 16 wrapped negative              r_k = p + k*T + K (k = 2 .. 9) formed in parallel,   full constraints (run record
+      in s4.27 (T 2.5, p 0 marked all 8 slots valid); and              lower-limit test beside each adder, selection by n   ``nco_alone``); bench run ``nco``: T 2.0 /
+      compare, select and a second carry chain in series               last (spec 2.3, 3.2).                                p 0.5, T 2.0 / p -1.0, T 2.5 / p 0,
+      took about 1.3 ns at SS.                                                                                              T 6.0 / p 4.5.
+R2    A source at +100 ppm of 8 Gb/s (1.9998 samples per     high      At the lower limit exactly one UI is dropped         Bench run ``slip`` (1.9998 samples per UI,
+      UI), or a backward phase step at a restart, drove p              (r_n + T), recorded in SLIP and SLIP_COUNT, and      at least 5,000 cycles, PRBS checker: one
+      onto the -2.0 limit. With no ninth slot the loop                 slot 0's error of the next span is zeroed; p is      missing bit per slip); run ``restart``
+      stayed pinned and sampled off center for hundreds of             loaded with 0 at every start; the top rate is        (phase steps of 0.7 and 0.95 samples).
+      cycles every 1,900 cycles.                                       8 Gb/s at nominal or slower (spec 2.3).
+R3    S1 held the SRAM read (240 ps derated), the edge-pair  high      Table word registered at the end of S1; pair         One ``cdr_slot`` synthesized with the
+      select decoded from the same word (about 200 ps) and             select and carry-save products in S2; sums in S3.    SRAM view derated 10% (run record
+      an 8x8 multiply (615 to 700 ps): 1.04 to 1.24 ns at              Loop latency 13 cycles, counted from one p update    ``slot_alone``); bench figure
+      SS. The stage table also counted 11 where p to p is              to the next that it affects (spec 3.1, 3.2).         ``loop_latency_cycles``; the bench
+      12.                                                                                                                   matches the model in every cycle.
+R4    ``trig_run`` falling 10 cycles into a readout closed   high      ``u_cg_capture`` stays open while a closed segment   Bench run ``capture``: ``trig_run`` falls
+      the capture gate; ``cap_valid`` stayed 1 with one                has words not yet transferred or ``cap_valid`` is    mid-readout under random ``cap_ready``;
+      word, which the receiver took repeatedly, and the                1 (spec 7.1).                                        every word of both segments arrives once.
+      rest waited for the next run.                                                                                         Idle power measured after the drain.
+R5    After an invalid cycle the next valid slot used the    high      Samples zeroed at the input when ``adc_valid`` is    Bench run ``invalid`` (single invalid
+      invalid slots' decisions in its DFE and detector                 low; e_k counted only when slots k and k-1 both      cycles and bursts with random data, and X
+      terms (h1 = 64, y = 30, edge = 200 gave e_k = 200                hold valid data, with the last slot's flag in the    in the four-state simulator); four-state
+      or 0 depending on the invalid data), and X on                    carry (spec 2.2, 2.5, 2.6).                          reset check.
+      ``adc_data`` made n and ``ui_valid`` unknown.
+R6    A core reset alone: the ``pclk`` side could not see    medium    Core reset stretched to 8 cycles with every root     Bench run ``resets``: ``rst_n`` pulses of
+      it, so a transfer stalled for the whole reset; a                 gate held open; minimum reset width 4 cycles;        4, 5 and many cycles, engine stopped and
+      short reset raced the handshake (a CTRL write                    core-in-reset status synchronized into ``pclk``;     running, APB access in the first cycle
+      answered with an error had landed); gated flops                  a transfer that starts during reset gets             after each reset; error always means no
+      missed reset edges while stopped and took one stray              ``apb_slverr`` and no effect, one already            change, OKAY always means the write
+      edge after release.                                              requested completes after the reset; writes are      landed.
+                                                                       idempotent (interface 2, 5).
+R7    A trigger 20 cycles after a restart, or in the first   medium    A bank accepts a trigger only after its pre-trigger  Bench run ``capture``: triggers 1, 11 and
+      cycle after a core reset, captured pre-trigger words             depth has been written since it was armed; earlier   20 cycles after a restart and in the
+      from before the stop or from power-up, unflagged;                triggers count in MISSED_TRIGGERS (spec 5.2).        first cycle after a core reset; gate-level
+      gate simulation from random memory starts could not                                                                   runs from random starts.
+      match the model.
+R8    All ten macros sit at the north and south edges, the   medium    The integration notes require M8 straps at most      Sign-off IR-drop check with feed points at
+      dead ends of the M7 supply pins. With the chip's M8              25 um apart with the outermost within 10 um of the   the stated crossings, run again with the
+      straps 50 um apart the drop reached 2.1% to 5.4%                 north and south edges; wider M7 straps over the      straps shifted by half a pitch.
+      against the 2% limit, depending on where the straps              macro rows (spec 9).
+      fall.
+====  =====================================================  ========  ===================================================  ==========================================
+
+3 Checked and found sound
+=========================
+
+The same review found these sound: the window and history index ranges
+(H[3..25]), the edge pair range (pairs 0 to 2 across T = 2 to 6), rounding, the
+14-bit error sum, the DFE carry with n >= 2, the loop signs, the DFE resolve
+chain (about 660 ps), the root gate enables, port budgets counted from the
+mean arrival, the outline (168 x 140 um at 46%), the pins per edge (129 west,
+128 east, 85 south, 89 north, recounted from the interface), the cell estimate (40,000 to 55,000), eight
+scan chains at 100 MHz and the idle power estimate.

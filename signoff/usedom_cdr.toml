@@ -1,0 +1,44 @@
+# ==========================================================================
+# usedom_cdr.toml : sign-off configuration of the engine
+# ==========================================================================
+include = "signoff/usedom_cdr.limits.toml"
+design = "design.json"
+patience = 3
+
+# Build results
+[files]
+synth = "build/synth/usedom_cdr.v"
+def   = "build/flow/final/usedom_cdr.def"
+gds   = "build/flow/final/usedom_cdr.gds"
+
+# Modes
+[[mode]]
+name = "func"
+sdc  = ["constraints/usedom_cdr_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/usedom_cdr_shift.sdc"]
+
+# Macros
+[[macro]]
+name  = "fakeram7_128x64"
+model = ["tb/macros/fakeram7_128x64.v"]
+
+[[macro]]
+name  = "fakeram_256x64"
+model = ["tb/macros/fakeram_256x64.v"]
+
+# Scan
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "the scan flip-flops are swapped in after the floorplan and stitched after global placement"
+
+# Power
+[power]
+mode     = "func"
+workload = "test=workload"
+from_ns  = "load_start_ns"
+to_ns    = "load_end_ns"
