@@ -1,0 +1,92 @@
+.. ===========================================================================
+.. nco_alone.rst : phase accumulator synthesized alone at SS
+.. ===========================================================================
+
+==============================
+Run: phase accumulator alone
+==============================
+
+1 Run
+=====
+
+The phase accumulator ``cdr_nco`` was synthesized alone at SS (0.63 V,
+100 C) on the ASAP7 LVT and SLVT libraries, with registers kept, by the unit
+synthesis script ``tools/synth_unit.tcl`` and the unit constraints
+``constraints/units/cdr_nco.sdc``: a 1000 ps clock, 30 ps setup uncertainty,
+5% early and late derates on cells and nets, and 100 ps at every port on a
+virtual clock, as if each port were registered in the neighbouring unit. The
+figures are those of commit d80c19f. Slacks are timed with ideal clocks and
+wires estimated by fan-out.
+
+The unit holds the p and T recurrence, which is a single-cycle loop by
+architecture. Every candidate r(n) = p + n*T + K is written as its own sum
+of three words, so that synthesis builds each as one carry-save tree with a
+single carry network. The placement signs come from the slot position sums
+on a parallel path, and the selection by n comes last. The lower-limit test
+is needed for r(8) alone, because r(n) >= -1.0 for every smaller n.
+
+2 Result
+========
+
+Every path of the unit meets the clock. The worst path runs from the phase
+register to the phase register:
+
+::
+
+   Endpoint phase_q[30]/D, slack 90.7
+   Startpoint phase_q[1]/CLK, rising edge of clk
+     67.9    67.9 ^   phase_q[1]/CLK -> QN (DFFHQNx1_ASAP7_75t_L)
+     69.5   419.4 ^   _4390_/A -> CON (FAx1_ASAP7_75t_L)
+     24.1   720.7 v   _4601_/A -> CON (FAx1_ASAP7_75t_SL)
+     13.6   856.5 ^   _5258_/A1 -> Y (AOI21x1_ASAP7_75t_L)
+            856.5     arrival at phase_q[30]/D
+            947.2     required
+             90.7     slack (met)
+
+The worst slack of each group of paths is given below.
+
+====================================  ==========
+Paths                                 Slack (ps)
+====================================  ==========
+p register to p register              90.7
+K input to p register                 96.1
+T register to T register              135.8
+Tcorr input to T register             140.7
+p and T registers to span registers   118.4
+registers to outputs                  652.4
+====================================  ==========
+
+The unit has 2,835 cells, 203 of them flip-flops, with 344.98 um2 of cell
+area. 172 cells (6.1%) are SLVT. No net is over the slew, capacitance or
+fan-out limit.
+
+3 Synthesis settings
+====================
+
+The first build used the default settings. Synthesis trades all spare time
+for area, so it met the clock by 5 ps on its layout estimate and missed it by
+3.5 ps with ideal clocks, and a third of the cells were SLVT, although a
+build for speed would have had about 300 ps to spare. The script now aims at
+90% of the period, to leave room for layout, and counts an SLVT cell as 30%
+larger than its LVT twin. The RTL was not changed.
+
+The table compares the two builds.
+
+=======================  ===========  ===========
+Figure                   Default      Now
+=======================  ===========  ===========
+worst slack (ps)         -3.5         90.7
+cells                    2,628        2,835
+cell area (um2)          328.4        345.0
+SLVT share               33.0%        6.1%
+=======================  ===========  ===========
+
+4 Checks
+========
+
+A unit simulation, which is not kept in the repository, compared the unit
+with the recurrence of the specification, section 2.3, over 40 starts and
+120,000 cycles, with random corrections and UI periods that include the
+clamp limits and 1,694 dropped UIs. Every span register, the phase and
+UI-length registers and the slip flag matched in every cycle. Hold was not
+timed, and no layout was run.
