@@ -21,7 +21,8 @@ file mkdir $out_dir
 # ---------------------------------------------------------------------------
 
 # LVT first, since the first library sets the units. The macros come last.
-set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
+set platform $::env(FLOW_HOME)/platforms/asap7
+set lib_dir  $platform/lib/NLDM
 
 foreach vt {LVT SLVT} {
   foreach group {AO INVBUF OA SEQ SIMPLE} {
@@ -36,8 +37,18 @@ foreach vt {LVT SLVT} {
 read_liberty $lib_dir/fakeram7_128x64.lib
 read_liberty $lib_dir/fakeram_256x64.lib
 
-# The flow's own exclusions for this kit
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG*}
+# Wires from the technology and the kit's layer parasitics
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+read_lef $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef
+read_lef $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef
+read_lef $platform/lef/fakeram7_128x64.lef
+read_lef $platform/lef/fakeram_256x64.lef
+flow_source $platform/setRC.tcl
+
+# The flow's exclusions for this kit, no clock gates of synthesis's own, and
+# flip-flops only where layout has a scan twin for them
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* ICG*}
+set_dont_use {DFFHQx4_* DFFLQ* DFFASRHQN* DHL* DLL* SDF*}
 
 # ---------------------------------------------------------------------------
 # Design
@@ -76,13 +87,20 @@ report_tns -digits 1 > $out_dir/tns.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $out_dir/design_rules.rpt
 report_cell_usage > $out_dir/cells.rpt
 
-# Threshold mix: ASAP7 SLVT cell names end in _SL
+# Threshold mix: ASAP7 SLVT cell names end in _SL. Macros are counted apart.
 set cell_count 0
 set slvt_count 0
 set register_count 0
+set macro_count 0
+set cell_area 0.0
 foreach cell [get_cells *] {
+  if {[get_property $cell is_macro]} {
+    incr macro_count
+    continue
+  }
   set ref [get_property $cell ref_name]
   incr cell_count
+  set cell_area [expr {$cell_area + [get_property $cell area]}]
   if {[string match *_SL $ref]} {
     incr slvt_count
   }
@@ -93,10 +111,12 @@ foreach cell [get_cells *] {
 
 set summary [open $out_dir/summary.txt w]
 puts $summary "top          $top"
-puts $summary "wns_ps       [worst_slack -max]"
-puts $summary "tns_ps       [total_negative_slack -max]"
+puts $summary "wns_ps       [format %.1f [worst_slack -max]]"
+puts $summary "tns_ps       [format %.1f [total_negative_slack -max]]"
 puts $summary "cells        $cell_count"
+puts $summary "cell_area    [format %.2f $cell_area]"
 puts $summary "registers    $register_count"
+puts $summary "macros       $macro_count"
 puts $summary "slvt_cells   $slvt_count"
 puts $summary [format "slvt_share   %.1f%%" [expr {$cell_count > 0 ? 100.0 * $slvt_count / $cell_count : 0.0}]]
 close $summary
