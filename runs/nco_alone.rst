@@ -10,13 +10,14 @@ Run: phase accumulator alone
 =====
 
 The phase accumulator ``cdr_nco`` was synthesized alone at SS (0.63 V,
-100 C) on the ASAP7 LVT and SLVT libraries, with registers kept, by the unit
+100 C) on the ASAP7 LVT and SLVT libraries, with the technology LEF and the
+kit's layer parasitics for the wires and registers kept, by the unit
 synthesis script ``tools/synth_unit.tcl`` and the unit constraints
 ``constraints/units/cdr_nco.sdc``: a 1000 ps clock, 30 ps setup uncertainty,
 5% early and late derates on cells and nets, and 100 ps at every port on a
 virtual clock, as if each port were registered in the neighbouring unit. The
-figures are those of commit d80c19f. Slacks are timed with ideal clocks and
-wires estimated by fan-out.
+figures are those of the RTL of commit 96e9695 and the script of commit
+dc079e0. Slacks are timed with ideal clocks and wires estimated by fan-out.
 
 The unit holds the p and T recurrence, which is a single-cycle loop by
 architecture. Every candidate r(n) = p + n*T + K is written as its own sum
@@ -33,53 +34,61 @@ register to the phase register:
 
 ::
 
-   Endpoint phase_q[30]/D, slack 90.7
-   Startpoint phase_q[1]/CLK, rising edge of clk
-     67.9    67.9 ^   phase_q[1]/CLK -> QN (DFFHQNx1_ASAP7_75t_L)
-     69.5   419.4 ^   _4390_/A -> CON (FAx1_ASAP7_75t_L)
-     24.1   720.7 v   _4601_/A -> CON (FAx1_ASAP7_75t_SL)
-     13.6   856.5 ^   _5258_/A1 -> Y (AOI21x1_ASAP7_75t_L)
-            856.5     arrival at phase_q[30]/D
-            947.2     required
-             90.7     slack (met)
+   Endpoint phase_q[30]/D, slack 91.1
+   Startpoint phase_q[16]/CLK, rising edge of clk
+     81.6    81.6 ^   phase_q[16]/CLK -> QN (DFFHQNx2_ASAP7_75t_SL)
+     62.1   438.8 ^   _4871_/A -> CON (FAx1_ASAP7_75t_L)
+     21.7   795.8 v   _4897_/CON -> SN (FAx1_ASAP7_75t_L)
+     44.4   840.2 v   _5427_/A1 -> Y (OA33x2_ASAP7_75t_SL)
+     19.2   859.4 ^   _5437_/B -> Y (NAND3x1_ASAP7_75t_SL)
+            859.4     arrival at phase_q[30]/D
+            950.6     required
+             91.1     slack (met)
+
+The two full-adder groups are the carry-save rows of the candidate and of
+the placement sums. The final carry network and the selection by n follow,
+with no second carry chain in series.
 
 The worst slack of each group of paths is given below.
 
 ====================================  ==========
 Paths                                 Slack (ps)
 ====================================  ==========
-p register to p register              90.7
-K input to p register                 96.1
-T register to T register              135.8
-Tcorr input to T register             140.7
-p and T registers to span registers   118.4
-registers to outputs                  652.4
+p register to p register              91.1
+T register to p register              99.5
+K input to p register                 98.0
+Tcorr input to T register             154.5
+p and T registers to drop mark        218.6
+p and T registers to span registers   120.0
+registers to outputs                  649.4
 ====================================  ==========
 
-The unit has 2,835 cells, 203 of them flip-flops, with 344.98 um2 of cell
-area. 172 cells (6.1%) are SLVT. No net is over the slew, capacitance or
+The unit has 2,921 cells, 203 of them flip-flops, with 353.11 um2 of cell
+area. 209 cells (7.2%) are SLVT. No net is over the slew, capacitance or
 fan-out limit.
 
 3 Synthesis settings
 ====================
 
-The first build used the default settings. Synthesis trades all spare time
-for area, so it met the clock by 5 ps on its layout estimate and missed it by
-3.5 ps with ideal clocks, and a third of the cells were SLVT, although a
-build for speed would have had about 300 ps to spare. The script now aims at
-90% of the period, to leave room for layout, and counts an SLVT cell as 30%
-larger than its LVT twin. The RTL was not changed.
+The first build used the default settings, without LEF. Synthesis trades
+all spare time for area, so it met the clock by 5 ps on its layout estimate
+and missed it by 3.5 ps with ideal clocks, and a third of the cells were
+SLVT, although a build for speed would have had about 300 ps to spare. The
+script now aims at 90% of the period, to leave room for layout, and counts
+an SLVT cell as 30% larger than its LVT twin. It also reads the technology
+LEF and the layer parasitics, and keeps to the flip-flops that have a scan
+twin. The RTL was not changed.
 
-The table compares the two builds.
+The table compares the builds.
 
-=======================  ===========  ===========
-Figure                   Default      Now
-=======================  ===========  ===========
-worst slack (ps)         -3.5         90.7
-cells                    2,628        2,835
-cell area (um2)          328.4        345.0
-SLVT share               33.0%        6.1%
-=======================  ===========  ===========
+=======================  ===========  ===========  ===========
+Figure                   Default      Aim, Vt      Now, LEF
+=======================  ===========  ===========  ===========
+worst slack (ps)         -3.5         90.7         91.1
+cells                    2,628        2,835        2,921
+cell area (um2)          328.4        345.0        353.1
+SLVT share               33.0%        6.1%         7.2%
+=======================  ===========  ===========  ===========
 
 4 Checks
 ========
