@@ -45,9 +45,9 @@ register to the phase register:
             950.6     required
              91.1     slack (met)
 
-The two full-adder groups are the carry-save rows of the candidate and of
-the placement sums. The final carry network and the selection by n follow,
-with no second carry chain in series.
+Synthesis builds to the aim and no faster. It reports that a build for
+speed would have about 320 ps to spare, far from the 1.3 ns that the plan
+measured for two carry chains in series.
 
 The worst slack of each group of paths is given below.
 
