@@ -46,8 +46,8 @@ register to the phase register:
              91.1     slack (met)
 
 Synthesis builds to the aim and no faster. It reports that a build for
-speed would have about 320 ps to spare, far from the 1.3 ns that the plan
-measured for two carry chains in series.
+speed would have about 320 ps to spare, far from the 1.3 ns that the design
+review (finding R1) gives for two carry chains in series.
 
 The worst slack of each group of paths is given below.
 
