@@ -21,8 +21,10 @@ on the south edge. A 32-bit APB port on the north edge, in its own clock
 domain, holds configuration, status and the coefficient tables.
 
 The engine is sized by ``NUM_SLOTS`` (6 to 8). It is built with 8 slots, which
-gives the top rate of 8 Gb/s NRZ (1 Gb/s per slot). The block holds about
-50,000 standard cells and ten SRAM macros.
+gives the top rate of 8 Gb/s NRZ (1 Gb/s per slot). The recurrence of section
+2.3 relies on eight slots at T = 2.0: with fewer slots the lower limit of T
+would have to be 16 / NUM_SLOTS, so 8 is the only value that the RTL supports
+as written. The block holds about 50,000 standard cells and ten SRAM macros.
 
 The ports and registers are specified in the *Usedom-CDR interface* document.
 
@@ -138,7 +140,7 @@ decisions carried from the previous span, which are those of its last two
 placed slots, d_(n-1) and d_(n-2). The data-valid flag of the last placed slot,
 dv_(n-1), is carried with them. Decisions of slots holding invalid data are
 computed like the others (their samples are 0) and are carried on.
-At a start the carried decisions and the carried valid flag are 0.
+Span 0 after a start sees carried decisions and a carried valid flag of 0.
 
 2.6 Phase detector and error
 ----------------------------
@@ -154,7 +156,8 @@ only when span j was not marked by a drop. The span error is
 
     err_j = sum over k of e_k
 
-which lies within -4096 .. 4088 and is carried in 14 bits.
+which lies within -4092 .. 4092 (eight edges of +511 or -(-512) at most,
+alternating in sign) and is carried in 14 bits.
 
 2.7 Loop filter
 ---------------
@@ -324,8 +327,8 @@ carries a derate of 10%.
 =========================  ====================  ================  =========================
 Instance                   Macro                 Size (um)         Use
 =========================  ====================  ================  =========================
-u_slot[k].u_table          fakeram7_128x64       16.72 x 21.60     coefficient table, slot k
-u_capture.u_bank[b]        fakeram_256x64        16.72 x 42.00     capture bank b
+u_slot[k].u_core.u_table  fakeram7_128x64       16.72 x 21.60     coefficient table, slot k
+u_capture.u_bank<b>        fakeram_256x64        16.72 x 42.00     capture bank b (0, 1)
 =========================  ====================  ================  =========================
 
 Each macro sits behind a wrapper (``cdr_table_ram``, ``cdr_capture_ram``).
