@@ -1,0 +1,104 @@
+# =============================================================================
+# config.mk : flow settings of the usedom_cdr block
+# =============================================================================
+
+FLOW_DIR     := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+PROJECT_ROOT := $(abspath $(FLOW_DIR)/..)
+
+# -----------------------------------------------------------------------------
+# Design and kit
+# -----------------------------------------------------------------------------
+export DESIGN_NAME                        = usedom_cdr
+export DESIGN_NICKNAME                    = usedom_cdr
+export PLATFORM                           = asap7
+
+export SYNTH_NETLIST_FILES               ?= $(PROJECT_ROOT)/build/synth/usedom_cdr.v
+export SDC_FILE                          ?= $(PROJECT_ROOT)/constraints/usedom_cdr_func.sdc
+
+# The flow unsets SDC_FILE after synthesis, so the clock-tree hook reads it
+# under this name.
+export CDR_SDC_FILE                       = $(SDC_FILE)
+
+# -----------------------------------------------------------------------------
+# Cells, macros and corners
+# -----------------------------------------------------------------------------
+export ASAP7_USE_VT                       = LVT SLVT
+export CORNER                             = WC
+export CORNERS                            = slow fast
+
+export MACRO_NAMES                        = fakeram7_128x64 fakeram_256x64
+export ADDITIONAL_LEFS                    = $(foreach m,$(MACRO_NAMES),$(PLATFORM_DIR)/lef/$(m).lef)
+export ADDITIONAL_LIBS                    = $(foreach m,$(MACRO_NAMES),$(PLATFORM_DIR)/lib/NLDM/$(m).lib)
+export GDS_ALLOW_EMPTY                    = fakeram.*
+
+# The port drivers of the constraints are RVT buffers, read for timing only.
+export SLOW_DRIVER_LIBS                   = $(LIB_DIR)/asap7sc7p5t_INVBUF_RVT_SS_nldm_220122.lib.gz
+export FAST_DRIVER_LIBS                   = $(LIB_DIR)/asap7sc7p5t_INVBUF_RVT_FF_nldm_220122.lib.gz
+export SLOW_LIB_FILES                     = $(WC_NLDM_LIB_FILES) $(SLOW_DRIVER_LIBS) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES                     = $(BC_NLDM_LIB_FILES) $(FAST_DRIVER_LIBS) $(ADDITIONAL_LIBS)
+
+# The kit's list is replaced whole. DFFHQx4 has no scan twin, scan flip-flops
+# and clock gates come only from the scan script and the RTL, and RVT serves
+# only as the port driver.
+override export DONT_USE_CELLS            = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* *_ASAP7_75t_R
+
+# -----------------------------------------------------------------------------
+# Floorplan
+# -----------------------------------------------------------------------------
+# floorplan.tcl sets the outline again from these figures, counting the scan
+# flip-flops that replace the plain ones, and keeps exactly 1.2:1.
+export CORE_UTILIZATION                   = 46
+export CORE_ASPECT_RATIO                  = 0.8333
+export CORE_MARGIN                        = 2.16
+
+export POST_FLOORPLAN_TCL                 = $(FLOW_DIR)/floorplan.tcl
+export POST_MACRO_PLACE_TCL               = $(FLOW_DIR)/scan_swap.tcl
+export PDN_TCL                            = $(FLOW_DIR)/pdn.tcl
+
+# floorplan.tcl fixes the macros and puts in the taps, so the macro placer
+# finds nothing to place and the tap step has nothing to do.
+export MACRO_PLACE_HALO                   = 2 2
+export TAPCELL_TCL                        = $(SCRIPTS_DIR)/noop.tcl
+
+export REMOVE_ABC_BUFFERS                 = 0
+export SKIP_REPAIR_TIE_FANOUT             = 0
+
+# -----------------------------------------------------------------------------
+# Routing layers
+# -----------------------------------------------------------------------------
+# Signals run on M1 (cell pins only) to M7. M8 and M9 are the chip's.
+export MIN_ROUTING_LAYER                  = M2
+export MAX_ROUTING_LAYER                  = M7
+export MIN_CLK_ROUTING_LAYER              = M4
+
+# -----------------------------------------------------------------------------
+# Placement
+# -----------------------------------------------------------------------------
+export POST_GLOBAL_PLACE_SKIP_IO_TCL      = $(FLOW_DIR)/scan_stitch.tcl
+export PRE_IO_PLACEMENT_TCL               = $(FLOW_DIR)/pins.tcl
+export IO_PLACER_H                        = M4
+export IO_PLACER_V                        = M5
+export PLACE_PINS_ARGS                    = -min_distance 2 -min_distance_in_tracks -corner_avoidance 5
+
+export PLACE_DENSITY                      = 0.60
+export GPL_TIMING_DRIVEN                  = 1
+export GPL_ROUTABILITY_DRIVEN             = 1
+export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 0
+export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 0
+export DONT_BUFFER_PORTS                  = 0
+
+# -----------------------------------------------------------------------------
+# Timing repair
+# -----------------------------------------------------------------------------
+export TNS_END_PERCENT                    = 100
+export SETUP_SLACK_MARGIN                 = 0
+export HOLD_SLACK_MARGIN                  = 10
+
+# -----------------------------------------------------------------------------
+# Clock tree
+# -----------------------------------------------------------------------------
+# Port budgets count from the mean arrival at the registers, which the
+# constraints can name only once the tree exists: post_cts.tcl reads them
+# again and repairs then.
+export SKIP_CTS_REPAIR_TIMING             = 1
+export POST_CTS_TCL                       = $(FLOW_DIR)/post_cts.tcl
