@@ -78,9 +78,11 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL      = $(FLOW_DIR)/scan_stitch.tcl
 export PRE_IO_PLACEMENT_TCL               = $(FLOW_DIR)/pins.tcl
 export IO_PLACER_H                        = M4
 export IO_PLACER_V                        = M5
-export PLACE_PINS_ARGS                    = -min_distance 2 -min_distance_in_tracks -corner_avoidance 5
+export PLACE_PINS_ARGS                    = -min_distance 0.4 -corner_avoidance 5
 
-export PLACE_DENSITY                      = 0.60
+# The placer packs cells a quarter of the way from the even spread to full
+# density, which left the most slack of the settings tried.
+export PLACE_DENSITY_LB_ADDON             = 0.25
 export GPL_TIMING_DRIVEN                  = 1
 export GPL_ROUTABILITY_DRIVEN             = 1
 export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 0

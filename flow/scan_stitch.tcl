@@ -264,3 +264,6 @@ foreach chain $chains {
   incr index
 }
 puts "Scan enable: [llength $chains] chain buffers and $leaves leaf buffers."
+
+# Supplies of the new buffers
+global_connect
