@@ -39,11 +39,18 @@ foreach corner {slow fast} {
   puts $report [format "%-28s %.1f" "worst setup slack $corner (ps)" [worst_slack -max -corner $corner]]
 }
 puts $report [format "%-28s %.1f" "setup TNS (ps)" [total_negative_slack -max]]
+set internal [find_timing_paths -from [all_registers] -to [all_registers] -path_delay max -group_path_count 1]
+foreach path $internal {
+  set clocks "[get_full_name [get_property $path startpoint_clock]] to [get_full_name [get_property $path endpoint_clock]]"
+  puts $report [format "%-28s %.1f (%s)" "registers, $clocks (ps)" [get_property $path slack] \
+    [get_full_name [get_property $path endpoint]]]
+}
 puts $report [format "%-28s %.1f" "worst hold slack fast (ps)" [worst_slack -min -corner fast]]
 close $report
 
 report_worst_slack -max
 report_tns
+check_setup -unconstrained_endpoints -verbose
 report_checks -path_delay max -group_path_count 5 -format end
 report_checks -path_delay max -fields {slew cap input_pins fanout}
 
