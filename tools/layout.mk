@@ -10,6 +10,7 @@ LAYOUT_THREADS ?= 6
 LAYOUT_RESULTS := $(abspath $(LAYOUT_WORK))/results/asap7/usedom_cdr/base
 LAYOUT_REPORTS := $(abspath $(LAYOUT_WORK))/reports/asap7/usedom_cdr/base
 PLACED_DEF     := $(abspath $(LAYOUT_WORK))/usedom_cdr.placed.def
+PLACED_FULL    := $(abspath $(LAYOUT_WORK))/usedom_cdr.placed.png
 PLACED_IMAGE   := $(abspath runs/placed.png)
 
 LAYPNR   := $(shell command -v laypnr)
@@ -65,7 +66,14 @@ place: floorplan
 		PLACED_DEF=$(PLACED_DEF) RUN_LOG_NAME_STEM=place_report
 	QT_QPA_PLATFORM=offscreen $(LAYOUT_FLOW) run OPENROAD_EXE=$(OPENROAD) \
 		RUN_SCRIPT=$(CURDIR)/flow/save_image.tcl IMAGE_DEF=$(PLACED_DEF) \
-		IMAGE_FILE=$(PLACED_IMAGE) IMAGE_WIDTH=800 RUN_LOG_NAME_STEM=placed_image
+		IMAGE_FILE=$(PLACED_FULL) IMAGE_WIDTH=800 RUN_LOG_NAME_STEM=placed_image
+	# Cells vanish when narrower than a pixel, so the picture is drawn large
+	# and then shrunk for the run records.
+	if command -v convert >/dev/null; then \
+		convert $(PLACED_FULL) -resize 560x -colors 16 -strip $(PLACED_IMAGE); \
+	else \
+		cp $(PLACED_FULL) $(PLACED_IMAGE); \
+	fi
 	$(CHECK_PLACE)
 
 check-place:
