@@ -101,8 +101,8 @@ The APB signals are in ``pclk``, with a budget of 4.0 ns.
 The port is an APB slave with wait states. A transfer starts with the setup
 phase (``apb_sel`` 1, ``apb_enable`` 0). Its request crosses to ``clk``, is
 executed there, and the acknowledge crosses back, after which ``apb_ready`` is
-1 for one access cycle. A transfer takes about 6 to 10 ``pclk`` cycles. The
-next transfer waits until the acknowledge of the previous one has fallen.
+1 for one access cycle. A transfer takes 5 to 6 ``pclk`` cycles. The next
+transfer waits until the acknowledge of the previous one has fallen.
 
 A transfer ends with ``apb_slverr`` 1 and has no effect when:
 
@@ -187,7 +187,12 @@ trigger inputs are ignored, and the clock gates are held open. The APB side
 keeps running:
 
 - A transfer that starts while the core is in reset ends at once with
-  ``apb_slverr`` 1 and has no effect.
+  ``apb_slverr`` 1 and has no effect. The reset is seen on the ``pclk`` side
+  through a two-flop synchronizer, so a transfer that starts within about 2
+  ``pclk`` cycles after ``rst_n`` falls raises its request, waits and is
+  executed after the reset, and transfers are refused until 2 to 3 ``pclk``
+  cycles after the core reset ends (at least 8 ``clk`` cycles after ``rst_n``
+  rises).
 - A transfer whose request was already raised when the reset came completes
   only on the acknowledge, so it waits through the reset, is executed after it
   and ends with OKAY (or with ``apb_slverr`` if its address is unmapped). A
@@ -219,6 +224,7 @@ counter event in the cycle of its clearing write counted after the clear (reads 
 SLIP set and cleared in one cycle                set wins
 both capture banks closed                        no bank written; triggers counted missed until the
                                                  older segment's last word is transferred
+a bank closes as the other is freed              the freed bank becomes the write bank
 trigger before PRE_DEPTH words since arming      not accepted, counted missed
 trigger while a segment is already triggered     not accepted, counted missed
 trigger in a cycle without a span                ignored, not counted

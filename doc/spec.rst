@@ -152,7 +152,9 @@ The error of slot k is
 (so e_k is +edge_k on a rising transition, -edge_k on a falling one, 0
 otherwise). It is counted only when slot k is placed, dv_k = 1 and the previous
 slot holds valid data (dv_(k-1), or for k = 0 the carried flag), and for k = 0
-only when span j was not marked by a drop. The span error is
+only when span j was not marked by a drop. Two consecutive spans are never
+both marked, because |Pcorr| <= 1.0 keeps r_n >= -2.0 in the span after a
+drop. The span error is
 
     err_j = sum over k of e_k
 
@@ -294,12 +296,17 @@ is armed again at every start.
   few words since arming, or a segment already triggered) increments
   MISSED_TRIGGERS. Pulses in other cycles are ignored.
 - When the engine stops with a triggered segment still open, the segment is
-  closed in the first cycle without run and marked incomplete. An armed bank
+  closed in the first cycle without run and marked incomplete. That cycle
+  still carries a span on the east outputs, and its word is the last of the
+  segment. An armed bank
   that has seen no trigger stays the write bank and is armed again at the
   next start.
 - When a bank closes, the other bank becomes the write bank if it is free,
   from the next capture word on. Otherwise no bank is written until a readout
-  ends.
+  ends. If the other bank is freed at the same edge (5.3), it becomes the
+  write bank.
+- PRE_DEPTH is read when a trigger is tested, so a change while running acts
+  on the next trigger.
 
 5.3 Readout
 -----------
