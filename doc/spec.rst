@@ -56,7 +56,9 @@ frequency correction Tcorr         signed, 27 fraction bits, saturated to +/-2^3
 The samples taken at clock edge e are written x(e) = x(e)[0..15], sample 0
 being the oldest. When ``adc_valid`` is low at edge e, all sixteen samples of
 x(e) are replaced by 0 and the word is marked invalid, so that no invalid or
-unknown value reaches a decision, the error or an output.
+unknown value reaches a decision, the error or an output. The input registers
+also load while a table access holds the slot clock open; span 0 after a
+start uses only words taken from the start on.
 
 Each cycle one span of 16 samples is placed. The span of index j is cut from a
 32-sample history H_j, which holds two consecutive input words:
@@ -139,7 +141,9 @@ computed exactly in 12 bits. For k = 0 and 1 the earlier decisions are the two
 decisions carried from the previous span, which are those of its last two
 placed slots, d_(n-1) and d_(n-2). The data-valid flag of the last placed slot,
 dv_(n-1), is carried with them. Decisions of slots holding invalid data are
-computed like the others (their samples are 0) and are carried on.
+computed like the others, from windows in which the invalid word's samples
+are 0, and are carried on. Slots beyond n_j have no defined result and are
+masked everywhere.
 Span 0 after a start sees carried decisions and a carried valid flag of 0.
 
 2.6 Phase detector and error
@@ -337,6 +341,8 @@ Instance                   Macro                 Size (um)         Use
 u_slot[k].u_core.u_table  fakeram7_128x64       16.72 x 21.60     coefficient table, slot k
 u_capture.u_bank<b>        fakeram_256x64        16.72 x 42.00     capture bank b (0, 1)
 =========================  ====================  ================  =========================
+
+The wrapper instances above hold the macro as ``u_ram``.
 
 Each macro sits behind a wrapper (``cdr_table_ram``, ``cdr_capture_ram``).
 The kit ships only an empty stub of ``fakeram7_128x64``, so the project has
