@@ -216,8 +216,7 @@ foreach chain $chains {
 # Scan enable tree
 # -----------------------------------------------------------------------------
 # scan_en drives one buffer per chain, each of which drives leaf buffers of
-# 24 neighbouring flip-flops in chain order. The clock gates' test enables
-# stay on the port net.
+# 24 neighbouring flip-flops in chain order.
 set scan_enable [port_net scan_en]
 set vt          [lindex [split [[[lindex $flops 0 0] getMaster] getName] _] end]
 set trunk_cell  [$db findMaster BUFx6f_ASAP7_75t_$vt]
@@ -263,7 +262,27 @@ foreach chain $chains {
   }
   incr index
 }
-puts "Scan enable: [llength $chains] chain buffers and $leaves leaf buffers."
+
+# The clock gates' test enables get a buffer of their own, so that the port
+# drives buffers alone.
+set gate_pins {}
+foreach pin [$scan_enable getITerms] {
+  if {![string match scan_en_chain* [[$pin getInst] getName]]} {
+    lappend gate_pins $pin
+  }
+}
+if {[llength $gate_pins] > 0} {
+  set gate_net [odb::dbNet_create $block scan_en_gates]
+  foreach pin $gate_pins {
+    $pin disconnect
+  }
+  place_buffer $leaf_cell scan_en_gates_buffer $scan_enable $gate_net \
+    [lmap pin $gate_pins {$pin getInst}]
+  foreach pin $gate_pins {
+    $pin connect $gate_net
+  }
+}
+puts "Scan enable: [llength $chains] chain buffers, $leaves leaf buffers and [llength $gate_pins] other loads behind one buffer."
 
 # Supplies of the new buffers
 global_connect
