@@ -121,7 +121,8 @@ foreach inst [$block getInsts] {
     if {$orient eq "MY" && abs($lly - $core_lly) <= $edge_tolerance && $llx >= $east_third && $placed} {
       pass "capture bank $bank in MY, flush with the south core edge in the east third"
     } else {
-      fail "capture bank $bank: $orient at [format "%.3f %.3f" $llx $lly], east third from [format %.3f $east_third]"
+      fail "capture bank $bank: $orient, [format %.3f [expr {abs($lly - $core_lly)}]] um from the south core edge,\
+ west edge at [format %.3f $llx] with the east third from [format %.3f $east_third]"
     }
   } else {
     fail "macro $name ($master) is not a slot table or capture bank"
@@ -302,7 +303,7 @@ if {$stage ne "floorplan"} {
   if {[llength $misplaced] == 0} {
     pass "$checked signal pins on their sides and spans"
   } else {
-    fail "[llength $misplaced] pins off their side: [lrange $misplaced 0 9]"
+    fail "pins off their side ([llength $misplaced]): [lrange $misplaced 0 9]"
   }
 }
 
