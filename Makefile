@@ -25,6 +25,8 @@ BENCH_CHECKS   ?= lock,design,bench
 include tools/synth.mk
 ifneq ($(wildcard tools/layout.mk),)
 include tools/layout.mk
+all: place
+clean: layout-clean
 endif
 
 all: synth eqcheck
