@@ -48,7 +48,7 @@ set_timing_derate -late  -cell_delay 1.10 [get_lib_cells {*/fakeram7_128x64 */fa
 # ==========================================================================
 
 # Port delays count from the mean clock arrival at the registers. Once the
-# clock tree is built, the helper names a register that arrives at that mean.
+# clock tree is built, at_mean_arrival names a register that arrives at that mean.
 source /opt/signoff/sdc.tcl
 set core_reference [at_mean_arrival clk]
 
