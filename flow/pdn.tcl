@@ -23,55 +23,53 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.120 -spacing 0.072 -pitch 5.4 -offset 0.300
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 
-# M7 straps alternate VDD and VSS every 2.7 um. Those whose pair crosses a
-# macro column are widened, because every macro sits at the north or south
-# end of the pins and draws its current from there.
-set block     [ord::get_db_block]
-set dbu       [$block getDbUnitsPerMicron]
-set core      [$block getCoreArea]
-set core_llx  [expr {double([$core xMin]) / $dbu}]
-set core_urx  [expr {double([$core xMax]) / $dbu}]
-set m7_pitch  5.4
-set m7_offset 1.35
-set narrow    0.288
-set wide      0.544
+# M7 straps alternate VDD and VSS every 2.7 um. Every macro sits at the
+# north or south end of these pins and draws its current from there, so each
+# macro column gets a second pair in every pitch, which doubles the M7 metal
+# over it. The straps stay 0.288 um wide because a V6 cut must span the
+# whole width of its M7 strap, and the kit has that bar via at 0.288 um only.
+set block      [ord::get_db_block]
+set dbu        [$block getDbUnitsPerMicron]
+set core       [$block getCoreArea]
+set core_llx   [expr {double([$core xMin]) / $dbu}]
+set core_urx   [expr {double([$core xMax]) / $dbu}]
+set m7_pitch   5.4
+set m7_offset  1.2
+set m7_width   0.288
+set m7_spacing [expr {$m7_pitch / 2.0 - $m7_width}]
 
-set macro_columns {}
+add_pdn_stripe -grid core -layer M7 -width $m7_width -spacing $m7_spacing \
+  -pitch $m7_pitch -offset $m7_offset
+
+# Macro columns, with those that share an x range merged
+set columns {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
     set box [$inst getBBox]
-    lappend macro_columns [list [expr {double([$box xMin]) / $dbu}] [expr {double([$box xMax]) / $dbu}]]
+    lappend columns [list [expr {double([$box xMin]) / $dbu}] [expr {double([$box xMax]) / $dbu}]]
   }
 }
-
-proc pair_width {left right columns narrow wide} {
-  foreach column $columns {
-    lassign $column low high
-    if {$right > $low && $left < $high} {
-      return $wide
-    }
-  }
-  return $narrow
-}
-
-# Consecutive pairs of one width form a run, and each run is one stripe set.
-set runs {}
-for {set center [expr {$core_llx + $m7_offset}]} \
-    {$center + $m7_pitch / 2.0 + $wide / 2.0 < $core_urx} \
-    {set center [expr {$center + $m7_pitch}]} {
-  set width [pair_width [expr {$center - $wide / 2.0}] [expr {$center + $m7_pitch / 2.0 + $wide / 2.0}] \
-    $macro_columns $narrow $wide]
-  if {[llength $runs] > 0 && [lindex $runs end 0] == $width} {
-    lset runs end 2 [expr {[lindex $runs end 2] + 1}]
+set merged {}
+foreach column [lsort -real -index 0 $columns] {
+  lassign $column low high
+  if {[llength $merged] > 0 && $low <= [lindex $merged end 1]} {
+    lset merged end 1 [expr {max($high, [lindex $merged end 1])}]
   } else {
-    lappend runs [list $width $center 1]
+    lappend merged [list $low $high]
   }
 }
 
-foreach run $runs {
-  lassign $run width center count
-  add_pdn_stripe -grid core -layer M7 -width $width -spacing [expr {$m7_pitch / 2.0 - $width}] \
-    -pitch $m7_pitch -offset [expr {$center - $width / 2.0 - $core_llx}] -number_of_straps $count
+# The added pairs sit halfway between the regular ones, VSS first.
+foreach column $merged {
+  lassign $column low high
+  set first [expr {int(ceil(($low - $core_llx - $m7_offset - $m7_pitch / 4.0) / $m7_pitch))}]
+  set last  [expr {int(floor(($high - $core_llx - $m7_offset - 3.0 * $m7_pitch / 4.0 - $m7_width) / $m7_pitch))}]
+  if {$last < $first} {
+    continue
+  }
+  add_pdn_stripe -grid core -layer M7 -width $m7_width -spacing $m7_spacing \
+    -pitch $m7_pitch -offset [expr {$m7_offset + $m7_pitch / 4.0 + $first * $m7_pitch}] \
+    -number_of_straps [expr {$last - $first + 1}] -starts_with GROUND
 }
 
 # V5 and V6 cuts are spaced for the kit's rules (33 nm and 45 nm), which are
