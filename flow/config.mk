@@ -81,7 +81,7 @@ export IO_PLACER_V                        = M5
 export PLACE_PINS_ARGS                    = -min_distance 0.4 -corner_avoidance 5
 
 # The placer packs cells a quarter of the way from the even spread to full
-# density, which left the most slack of the settings tried.
+# density, so that they cover the core instead of a cluster at 60%.
 export PLACE_DENSITY_LB_ADDON             = 0.25
 export GPL_TIMING_DRIVEN                  = 1
 export GPL_ROUTABILITY_DRIVEN             = 1
