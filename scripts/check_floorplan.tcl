@@ -233,6 +233,28 @@ foreach net_name {VDD VSS} {
   } else {
     fail "$net_name: $high_shapes grid shapes above $top_signal_layer, pins on {$pin_layers}"
   }
+
+  set grid_args [expr {$stage eq "floorplan" ? "-floorplanning" : ""}]
+  if {[catch {check_power_grid -net $net_name {*}$grid_args} joined] || !$joined} {
+    fail "$net_name grid has shapes that are not joined"
+  } else {
+    pass "$net_name grid is joined"
+  }
+}
+
+# Every cell's supply pins are on the supply nets.
+set open_supplies {}
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+      lappend open_supplies "[$inst getName]/[[$iterm getMTerm] getName]"
+    }
+  }
+}
+if {[llength $open_supplies] == 0} {
+  pass "every supply pin of every cell is connected"
+} else {
+  fail "supply pins left open ([llength $open_supplies]): [lrange $open_supplies 0 4]"
 }
 
 # -----------------------------------------------------------------------------
