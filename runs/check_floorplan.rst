@@ -33,6 +33,8 @@ scan                   every flip-flop a scan flip-flop, 8 chains from
                        buffers of 32 loads at most (placed design)
 layers                 signal routing within M1 to M7, the grid at most
                        to M7 with its pins on M7
+supplies               both grids joined, every supply pin of every cell
+                       connected
 =====================  ====================================================
 
 2 Passing run
@@ -107,4 +109,27 @@ macros now cover, and make stopped with an error:
    check_floorplan: 7 failed at stage place
    make: *** [tools/layout.mk:80: check-place] Error 2
 
-The utilization bound at the floorplan was not tried on a bad input.
+The supply items came with commit 5a97edb. A second copy of the placed design
+of commit 0df25d5, in which one flip-flop's VDD pin was cut, failed on them
+alone:
+
+::
+
+   [[$block findInst {u_nco.phase_q[29]$_DFF_P_}] findITerm VDD] disconnect
+
+   make check-place CHECK_DESIGN=3_place_bad2.odb
+
+   FAIL  supply pins left open (1): {u_nco.phase_q\[29\]$_DFF_P_/VDD}
+   check_floorplan: 1 failed at stage place
+
+A floorplan made with the flow's utilization set to 40% on the command line
+failed the bound, which the check holds on its own:
+
+::
+
+   make floorplan LAYOUT_WORK=build/flow/util40 CORE_UTILIZATION=40
+
+   Floorplan: cells 4037.6 um2, macros 4293.7 um2, core 158.11 x 131.76 um, utilization 39.99%
+   FAIL  utilization 39.99% (cells 4037.6 um2, macros 4293.7 um2) at the floorplan, against 46.0 +/- 1.0
+   check_floorplan: 1 failed at stage floorplan
+   make: *** [tools/layout.mk:55: floorplan] Error 2
