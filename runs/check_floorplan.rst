@@ -40,6 +40,10 @@ supplies               both grids joined, every supply pin of every cell
 2 Passing run
 =============
 
+Every make command below was also given ``LAYOUT_NETLIST``, which named a
+netlist synthesized into the flow's build folder by the project's synthesis
+script from the RTL of the same commit.
+
 On the placed design of commit 6e4956d every item passed. Some of the lines:
 
 ::
