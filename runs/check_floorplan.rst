@@ -44,26 +44,26 @@ Every make command below was also given ``LAYOUT_NETLIST``, which named a
 netlist synthesized into the flow's build folder by the project's synthesis
 script from the RTL of the same commit.
 
-On the placed design of commit 6e4956d every item passed. Some of the lines:
+On the placed design of commit 0df25d5 every item passed. Some of the lines:
 
 ::
 
    pass  core 147.74 x 123.12 um, aspect 1.200:1, long side west to east
-   pass  utilization 46.62% (cells 4185.7 um2, macros 4293.7 um2) after placement, not bounded
+   pass  utilization 46.72% (cells 4204.9 um2, macros 4293.7 um2) after placement, not bounded
    pass  no row or cell within 2.0 um of a macro
    pass  431 signal pins on their sides and spans
    pass  chain 7: 122 pclk flip-flops from scan_in[7] to scan_out[7]
-   pass  scan_en reaches 5207 SE pins by a buffer tree, at most 24 pins a net
+   pass  scan_en reaches 5247 SE pins by a buffer tree, at most 24 pins a net
    check_floorplan: all passed at stage place
 
-At the floorplan of the same run the utilization was 45.73%.
+At the floorplan of the same run the utilization was 45.80%.
 
 3 Seen failure
 ==============
 
 A bad copy of the same placed design was made in the layout tool. Slot
 table 2 was turned to MY, capture bank 1 was lifted 4.32 um off the south
-edge, the first flip-flop of chain 3 lost its scan input, and the pin of
+edge, a flip-flop of chain 3 lost its scan input, and the pin of
 ``adc_data[0]`` was moved to the east edge at the same height:
 
 ::
@@ -105,11 +105,11 @@ macros now cover, and make stopped with an error:
 
    FAIL  capture bank 1: MY, 4.320 um from the south core edge, west edge at 126.252 with the east third from 100.656
    FAIL  slot table 2: MY, 0.000 um from the north core edge, status FIRM
-   FAIL  104 rows and 462 cells within 2.0 um of a macro
+   FAIL  104 rows and 479 cells within 2.0 um of a macro
    FAIL  signal routing on M2 to M8, beyond M1 to M7
-   FAIL  pins off their side (1): {adc_data[0] (east 72.01)}
-   FAIL  chain 3 ends at 0 scan loads after scan_in
-   FAIL  4480 of 5207 scan flip-flops are on a chain
+   FAIL  pins off their side (1): {adc_data[0] (east 68.99)}
+   FAIL  chain 3 ends at 0 scan loads after u_slot\[6\].u_core.word_s1\[2\]$_DFF_P_
+   FAIL  4544 of 5247 scan flip-flops are on a chain
    check_floorplan: 7 failed at stage place
    make: *** [tools/layout.mk:80: check-place] Error 2
 
