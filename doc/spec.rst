@@ -473,6 +473,11 @@ draws 44% of the current, so the integration notes require M8 straps at most
 drop is checked twice, the second time with the M8 straps shifted by half
 their pitch.
 
+The M7 straps run north to south, 0.288 um wide, alternating VDD and VSS every
+2.7 um, and they are twice as dense over the macro columns. They are not made
+wider there, because a V6 cut must span the whole width of its M7 strap and the
+kit's bar via fits a 0.288 um strap only.
+
 10 Budgets
 ==========
 
@@ -492,6 +497,7 @@ ADC input                         400 ps after the mean clock arrival
 east outputs                      450 ps before the next edge
 capture and trigger               550 ps
 APB                               4.0 ns of the 10 ns ``pclk`` period
+scan ports (shift mode)           4.0 ns of the 10 ns shift period
 clock insertion, skew             300 ps, 30 ps
 macro input hold margin           50 ps
 ================================  ===================================================

@@ -29,6 +29,13 @@ model = ["tb/macros/fakeram7_128x64.v"]
 name  = "fakeram_256x64"
 model = ["tb/macros/fakeram_256x64.v"]
 
+# Scan ports in shift mode, which the specification's port limits leave open
+[[timing.port]]
+name      = ["scan_in*", "scan_out*"]
+modes     = ["shift"]
+input_ns  = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
 # Scan
 [[inserted]]
 hold   = { scan_en = 0 }
