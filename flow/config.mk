@@ -15,9 +15,10 @@ export PLATFORM                           = asap7
 export SYNTH_NETLIST_FILES               ?= $(PROJECT_ROOT)/build/synth/usedom_cdr.v
 export SDC_FILE                          ?= $(PROJECT_ROOT)/constraints/usedom_cdr_func.sdc
 
-# The flow unsets SDC_FILE after synthesis, so the clock-tree hook reads it
-# under this name.
+# The flow unsets SDC_FILE after synthesis, so the hooks from the clock tree
+# on read it under this name, and the shift mode's beside it.
 export CDR_SDC_FILE                       = $(SDC_FILE)
+export CDR_SHIFT_SDC_FILE                 = $(PROJECT_ROOT)/constraints/usedom_cdr_shift.sdc
 
 # -----------------------------------------------------------------------------
 # Cells, macros and corners
@@ -103,4 +104,15 @@ export HOLD_SLACK_MARGIN                  = 10
 # constraints can name only once the tree exists: post_cts.tcl reads them
 # again and repairs then.
 export SKIP_CTS_REPAIR_TIMING             = 1
+export PRE_CTS_TCL                        = $(FLOW_DIR)/cts.tcl
 export POST_CTS_TCL                       = $(FLOW_DIR)/post_cts.tcl
+
+# Skew is bounded, since the tree builder otherwise spends it on timing, and
+# the root gates are never copied.
+export CTS_ARGS                           = -max_skew 20 -no_gate_clones
+
+# -----------------------------------------------------------------------------
+# Routing
+# -----------------------------------------------------------------------------
+export PRE_GLOBAL_ROUTE_TCL               = $(FLOW_DIR)/modes.tcl
+export POST_GLOBAL_ROUTE_TCL              = $(FLOW_DIR)/global_route.tcl
