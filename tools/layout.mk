@@ -1,17 +1,29 @@
 # =============================================================================
-# layout.mk : floorplan and placement targets
+# layout.mk : floorplan to GDS targets
 # =============================================================================
 
 LAYOUT_NETLIST ?= build/synth/usedom_cdr.v
 LAYOUT_SDC     ?= constraints/usedom_cdr_func.sdc
 LAYOUT_WORK    ?= build/flow
-LAYOUT_THREADS ?= 6
+LAYOUT_THREADS ?= 8
 
 LAYOUT_RESULTS := $(abspath $(LAYOUT_WORK))/results/asap7/usedom_cdr/base
 LAYOUT_REPORTS := $(abspath $(LAYOUT_WORK))/reports/asap7/usedom_cdr/base
+LAYOUT_LOGS    := $(abspath $(LAYOUT_WORK))/logs/asap7/usedom_cdr/base
 PLACED_DEF     := $(abspath $(LAYOUT_WORK))/usedom_cdr.placed.def
 PLACED_FULL    := $(abspath $(LAYOUT_WORK))/usedom_cdr.placed.png
 PLACED_IMAGE   := $(abspath runs/placed.png)
+
+CTS_DEF        := $(abspath $(LAYOUT_WORK))/usedom_cdr.cts.def
+GRT_DEF        := $(abspath $(LAYOUT_WORK))/usedom_cdr.grt.def
+ROUTED_DEF     := $(abspath $(LAYOUT_WORK))/usedom_cdr.route.def
+FINAL_DIR      := $(abspath $(LAYOUT_WORK))/final
+FINAL_DEF      := $(FINAL_DIR)/usedom_cdr.def
+FINAL_GDS      := $(FINAL_DIR)/usedom_cdr.gds
+ROUTED_FULL    := $(abspath $(LAYOUT_WORK))/usedom_cdr.routed.png
+ROUTED_IMAGE   := $(abspath runs/routed.png)
+CONGESTION_FULL  := $(abspath $(LAYOUT_WORK))/usedom_cdr.congestion.png
+CONGESTION_IMAGE := $(abspath runs/congestion.png)
 
 LAYPNR   := $(shell command -v laypnr)
 OPENROAD := $(shell command -v openroad)
@@ -28,12 +40,26 @@ LAYOUT_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	-o $(LAYOUT_RESULTS)/1_2_yosys.v \
 	-o $(LAYOUT_RESULTS)/1_2_yosys.sdc
 
-.PHONY: floorplan place check-floorplan check-place layout-clean
+.PHONY: floorplan place cts grt route final check-floorplan check-place \
+	check-clock layout-clean
 
 CHECK_FLOORPLAN = $(LAYOUT_FLOW) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl \
 	CHECK_STAGE=floorplan RUN_LOG_NAME_STEM=check_floorplan
 CHECK_PLACE = $(LAYOUT_FLOW) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl \
 	CHECK_STAGE=place RUN_LOG_NAME_STEM=check_place
+
+STAGE_REPORT = $(LAYOUT_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/stage_report.tcl
+CHECK_CLOCK  = $(LAYOUT_FLOW) run RUN_SCRIPT=$(CURDIR)/scripts/clock_report.tcl
+
+# Pictures are drawn large, since cells narrower than a pixel vanish, and
+# then shrunk for the run records.
+define shrink_image
+	if command -v convert >/dev/null; then \
+		convert $(1) -resize 560x -colors 16 -strip $(2); \
+	else \
+		cp $(1) $(2); \
+	fi
+endef
 
 # -----------------------------------------------------------------------------
 # Inputs
@@ -67,18 +93,70 @@ place: floorplan
 	QT_QPA_PLATFORM=offscreen $(LAYOUT_FLOW) run OPENROAD_EXE=$(OPENROAD) \
 		RUN_SCRIPT=$(CURDIR)/flow/save_image.tcl IMAGE_DEF=$(PLACED_DEF) \
 		IMAGE_FILE=$(PLACED_FULL) IMAGE_WIDTH=800 RUN_LOG_NAME_STEM=placed_image
-	# Cells vanish when narrower than a pixel, so the picture is drawn large
-	# and then shrunk for the run records.
-	if command -v convert >/dev/null; then \
-		convert $(PLACED_FULL) -resize 560x -colors 16 -strip $(PLACED_IMAGE); \
-	else \
-		cp $(PLACED_FULL) $(PLACED_IMAGE); \
-	fi
+	$(call shrink_image,$(PLACED_FULL),$(PLACED_IMAGE))
 	$(CHECK_PLACE)
 
 check-place:
 	$(CHECK_PLACE)
 
+# -----------------------------------------------------------------------------
+# Stages from the placed design on
+# -----------------------------------------------------------------------------
+# Each stage keeps its database and a DEF, and runs again only when its input
+# or its own scripts change. A change of the flow settings or the placement
+# scripts takes the run back to the floorplan.
+$(LAYOUT_RESULTS)/3_place.odb: $(LAYOUT_NETLIST) $(LAYOUT_SDC) flow/config.mk \
+		flow/floorplan.tcl flow/pdn.tcl flow/pins.tcl flow/scan_swap.tcl \
+		flow/scan_stitch.tcl
+	$(MAKE) --no-print-directory place
+
+# Clock tree: root gates at the center, macros on the register tree, repair
+$(LAYOUT_RESULTS)/4_cts.odb: $(LAYOUT_RESULTS)/3_place.odb flow/cts.tcl \
+		flow/post_cts.tcl flow/modes.tcl constraints/usedom_cdr_shift.sdc
+	$(LAYOUT_FLOW) do-cts
+	$(STAGE_REPORT) REPORT_STAGE=4_cts REPORT_ODB=4_cts.odb REPORT_SDC=4_cts.sdc \
+		REPORT_DEF=$(CTS_DEF) RUN_LOG_NAME_STEM=4_cts_report
+	$(CHECK_CLOCK) CLOCK_DESIGN=4_cts.odb RUN_LOG_NAME_STEM=4_cts_clock
+
+# Global route, with repair, and the gate to detailed routing
+$(LAYOUT_RESULTS)/5_1_grt.odb: $(LAYOUT_RESULTS)/4_cts.odb flow/global_route.tcl \
+		flow/stage_report.tcl
+	$(LAYOUT_FLOW) do-5_1_grt REPORT_DEF=$(GRT_DEF)
+	QT_QPA_PLATFORM=offscreen $(LAYOUT_FLOW) run OPENROAD_EXE=$(OPENROAD) \
+		RUN_SCRIPT=$(CURDIR)/flow/congestion_image.tcl IMAGE_DEF=$(GRT_DEF) \
+		IMAGE_FILE=$(CONGESTION_FULL) IMAGE_WIDTH=800 RUN_LOG_NAME_STEM=congestion_image
+	$(call shrink_image,$(CONGESTION_FULL),$(CONGESTION_IMAGE))
+
+# Detailed route with antenna repair, then fill cells
+$(LAYOUT_RESULTS)/5_route.odb: $(LAYOUT_RESULTS)/5_1_grt.odb
+	$(LAYOUT_FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(STAGE_REPORT) REPORT_STAGE=5_route REPORT_ODB=5_route.odb REPORT_SDC=5_route.sdc \
+		REPORT_DEF=$(ROUTED_DEF) RUN_LOG_NAME_STEM=5_route_report
+
+# Final database, DEF and GDS for sign-off
+$(FINAL_GDS): $(LAYOUT_RESULTS)/5_route.odb
+	$(LAYOUT_FLOW) do-finish
+	$(LAYOUT_FLOW) do-gds
+	mkdir -p $(FINAL_DIR)
+	cp $(LAYOUT_RESULTS)/6_final.def $(FINAL_DEF)
+	cp $(LAYOUT_RESULTS)/6_final.gds $(FINAL_GDS)
+	$(STAGE_REPORT) REPORT_STAGE=6_final REPORT_ODB=6_final.odb REPORT_SDC=6_final.sdc \
+		REPORT_DEF= RUN_LOG_NAME_STEM=6_final_report
+	$(CHECK_CLOCK) CLOCK_DESIGN=6_final.odb RUN_LOG_NAME_STEM=6_final_clock
+	QT_QPA_PLATFORM=offscreen $(LAYOUT_FLOW) run OPENROAD_EXE=$(OPENROAD) \
+		RUN_SCRIPT=$(CURDIR)/flow/save_image.tcl IMAGE_DEF=$(FINAL_DEF) \
+		IMAGE_FILE=$(ROUTED_FULL) IMAGE_WIDTH=800 RUN_LOG_NAME_STEM=routed_image
+	$(call shrink_image,$(ROUTED_FULL),$(ROUTED_IMAGE))
+
+cts: $(LAYOUT_RESULTS)/4_cts.odb
+grt: $(LAYOUT_RESULTS)/5_1_grt.odb
+route: $(LAYOUT_RESULTS)/5_route.odb
+final: $(FINAL_GDS)
+
+check-clock:
+	$(CHECK_CLOCK) CLOCK_DESIGN=$(or $(CLOCK_DESIGN),6_final.odb) RUN_LOG_NAME_STEM=check_clock
+
 layout-clean:
 	rm -rf $(LAYOUT_WORK)/results $(LAYOUT_WORK)/logs $(LAYOUT_WORK)/reports $(LAYOUT_WORK)/objects
-	rm -f $(PLACED_DEF)
+	rm -rf $(FINAL_DIR)
+	rm -f $(PLACED_DEF) $(CTS_DEF) $(GRT_DEF) $(ROUTED_DEF)
