@@ -1,0 +1,72 @@
+# =============================================================================
+# idle_power.tcl : standard-cell power, idle against full load
+# =============================================================================
+
+set ratio_limit_pct  15.0
+set coverage_min_pct 95.0
+
+foreach lef $::env(LEF_FILES) {
+  read_lef $lef
+}
+foreach lib $::env(LIB_FILES) {
+  read_liberty $lib
+}
+read_def $::env(DEF_FILE)
+read_sdc $::env(SDC_FILE)
+
+# Parasitics: extracted where a SPEF is given, else estimated from placement
+if {$::env(SPEF_FILE) ne ""} {
+  read_spef $::env(SPEF_FILE)
+  set parasitics "extracted ($::env(SPEF_FILE))"
+} else {
+  source $::env(RC_FILE)
+  estimate_parasitics -placement
+  set parasitics "estimated from placement"
+}
+
+# -----------------------------------------------------------------------------
+# Windows
+# -----------------------------------------------------------------------------
+# design_power gives internal, switching, leakage and total for the design,
+# then for the sequential, combinational, clock, macro and pad groups.
+set failures 0
+foreach window {load idle} vcd [list $::env(LOAD_VCD) $::env(IDLE_VCD)] {
+  read_vcd -scope $::env(VCD_SCOPE) $vcd
+  sta::redirect_string_begin
+  report_activity_annotation
+  set annotation [sta::redirect_string_end]
+  regexp -line {^vcd\s+(\d+)} $annotation -> annotated
+  regexp -line {^unannotated\s+(\d+)} $annotation -> unannotated
+  set pins     [expr {$annotated + $unannotated}]
+  set coverage [expr {100.0 * $annotated / $pins}]
+
+  puts "\n$window window: $vcd"
+  report_power -digits 4
+  set groups [sta::design_power [sta::cmd_scene]]
+  set total  [lindex $groups 3]
+  set macro  [lindex $groups 19]
+  set pad    [lindex $groups 23]
+  set cells($window) [expr {($total - $macro - $pad) * 1e3}]
+  puts [format "%s: standard cells %.3f mW, macros %.3f mW, %.1f%% of %d pins annotated" \
+    $window $cells($window) [expr {$macro * 1e3}] $coverage $pins]
+  if {$coverage < $coverage_min_pct} {
+    puts [format "ERROR: only %.1f%% of the pins have activity from the %s window" $coverage $window]
+    incr failures
+  }
+}
+
+# -----------------------------------------------------------------------------
+# Ratio
+# -----------------------------------------------------------------------------
+set ratio [expr {100.0 * $cells(idle) / $cells(load)}]
+puts ""
+puts "parasitics             $parasitics"
+puts [format "full load              %8.3f mW" $cells(load)]
+puts [format "idle                   %8.3f mW" $cells(idle)]
+puts [format "idle_power_ratio       %8.1f %%  (limit %.0f%%)" $ratio $ratio_limit_pct]
+
+if {$failures > 0 || $ratio > $ratio_limit_pct} {
+  puts "IDLE POWER FAIL"
+  exit 1
+}
+puts "IDLE POWER PASS"

@@ -1,0 +1,101 @@
+# =============================================================================
+# scan_chains.tcl : length and polarity of each scan chain
+# =============================================================================
+
+foreach lef $::env(LEF_FILES) {
+  read_lef $lef
+}
+read_def $::env(DEF_FILE)
+
+set block  [ord::get_db_block]
+set chains 8
+
+# -----------------------------------------------------------------------------
+# Trace
+# -----------------------------------------------------------------------------
+# Each chain is followed backwards from its scan_out, through the QN and SI
+# pins of the scan flip-flops and through any buffer or inverter that repair
+# put on the way. Every SDFH inverts, since it has only QN.
+proc trace_chain {index} {
+  set block [ord::get_db_block]
+  set net [[$block findBTerm "scan_out\[$index\]"] getNet]
+  set flops 0
+  set inverters 0
+  while {$net ne "NULL" && $flops < 100000} {
+    foreach term [$net getBTerms] {
+      if {[$term getIoType] eq "INPUT"} {
+        if {[$term getName] eq "scan_in\[$index\]"} {
+          return [list $flops $inverters ""]
+        }
+        return [list $flops $inverters "reaches the port [$term getName]"]
+      }
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq ""} {
+      return [list $flops $inverters "net [$net getName] has no driver"]
+    }
+    set inst [$driver getInst]
+    set cell [[$inst getMaster] getName]
+    set pin  [[$driver getMTerm] getName]
+    if {[string match SDF* $cell] && $pin eq "QN"} {
+      incr flops
+      set net [[$inst findITerm SI] getNet]
+    } elseif {[regexp {^(BUF|HB)} $cell]} {
+      set net [[$inst findITerm A] getNet]
+    } elseif {[string match INV* $cell]} {
+      incr inverters
+      set net [[$inst findITerm A] getNet]
+    } else {
+      return [list $flops $inverters "meets [$inst getName] ($cell/$pin)"]
+    }
+  }
+  return [list $flops $inverters "SI pin left open"]
+}
+
+set scan_flops 0
+foreach inst [$block getInsts] {
+  if {[string match SDF* [[$inst getMaster] getName]]} {
+    incr scan_flops
+  }
+}
+
+# -----------------------------------------------------------------------------
+# Report
+# -----------------------------------------------------------------------------
+set failures 0
+set chained  0
+set plusargs {}
+puts "chain  flip-flops  inverters  scan_out"
+for {set index 0} {$index < $chains} {incr index} {
+  lassign [trace_chain $index] flops inverters fault
+  set invert [expr {($flops + $inverters) % 2}]
+  if {$fault ne ""} {
+    incr failures
+    puts [format "%5d  %10d  %9d  broken: %s" $index $flops $inverters $fault]
+  } else {
+    puts [format "%5d  %10d  %9d  %s" $index $flops $inverters \
+      [expr {$invert ? "inverted" : "true"}]]
+  }
+  incr chained $flops
+  lappend plusargs "+chain${index}_length=$flops" "+chain${index}_invert=$invert"
+}
+
+if {$chained != $scan_flops} {
+  incr failures
+  puts "$chained of $scan_flops scan flip-flops are on a chain"
+}
+
+set file [open $::env(CHAINS_FILE) w]
+puts $file [join $plusargs "\n"]
+close $file
+
+if {$failures > 0} {
+  puts "SCAN CHAINS FAIL"
+  exit 1
+}
+puts "SCAN CHAINS PASS: $chained flip-flops on $chains chains"
