@@ -1,0 +1,61 @@
+# ==========================================================================
+# checks.mk : poppy runs of the own sign-off checks
+# ==========================================================================
+
+POPPY         := poppy sim --timescale 1ns/1ps --threads $(CHECK_THREADS) --seed 1
+CELL_MODELS   := $(addprefix $(CHECKS_WORK)/cells/,primitives.v cells_R.v cells_L.v cells_SL.v)
+MACRO_MODELS  := $(sort $(wildcard tb/macros/*.v))
+DESIGN_FILES  := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+BENCH_FILES   := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
+BENCH_INCLUDE := $(addprefix -I,$(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["inc"]))'))
+
+# The netlist runs from X with the kit's cell models and no timing.
+NETLIST_RUN   := $(POPPY) -nospecify $(CELL_MODELS) $(MACRO_MODELS) $(CHECKS_WORK)/usedom_cdr.v
+RTL_RUN       := $(POPPY) $(CELL_MODELS) $(MACRO_MODELS) $(DESIGN_FILES)
+
+WINDOW_ARGS    = sed -n -E 's/^FIGURE ((load|idle)_(start|end)_ns) (.*)$$/+\1=\4/p' $(1)
+
+.PHONY: scan-shift reset-x reset-x-rtl reset-x-netlist
+
+# ==========================================================================
+# Scan shift through every chain
+# ==========================================================================
+
+scan-shift: $(CELL_MODELS) $(CHECKS_WORK)/usedom_cdr.v $(CHECKS_WORK)/chains.f
+	$(NETLIST_RUN) scripts/scan_shift_tb.sv -f $(CHECKS_WORK)/chains.f \
+		--top scan_shift_tb 2>&1 | tee $(CHECKS_WORK)/scan_shift.log
+
+# ==========================================================================
+# Four-state reset check, RTL and final netlist
+# ==========================================================================
+
+reset-x: reset-x-rtl reset-x-netlist
+
+reset-x-rtl: $(CELL_MODELS)
+	@mkdir -p $(CHECKS_WORK)
+	$(RTL_RUN) scripts/reset_x_tb.sv --top reset_x_tb 2>&1 | tee $(CHECKS_WORK)/reset_x_rtl.log
+
+reset-x-netlist: $(CELL_MODELS) $(CHECKS_WORK)/usedom_cdr.v
+	$(NETLIST_RUN) scripts/reset_x_tb.sv --top reset_x_tb 2>&1 | tee $(CHECKS_WORK)/reset_x_netlist.log
+
+# ==========================================================================
+# Workload activity for the idle power
+# ==========================================================================
+
+# The RTL run gives the windows, and the netlist run dumps them. Both must
+# print the same window times, or the dump does not match the windows.
+$(CHECKS_WORK)/windows.f: $(CELL_MODELS) $(DESIGN_FILES) $(BENCH_FILES)
+	$(RTL_RUN) $(BENCH_INCLUDE) $(BENCH_FILES) --top usedom_cdr_tb +test=workload \
+		> $(CHECKS_WORK)/workload_rtl.log 2>&1
+	grep -q '^BENCH PASS' $(CHECKS_WORK)/workload_rtl.log
+	$(call WINDOW_ARGS,$(CHECKS_WORK)/workload_rtl.log) > $@.new
+	test $$(wc -l < $@.new) -eq 4
+	mv $@.new $@
+
+$(CHECKS_WORK)/workload.vcd: $(CELL_MODELS) $(CHECKS_WORK)/usedom_cdr.v $(CHECKS_WORK)/windows.f \
+		$(BENCH_FILES) scripts/power_window.sv
+	$(NETLIST_RUN) $(BENCH_INCLUDE) $(BENCH_FILES) scripts/power_window.sv --top power_window \
+		+test=workload -f $(CHECKS_WORK)/windows.f +dump=$@ \
+		> $(CHECKS_WORK)/workload_netlist.log 2>&1
+	grep -q '^BENCH PASS' $(CHECKS_WORK)/workload_netlist.log
+	$(call WINDOW_ARGS,$(CHECKS_WORK)/workload_netlist.log) | cmp - $(CHECKS_WORK)/windows.f
