@@ -1,9 +1,15 @@
 # ==========================================================================
 # usedom_cdr.toml : sign-off configuration of the engine
 # ==========================================================================
-include = "signoff/usedom_cdr.limits.toml"
+include = ["signoff/usedom_cdr.limits.toml", "signoff/usedom_cdr.ir_$straps.toml"]
+name = "usedom_cdr-$straps"
 design = "design.json"
 patience = 3
+
+# IR feed points where the chip's M8 straps cross the M7 supply pins, aligned
+# with the block (default) or shifted by half their pitch (-D straps=shifted)
+[vars]
+straps = "aligned"
 
 # Build results
 [files]
