@@ -50,8 +50,88 @@ LAYOUT_CHECKS  ?= slack,electrical,clocks,placement,routing,antenna
 signoff-layout: final
 	signoff run $(SIGNOFF_CONFIG) --only $(LAYOUT_CHECKS) --out build/signoff-layout
 
+# Full sign-off: the configuration as built, the IR drop again with the chip's
+# M8 straps shifted by half their pitch, and the own checks. Every step runs,
+# and the target fails if any of them fails.
+SIGNOFF_OUT   := build/signoff/usedom_cdr-aligned
+SHIFTED_OUT   := build/signoff/usedom_cdr-shifted
+SIGNOFF_STEPS := signoff-run signoff-shifted check-floorplan check-clock check-final \
+	scan-shift reset-x idle-power
+
 signoff: all
-	signoff run $(SIGNOFF_CONFIG)
+	$(MAKE) --no-print-directory -k $(SIGNOFF_STEPS)
+
+signoff-run: $(IR_SOURCES)
+	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)
+
+signoff-shifted: $(IR_SOURCES)
+	signoff run $(SIGNOFF_CONFIG) -D straps=shifted --only power,ir --out $(SHIFTED_OUT)
+
+# ==========================================================================
+# Own checks
+# ==========================================================================
+
+# What the sign-off command does not measure, on the final layout. The
+# simulator's runs are in tools/checks.mk, the clock report in the layout
+# include.
+CHECKS_WORK   ?= build/checks
+CHECKS_DEF    ?= build/flow/final/usedom_cdr.def
+CHECKS_SPEF   ?= $(SIGNOFF_OUT)/parasitics/TT.spef
+CHECK_THREADS ?= 4
+
+PLATFORM_DIR  := $(FLOW_HOME)/platforms/asap7
+CHECK_LEFS    := $(addprefix $(PLATFORM_DIR)/lef/,asap7_tech_1x_201209.lef \
+	asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef \
+	asap7sc7p5t_28_R_1x_220121a.lef fakeram7_128x64.lef fakeram_256x64.lef)
+POWER_LIBS    := $(foreach vt,LVT SLVT,$(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_$(vt)_TT_nldm_2*.lib*)) \
+	$(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_INVBUF_RVT_TT_nldm_2*.lib*) \
+	$(PLATFORM_DIR)/lib/NLDM/fakeram7_128x64.lib $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
+LAYOUT_TCL    := LEF_FILES="$(CHECK_LEFS)" DEF_FILE=$(CHECKS_DEF) openroad -no_init -exit
+
+IR_SOURCES    := signoff/usedom_cdr.ir_aligned.toml signoff/usedom_cdr.ir_shifted.toml
+
+include tools/checks.mk
+
+# Netlist, cell models and scan chains of the layout
+$(CHECKS_WORK)/usedom_cdr.v: $(CHECKS_DEF) scripts/def_netlist.tcl
+	@mkdir -p $(@D)
+	NETLIST_FILE=$@ $(LAYOUT_TCL) scripts/def_netlist.tcl > $(CHECKS_WORK)/netlist.log 2>&1
+
+$(CHECKS_WORK)/cells/primitives.v $(CHECKS_WORK)/cells/cells_R.v \
+$(CHECKS_WORK)/cells/cells_L.v $(CHECKS_WORK)/cells/cells_SL.v &: scripts/cell_models.sh
+	scripts/cell_models.sh $(CHECKS_WORK)/cells
+
+$(CHECKS_WORK)/chains.f: $(CHECKS_DEF) scripts/scan_chains.tcl
+	@mkdir -p $(@D)
+	CHAINS_FILE=$@ $(LAYOUT_TCL) scripts/scan_chains.tcl 2>&1 | tee $(CHECKS_WORK)/scan_chains.log
+
+# Feed points of the IR drop, aligned with the chip's straps and shifted
+ir-sources: $(IR_SOURCES)
+
+$(IR_SOURCES) &: $(CHECKS_DEF) scripts/ir_sources.tcl
+	@mkdir -p $(CHECKS_WORK)
+	ALIGNED_FILE=$(word 1,$(IR_SOURCES)) SHIFTED_FILE=$(word 2,$(IR_SOURCES)) \
+		$(LAYOUT_TCL) scripts/ir_sources.tcl > $(CHECKS_WORK)/ir_sources.log 2>&1
+
+# SLVT share and utilization
+check-final: $(CHECKS_DEF) scripts/check_final.tcl
+	@mkdir -p $(CHECKS_WORK)
+	$(LAYOUT_TCL) scripts/check_final.tcl 2>&1 | tee $(CHECKS_WORK)/check_final.log
+
+# Idle against full-load power, standard cells alone, at the typical corner.
+# An empty CHECKS_SPEF estimates the parasitics from placement.
+$(CHECKS_WORK)/load.vcd $(CHECKS_WORK)/idle.vcd &: $(CHECKS_WORK)/workload.vcd scripts/vcd_window.py
+	python3 scripts/vcd_window.py $(CHECKS_WORK)/usedom_cdr.v $< \
+		$(CHECKS_WORK)/load.vcd $(CHECKS_WORK)/idle.vcd
+
+idle-power: $(CHECKS_WORK)/load.vcd $(CHECKS_WORK)/idle.vcd scripts/idle_power.tcl
+	LIB_FILES="$(POWER_LIBS)" SDC_FILE=constraints/usedom_cdr_func.sdc SPEF_FILE=$(CHECKS_SPEF) \
+		RC_FILE=$(PLATFORM_DIR)/setRC.tcl LOAD_VCD=$(CHECKS_WORK)/load.vcd \
+		IDLE_VCD=$(CHECKS_WORK)/idle.vcd VCD_SCOPE=power_window/bench/dut \
+		$(LAYOUT_TCL) scripts/idle_power.tcl 2>&1 | tee $(CHECKS_WORK)/idle_power.log
+
+checks-clean:
+	rm -rf $(CHECKS_WORK)
 
 # ==========================================================================
 # Continuous integration
@@ -59,7 +139,8 @@ signoff: all
 
 ci: bench place eqcheck-placed signoff-early
 
-clean:
+clean: checks-clean
 	rm -rf build/synth build/eq build/signoff
 
-.PHONY: all signoff-early bench signoff-layout signoff ci clean
+.PHONY: all signoff-early bench signoff-layout signoff signoff-run signoff-shifted ci clean \
+	ir-sources check-final idle-power checks-clean
