@@ -1,0 +1,7 @@
+run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells
+trial-1,14fa985,final,94.8,0,-24.8,0,0,4391.7,28096
+layout-1,a0fb9f2,place,94.5,0,-7.9,,,4204.9,26083
+layout-1,a0fb9f2,cts,83.2,0,9.5,,,4338.2,27457
+layout-1,a0fb9f2,grt,79.9,0,10.0,0,,4396.4,28118
+layout-1,a0fb9f2,route,85.0,0,9.0,0,0,4396.4,28118
+layout-1,a0fb9f2,final,85.0,0,9.0,0,0,4396.4,28118
