@@ -8,8 +8,8 @@ set dbu   [$block getDbUnitsPerMicron]
 # -----------------------------------------------------------------------------
 # Clock wires
 # -----------------------------------------------------------------------------
-# The tree is routed on M4 and above, mostly M5, whose resistance is well
-# under the platform's clock wire figure.
+# Clock wires are routed on M4 and above, whose resistance is well under the
+# platform's clock wire figure, so the estimates take M5's.
 set_wire_rc -clock -layer M5
 
 # -----------------------------------------------------------------------------
