@@ -47,7 +47,7 @@
       "+test=latency",
       "+test=rate_2p5",
       "+test=rate_6p0",
-      "+test=slips",
+      "+test=slip",
       "+test=restart",
       "+test=nco",
       "+test=capture",
