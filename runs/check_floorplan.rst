@@ -137,3 +137,25 @@ failed the bound, which the check holds on its own:
    FAIL  utilization 39.99% (cells 4037.6 um2, macros 4293.7 um2) at the floorplan, against 46.0 +/- 1.0
    check_floorplan: 1 failed at stage floorplan
    make: *** [tools/layout.mk:55: floorplan] Error 2
+
+Macro legality
+--------------
+
+The check also holds every macro inside the core, on the 1 nm placement grid
+and clear of every other macro. On the placed design of commit d7eb395 it
+passed (``10 macros inside the core, on the grid, none overlapping``). A copy
+in which slot table 1 was moved to 1 um east of slot table 0 failed on the
+overlap and on the keep-out:
+
+::
+
+   $table setLocation [expr {$x + 4000}] $y
+
+   make check-place CHECK_DESIGN=3_place_bad3.odb
+
+   FAIL  illegal macros (1): {u_slot[0].u_core.u_table.u_ram overlaps u_slot[1].u_core.u_table.u_ram}
+   FAIL  88 rows and 193 cells within 2.0 um of a macro
+   check_floorplan: 2 failed at stage place
+
+Unconstrained endpoints and constraints that match nothing are judged by the
+early sign-off run on the placed design, which CI runs after this check.

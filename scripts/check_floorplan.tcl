@@ -141,6 +141,36 @@ if {[llength $tables] != 8} {
   fail "[llength $tables] slot tables found, 8 expected"
 }
 
+# Every macro inside the core, on the placement grid, clear of the others.
+set grid_dbu [expr {round(0.001 * $dbu)}]
+set illegal {}
+foreach inst $macros {
+  set box  [$inst getBBox]
+  set name [string map {\\ ""} [$inst getName]]
+  if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] ||
+      [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+    lappend illegal "$name outside the core"
+  }
+  if {[$box xMin] % $grid_dbu != 0 || [$box yMin] % $grid_dbu != 0} {
+    lappend illegal "$name off the grid"
+  }
+  foreach other $macros {
+    if {$other eq $inst || [$other getName] <= [$inst getName]} {
+      continue
+    }
+    set obox [$other getBBox]
+    if {[$box xMin] < [$obox xMax] && [$obox xMin] < [$box xMax] &&
+        [$box yMin] < [$obox yMax] && [$obox yMin] < [$box yMax]} {
+      lappend illegal "$name overlaps [string map {\\ ""} [$other getName]]"
+    }
+  }
+}
+if {[llength $illegal] == 0} {
+  pass "[llength $macros] macros inside the core, on the grid, none overlapping"
+} else {
+  fail "illegal macros ([llength $illegal]): [lrange $illegal 0 4]"
+}
+
 # -----------------------------------------------------------------------------
 # Keep-outs
 # -----------------------------------------------------------------------------
