@@ -49,6 +49,12 @@ ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "the scan flip-flops are swapped in after the floorplan and stitched after global placement"
 
+# Structure
+[[allow]]
+what   = "unread_input"
+names  = ["apb_addr[0]", "apb_addr[1]"]
+reason = "APB byte address bits 1:0 are ignored, since every register and table half is a 32-bit word"
+
 # Power
 [power]
 mode     = "func"
