@@ -1,0 +1,75 @@
+.. ===========================================================================
+.. idle_power.rst : idle against full-load power, placed and routed
+.. ===========================================================================
+
+===============================
+Run: idle power
+===============================
+
+1 Flow
+======
+
+The workload run of the testbench prints the figures ``load_start_ns``,
+``load_end_ns``, ``idle_start_ns`` and ``idle_end_ns``. The flow takes them
+from a run on the RTL, then runs the same bench on the netlist of the layout
+under a wrapper that dumps the nets of the engine in those two windows only.
+The netlist run must pass and print the same four figures. The dump is split
+into one VCD for each window, with every cell pin declared as an alias of its
+net, because the power tool reads activity at pins. OpenROAD then reads each
+window's VCD and reports power at the typical corner with extracted
+parasitics. Standard-cell power is the total less the macro and pad groups,
+and the idle figure must be at most 15% of the full-load one. Fewer than 95%
+of the pins annotated from the VCD also fails the check.
+
+``make idle-power`` runs the flow, by default with the SPEF that the
+sign-off command extracts at the typical corner (``parasitics/TT.spef`` of
+its run). With ``CHECKS_SPEF`` empty it estimates the parasitics from
+placement instead.
+
+2 Runs
+======
+
+Both runs used the testbench of commit 72532fc, whose RTL run gave the
+windows 32285.1 to 35093.1 ns (full load, 2808 cycles) and 35164.1 to
+36664.1 ns (idle, 1500 cycles). Each netlist run passed with the same
+figures, and the netlist run of the whole workload took about 20 s.
+
+The rehearsal was run on the placed design of commit 0df25d5 with estimated
+parasitics. The second run was made on the routed layout of commit 7e610ff,
+with the SPEF of the flow's own extraction, since no sign-off run had
+extracted one yet. ASAP7 has one set of extraction rules, which both use.
+
+::
+
+   load: standard cells 17.954 mW, macros 28.184 mW, 99.6% of 114428 pins annotated
+   idle: standard cells 1.213 mW, macros 1.289 mW, 99.6% of 114428 pins annotated
+   parasitics             extracted (build/flow/results/asap7/usedom_cdr/base/6_final.spef)
+   idle_power_ratio            6.8 %  (limit 15%)
+   IDLE POWER PASS
+
+The table below gives the standard-cell groups of both runs.
+
+==============  ===============  ===============  ===============  ===============
+Group           Placed, load     Placed, idle     Routed, load     Routed, idle
+                (mW)             (mW)             (mW)             (mW)
+==============  ===============  ===============  ===============  ===============
+sequential      5.855            0.610            9.430            0.610
+combinational   5.010            0.147            5.333            0.279
+clock           0.450            0.001            3.192            0.324
+total           11.315           0.758            17.954           1.213
+ratio                            6.7%                              6.8%
+==============  ===============  ===============  ===============  ===============
+
+The clock tree of the routed layout adds 2.7 mW at full load and 0.32 mW
+while idle, which is the part of the tree between the port and the three
+root gates and the branch of the ungated registers. The rest of the idle
+figure is the internal power of the ungated flip-flops (about 400, on the run
+control, the register file, the bridge and the east outputs), the ``pclk``
+side, and leakage. The 414 pins left without activity are those of the port
+buffers on bus ports, which the ports' own activity covers.
+
+3 Not covered
+=============
+
+The routed run read the flow's SPEF, not the sign-off command's. Glitches
+are not counted, because the netlist runs without delays.
