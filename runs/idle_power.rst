@@ -60,6 +60,10 @@ total           11.315           0.758            17.954           1.213
 ratio                            6.7%                              6.8%
 ==============  ===============  ===============  ===============  ===============
 
+With the SPEF that the sign-off command extracted at the typical corner in
+its first whole run, read in place of the flow's, the routed layout gave
+17.744 mW at full load and 1.202 mW idle, again 6.8%.
+
 The clock tree of the routed layout adds 2.7 mW at full load and 0.32 mW
 while idle, which is the part of the tree between the port and the three
 root gates and the branch of the ungated registers. The rest of the idle
@@ -71,5 +75,4 @@ buffers on bus ports, which the ports' own activity covers.
 3 Not covered
 =============
 
-The routed run read the flow's SPEF, not the sign-off command's. Glitches
-are not counted, because the netlist runs without delays.
+Glitches are not counted, because the netlist runs without delays.

@@ -70,8 +70,8 @@ idle power                6.8%                at most 15%
 clock insertion, skew     224.0 ps, 24.6 ps   300 ps, 30 ps
 ========================  ==================  ==================
 
-The idle power was computed with the flow's SPEF, since the sign-off run
-had stopped short of its own power step. The utilization is that of the
+The idle power was computed with the typical-corner SPEF of this run. The
+utilization is that of the
 floorplan check on the same run of the flow (47.8% once routed), and the
 clock figures are those of the layout flow's clock report on the final
 database.
