@@ -34,8 +34,9 @@ of the routed layout of commit 7e610ff all passed:
    RESET X PASS
 
 With the sampling started at time 0 instead, the RTL run showed the outputs
-unknown before the APB reset had acted (``apb_ready x`` up to 5 ns), so the
-run does start from X.
+unknown before the APB reset had acted (``apb_ready x`` up to 5 ns), and the
+routed netlist showed all four unknown at first (29 samples, ``ui_valid
+xxxxxxxx`` at 0 ns), so both runs do start from X.
 
 3 Seen failure
 ==============
