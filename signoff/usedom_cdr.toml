@@ -55,6 +55,38 @@ what   = "unread_input"
 names  = ["apb_addr[0]", "apb_addr[1]"]
 reason = "APB byte address bits 1:0 are ignored, since every register and table half is a 32-bit word"
 
+# Clock-domain crossings: only the APB bridge crosses between clk and pclk
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n"]
+to     = ["u_clock_control.u_rst_sync.stage1"]
+modes  = ["func"]
+reason = "the core reset port is asynchronous and reaches only its two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from   = ["presetn"]
+to     = ["u_apb_bridge.u_presetn_sync.stage1"]
+modes  = ["func"]
+reason = "the APB reset port is asynchronous and reaches only its two-flop synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_apb_bridge.req", "u_apb_bridge.ack", "u_clock_control.rst"]
+reason = "request and acknowledge levels of the four-phase handshake, and the core-in-reset status, each through two flip-flops"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_apb_bridge.hold_addr", "u_apb_bridge.hold_write", "u_apb_bridge.hold_wdata", "u_apb_bridge.table_low"]
+to     = ["u_apb_bridge.request_addr", "u_apb_bridge.request_write", "u_apb_bridge.request_wdata", "u_apb_bridge.request_low"]
+reason = "address, direction and data are held on the pclk side while the request is high and taken in clk only on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_apb_bridge.resp_rdata_hold", "u_apb_bridge.resp_error_hold"]
+to     = ["u_apb_bridge.apb_rdata", "u_apb_bridge.apb_slverr", "u_apb_bridge.table_low"]
+reason = "the response is held on the clk side while the acknowledge is high and taken in pclk only on the synchronized acknowledge"
+
 # Power
 [power]
 mode     = "func"
