@@ -28,7 +28,10 @@ R1    The phase recurrence had no operand for n = 8 (T 2.0,  high      Slot posi
       p 0.5 needs c_8 = 16.5); c_k >= 16 wrapped negative              r_k = p + k*T + K (k = 2 .. 9) formed in parallel,   full constraints (run record
       in s4.27 (T 2.5, p 0 marked all 8 slots valid); and              lower-limit test beside each adder, selection by n   ``nco_alone``); bench run ``nco``: T 2.0 /
       compare, select and a second carry chain in series               last (spec 2.3, 3.2).                                p 0.5, T 2.0 / p -1.0, T 2.5 / p 0,
-      took about 1.3 ns at SS.                                                                                              T 6.0 / p 4.5.
+      took about 1.3 ns at SS.                                                                                              T 6.0 / p 4.5, taken at the nearest
+                                                                                                                            phases that zero data reaches (p stays
+                                                                                                                            in [0, T) without corrections); run
+                                                                                                                            ``slip`` reaches p <= -1.0 at T 2.0.
 R2    A source at +100 ppm of 8 Gb/s (1.9998 samples per     high      At the lower limit exactly one UI is dropped         Bench run ``slip`` (1.9998 samples per UI,
       UI), or a backward phase step at a restart, drove p              (r_n + T), recorded in SLIP and SLIP_COUNT, and      at least 5,000 cycles, PRBS checker: one
       onto the -2.0 limit. With no ninth slot the loop                 slot 0's error of the next span is zeroed; p is      missing bit per slip); run ``restart``

@@ -101,8 +101,9 @@ The APB signals are in ``pclk``, with a budget of 4.0 ns.
 The port is an APB slave with wait states. A transfer starts with the setup
 phase (``apb_sel`` 1, ``apb_enable`` 0). Its request crosses to ``clk``, is
 executed there, and the acknowledge crosses back, after which ``apb_ready`` is
-1 for one access cycle. A transfer takes 5 to 6 ``pclk`` cycles. The next
-transfer waits until the acknowledge of the previous one has fallen.
+1 for one access cycle. The next transfer waits until the acknowledge of the
+previous one has fallen, and from then on a transfer takes 5 to 6 ``pclk``
+cycles.
 
 A transfer ends with ``apb_slverr`` 1 and has no effect when:
 
@@ -133,8 +134,8 @@ Offset   Name              Access  Reset         Function
 0x0014   CAPTURE_CFG       RW      0x00000080    bits 7:0 PRE_DEPTH
 0x0018   STATUS            mixed   0x00000000    bit 0 RUNNING (RO), bit 1 SLIP (W1C),
                                                  bit 2 CAPTURE_PENDING (RO)
-0x001C   SLIP_COUNT        RC      0x00000000    bits 15:0, dropped UIs, saturates at 65535
-0x0020   MISSED_TRIGGERS   RC      0x00000000    bits 15:0, missed triggers, saturates
+0x001C   SLIP_COUNT        WC      0x00000000    bits 15:0, dropped UIs, saturates at 65535
+0x0020   MISSED_TRIGGERS   WC      0x00000000    bits 15:0, missed triggers, saturates
 0x0024   PHASE             RO      0x00000000    the phase register p (s4.27)
 0x0028   UI_LENGTH         RO      0x00000000    the UI-length register T (u5.27)
 =======  ================  ======  ============  ===========================================
@@ -145,7 +146,7 @@ Notes on the fields:
   closed segment has not been transferred completely.
 - SLIP is set by every dropped UI and cleared by writing 1 to bit 1. A drop in
   the cycle of the clearing write leaves it set.
-- RC registers are cleared by any write. An event in the cycle of the clearing
+- WC registers are cleared by any write, whatever its data. An event in the cycle of the clearing
   write is counted after the clear, so the register then reads 1.
 - PHASE and UI_LENGTH read the registers of stage N0. While the engine is
   stopped they hold the values of the last update.
@@ -197,7 +198,9 @@ keeps running:
   only on the acknowledge, so it waits through the reset, is executed after it
   and ends with OKAY (or with ``apb_slverr`` if its address is unmapped). A
   write executed before the reset and again after it is harmless because
-  writes are idempotent.
+  writes are idempotent. A write whose acknowledge reaches ``pclk`` before
+  the core-in-reset status does ends with OKAY although the reset then clears
+  the register; this window is 3 ``pclk`` plus 4 ``clk`` cycles wide.
 - After the reset CTRL.ENABLE is 0, so the engine is stopped until software
   sets it again.
 

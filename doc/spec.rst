@@ -302,7 +302,8 @@ is armed again at every start.
 - When the engine stops with a triggered segment still open, the segment is
   closed in the first cycle without run and marked incomplete. That cycle
   still carries a span on the east outputs, and its word is the last of the
-  segment. An armed bank
+  segment. A segment whose 256th word is that word is complete, and a trigger
+  accepted in that cycle gives an incomplete segment unless PRE_DEPTH is 255. An armed bank
   that has seen no trigger stays the write bank and is armed again at the
   next start.
 - When a bank closes, the other bank becomes the write bank if it is free,
@@ -320,8 +321,9 @@ closed, oldest word first, each word once, with bit 49 (and bit 50 if the
 segment is incomplete) set on the last word. The port follows the valid/ready
 rule: a word is transferred at an edge with ``cap_valid`` and ``cap_ready``
 both high, and ``cap_data`` holds while ``cap_valid`` is high and ``cap_ready``
-low. The first word of a segment is offered at most 8 cycles after the
-segment closes or after the previous segment's last transfer, and with
+low. The first word of a segment is offered at most 8 cycles after the edge
+that closes the segment or the edge that transfers the previous segment's last
+word, whichever is later, and with
 ``cap_ready`` held high the words follow one per cycle.
 
 A bank becomes free at the edge that transfers its last word. If no bank is
@@ -393,7 +395,8 @@ flip-flop has an asynchronous reset.
 A reset sequencer in ``clk`` stretches the synchronized core reset to at least
 8 cycles and holds every root gate open for that time and one cycle beyond,
 so that gated registers see the reset. When ``rst_n`` is first sampled low at
-edge e, the outputs are reset from cycle e + 3.
+edge e, the outputs are reset from cycle e + 3. When it is first sampled high
+again at edge r, the core is out of reset from cycle r + 10.
 
 The effect of each reset alone is given in the interface document, section 5.
 
