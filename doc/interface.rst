@@ -223,7 +223,7 @@ The outcome wherever two requests meet on one register or resource:
 Case                                             Outcome
 ===============================================  ==========================================================
 table access while CTRL.ENABLE is 1              ``apb_slverr``, no change, read data 0
-counter event in the cycle of its clearing write counted after the clear (reads 1)
+counter event during its clearing write          counted after the clear (reads 1)
 SLIP set and cleared in one cycle                set wins
 both capture banks closed                        no bank written; triggers counted missed until the
                                                  older segment's last word is transferred

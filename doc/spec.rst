@@ -157,7 +157,7 @@ The error of slot k is
 otherwise). It is counted only when slot k is placed, dv_k = 1 and the previous
 slot holds valid data (dv_(k-1), or for k = 0 the carried flag), and for k = 0
 only when span j was not marked by a drop. Two consecutive spans are never
-both marked, because |Pcorr| <= 1.0 keeps r_n >= -2.0 in the span after a
+both marked, because abs(Pcorr) <= 1.0 keeps r_n >= -2.0 in the span after a
 drop. The span error is
 
     err_j = sum over k of e_k
@@ -340,7 +340,7 @@ carries a derate of 10%.
 =========================  ====================  ================  =========================
 Instance                   Macro                 Size (um)         Use
 =========================  ====================  ================  =========================
-u_slot[k].u_core.u_table  fakeram7_128x64       16.72 x 21.60     coefficient table, slot k
+u_slot[k].u_core.u_table   fakeram7_128x64       16.72 x 21.60     coefficient table, slot k
 u_capture.u_bank<b>        fakeram_256x64        16.72 x 42.00     capture bank b (0, 1)
 =========================  ====================  ================  =========================
 
