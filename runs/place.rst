@@ -29,17 +29,17 @@ flip-flop at the area of its scan twin, and the core height is rounded to
 8 rows so that the macro edges stay on the M4 pin pitch. The figures of the
 floorplan are listed below.
 
-=================================  ==========================
-Item                               Value
-=================================  ==========================
-cell area, scan flip-flops counted 4,037.6 um2
-macro area                         4,293.7 um2
-core                               147.74 x 123.12 um (1.200:1)
-die                                152.06 x 127.44 um
-utilization at the floorplan       45.80%
-rows, after cutting at macros      1,398
-taps and end caps                  677 and 2,796
-=================================  ==========================
+==================================  ============================
+Item                                Value
+==================================  ============================
+cell area, scan flip-flops counted  4,037.6 um2
+macro area                          4,293.7 um2
+core                                147.74 x 123.12 um (1.200:1)
+die                                 152.06 x 127.44 um
+utilization at the floorplan        45.80%
+rows, after cutting at macros       1,398
+taps and end caps                   677 and 2,796
+==================================  ============================
 
 The macros were found by master and instance name and placed as follows
 (lower-left corners in um).
@@ -165,13 +165,13 @@ Every flip-flop was swapped to its scan twin after the floorplan (5,247,
 none behind a data inverter) and stitched after the first global placement.
 The chains are listed below.
 
-=========  ====  ===========  ===========================================
-Chain      Clock Flip-flops   Order
-=========  ====  ===========  ===========================================
-0 to 5     clk   733 each     strips of equal count, west to east
-6          clk   727          the east strip
-7          pclk  122          the APB side of the bridge
-=========  ====  ===========  ===========================================
+=========  =====  ===========  ===========================================
+Chain      Clock  Flip-flops   Order
+=========  =====  ===========  ===========================================
+0 to 5     clk    733 each     strips of equal count, west to east
+6          clk    727          the east strip
+7          pclk   122          the APB side of the bridge
+=========  =====  ===========  ===========================================
 
 Each chain runs up the west half of its strip and down the east half in
 bands of ten rows, so that it starts and ends near the south edge. The mean
