@@ -90,6 +90,6 @@ reason = "the response is held on the clk side while the acknowledge is high and
 # Power
 [power]
 mode     = "func"
-workload = "test=workload"
+workload = "test=workload +load_pclk_ns=10"
 from_ns  = "load_start_ns"
 to_ns    = "load_end_ns"
