@@ -15,8 +15,8 @@ SYNTH_NETLIST  := build/synth/usedom_cdr.v
 # Set by the layout include, which writes the placed design as DEF
 PLACED_DEF     ?=
 
-# Checks of the bench run; mutants and coverage join as the RTL matures
-BENCH_CHECKS   ?= lock,design,bench
+# Checks of the bench run; coverage since the RTL freeze
+BENCH_CHECKS   ?= lock,design,bench,mutants,coverage
 
 # ==========================================================================
 # Tool steps
@@ -61,8 +61,11 @@ SIGNOFF_STEPS := signoff-run signoff-shifted check-floorplan check-clock check-f
 signoff: all
 	$(MAKE) --no-print-directory -k $(SIGNOFF_STEPS)
 
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv from a whole run
+SIGNOFF_FLAGS ?=
+
 signoff-run: $(IR_SOURCES)
-	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)
 
 signoff-shifted: $(IR_SOURCES)
 	signoff run $(SIGNOFF_CONFIG) -D straps=shifted --only power,ir --out $(SHIFTED_OUT)
