@@ -536,3 +536,12 @@ run is sustained 8 Gb/s PRBS31 through a short ISI channel at 2.0 samples per
 UI, followed by an idle window with ``trig_run`` low. It reports the figures
 ``throughput_gbps`` (valid decisions per ns after lock) and
 ``loop_latency_cycles`` (measured at the ports).
+
+12 RTL freeze
+=============
+
+The RTL is frozen at commit 492cee1, the RTL of the routed layout. The
+frozen netlist holds 24,223 synthesized cells, and at 46% utilization it gives
+a core of 147.74 x 123.12 um (1.2:1) inside a die of 152.06 x 127.44 um. From
+the freeze on, an RTL change needs a reason from a report, a review or a
+failing test, and CI runs coverage with the bench.
