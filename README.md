@@ -7,42 +7,59 @@ unit intervals per cycle with a golden-PLL phase accumulator, interpolates and
 equalizes each through its own coefficient table, resolves the decisions with
 a two-tap speculative DFE and closes a type-II loop every cycle. Two capture
 banks record phase and decisions around each trigger. It holds eight slots
-(8 Gb/s NRZ at the top rate), about 26,000 placed cells and ten SRAM macros.
+(8 Gb/s NRZ at the top rate), 28,118 placed cells and ten SRAM macros.
 
-![Placed block](runs/placed.png)
+![Routed block](runs/routed.png)
 
-**Status: not signed off.** The design is placed; routing, GDS and the
-sign-off run are open (see below).
+**Status.** The RTL is frozen at commit 492cee1. `make signoff` on a clean
+checkout of commit 2e408a0 passed every check of the sign-off command but the
+figures record, which then held a stale pending row, and every own check
+(`runs/signoff_clean.rst`). The row has been removed; the confirming whole
+run is recorded in `runs/signoff_clean.rst` once it has passed.
 
 ## Targets and results
 
-Figures are from commit 0df25d5 unless stated; each names its run record in
-`runs/`.
+The figures below come from the sign-off run of `make signoff` on commit
+2e408a0 (`runs/signoff_clean.rst`) unless another run record is named. Every
+figure that depends on the SRAM macros is an estimate, because their Liberty
+views are typical-only.
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
-| Core clock at SS, placed, ideal clocks | slack >= -50 ps at placement | +94.5 ps | `runs/place.rst` |
-| Sustained line rate (workload) | >= 8.0 Gb/s | open | bench `workload` |
-| Phase loop latency | <= 20 cycles | 13 by design | bench `latency` |
-| Utilization at the floorplan | 46% | 45.80% | `runs/place.rst` |
-| Outline | 1.2:1, long side west to east | 147.74 x 123.12 um core | `runs/place.rst` |
-| SLVT share | <= 28% of cells | 5.8% (placed) | `runs/place.rst` |
-| Standard cells | about 50,000, ceiling 100,000 | 24,223 synthesized, 26,083 placed | `runs/synth.rst` |
-| Setup and hold, SS and FF, both modes, routed | >= 0 | open | |
-| Static IR drop | <= 2% per rail | open | |
-| Idle power | <= 15% of full load | open | |
-| Clock insertion, skew at SS | <= 300 ps, <= 30 ps | open | |
+| Setup slack, func, SS / TT / FF | >= 0 | +91.3 / +184.9 / +232.2 ps | `signoff_clean` |
+| Hold slack, func and shift, worst (FF) | >= 0 | +8.5 ps | `signoff_clean` |
+| Setup slack, shift, SS | >= 0 | +764.0 ps | `signoff_clean` |
+| Sustained line rate, workload | >= 8.0 Gb/s | 8.000 Gb/s | `signoff_clean` (bench) |
+| Phase loop latency | <= 20 cycles | 13 cycles | `signoff_clean` (bench) |
+| Clock insertion, skew at SS | <= 300 ps, <= 30 ps | 224.0 ps, 24.6 ps | `signoff_clean`, `cts` |
+| Static IR drop, aligned / shifted M8 straps | <= 2% per rail | 0.81% / 1.30% | `signoff_clean` |
+| Idle power, standard cells | <= 15% of full load | 6.8% (1.202 of 17.744 mW) | `idle_power` |
+| SLVT share | <= 28% of cells | 5.6% (1,577 of 28,118) | `signoff_clean` |
+| Utilization at the floorplan | 46% | 45.80% | `place` |
+| Outline | 1.2:1, long side west to east | core 147.74 x 123.12 um, die 152.06 x 127.44 um | `place` |
+| Standard cells | about 50,000, ceiling 100,000 | 24,223 synthesized, 28,118 placed | `synth`, `signoff_clean` |
+| Coverage, lines and branches | >= 90% | 100%, 100% | `signoff_clean` |
+| Mutants caught | 85% of 30, 70% of 20 in control | 30 of 30, 19 of 20 | `signoff_clean` |
+| DRC, LVS, routing | clean | 0 judged markers, clean, 0 violations | `signoff_clean` |
+
+The cell count is half the plan's 50,000 with eight slots, the most that the
+specification allows, so nothing argues for fewer slots.
 
 ## Closed and open
 
-Closed: the specification and interface, the reference model and the RTL of
-every unit, the phase accumulator and equalizer loops timed alone at SS
-(`runs/nco_alone.rst`, `runs/dfe_alone.rst`), the slot timed alone with the
-SRAM view derated (`runs/slot_alone.rst`), full synthesis with the netlist
-proved equal to the RTL, and the floorplan and placement with scan chains.
+Closed: the specification, interface and design review; the reference model
+and the RTL of every unit (frozen); the testbench with its twelve runs,
+coverage and mutants; synthesis with the netlist proved equal to the RTL;
+floorplan, power grid, scan chains, clock tree, routing and GDS; the whole
+sign-off run and the own checks (scan shift, four-state reset, idle power,
+SLVT share, floorplan, clock insertion and skew, IR drop with shifted straps).
 
-Open: the clock tree, routing and GDS; the sign-off run; the idle-power and
-IR-drop figures; coverage and RTL freeze.
+Open: the confirming whole sign-off run after the pending list was emptied;
+the hand-off views and the integration notes. Weaknesses: control mutant 106
+in the APB bridge survives, because no test that keeps to the APB protocol
+can reach it (`runs/signoff_clean.rst`); the DRC deck checks 42 of the die's
+208 windows, as the command chooses; the margins left are 8.5 ps of hold at
+FF and 5.4 ps of skew.
 
 ## Use
 
@@ -50,18 +67,19 @@ The test command, which CI runs:
 
     make ci
 
-It runs the sign-off command's lock, design and bench checks, the flow
-through placement with the floorplan checks, the equivalence check of the
-placed netlist against the RTL, and the early sign-off checks of the placed
-design. `make` builds every result from the committed files, and
-`make signoff` runs the whole sign-off.
+It runs the sign-off command's lock, design, bench, mutants and coverage
+checks, the flow through placement with the floorplan checks, the
+equivalence check of the placed netlist against the RTL, and the early
+sign-off checks of the placed design. `make` builds every result from the
+committed files, and `make signoff` rebuilds the layout to GDS and runs the
+whole sign-off and the own checks.
 
 ## Tools
 
 The project needs the installed sign-off command `signoff`, the synthesis,
 place-and-route, simulation and equivalence tools listed in
 [tools/README.rst](tools/README.rst), OpenROAD-flow-scripts with its ASAP7
-platform, Verilator and KLayout.
+platform, OpenROAD, Verilator and KLayout.
 
 ## Contents
 
@@ -72,8 +90,8 @@ platform, Verilator and KLayout.
 | `model/` | the reference model |
 | `tb/` | the testbench and the macro and cell models |
 | `constraints/` | constraints by mode, and those of the unit checks |
-| `flow/` | floorplan, pins, power grid, scan and clock scripts and the flow settings |
+| `flow/` | floorplan, pins, power grid, scan, clock and routing scripts, and the flow settings |
 | `scripts/` | the project's own checks |
 | `signoff/` | sign-off configuration, locked limits and pending items |
-| `runs/` | run records, pictures and report excerpts |
+| `runs/` | run records, the table of runs, pictures and report excerpts |
 | `tools/` | everything that names the tools |
