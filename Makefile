@@ -137,6 +137,17 @@ checks-clean:
 	rm -rf $(CHECKS_WORK)
 
 # ==========================================================================
+# Hand-off views
+# ==========================================================================
+
+# GDS, abstract LEF, Liberty, netlist, SPEF and SDC of the final layout
+ifneq ($(wildcard tools/layout.mk),)
+include tools/handoff.mk
+all: handoff
+clean: handoff-clean
+endif
+
+# ==========================================================================
 # Continuous integration
 # ==========================================================================
 
