@@ -31,7 +31,8 @@ HANDOFF_VIEWS   := $(HANDOFF_GDS) $(HANDOFF_LEF) $(HANDOFF_NETLIST) $(HANDOFF_SP
 LAYPNR_RUN      := laypnr -threads $(HANDOFF_THREADS) -exit
 OPENROAD_RUN    := openroad -no_init -threads $(HANDOFF_THREADS) -exit
 
-.PHONY: handoff handoff-views handoff-check handoff-check-views handoff-check-gds \
+.PHONY: handoff handoff-views handoff-check handoff-check-views handoff-check-corners \
+	handoff-check-gds \
 	handoff-clean $(addprefix handoff-check-,$(HANDOFF_RUNS))
 
 handoff: handoff-check
@@ -104,14 +105,19 @@ $(foreach mode,func shift,$(eval $(call timing_model,$(mode),ff,FF)))
 # is timed by laypnr, since OpenROAD's timer passes no clock through a gate
 # whose test enable is held high and so leaves the gated registers untimed.
 
-handoff-check: $(HANDOFF_VIEWS) handoff-check-views $(addprefix handoff-check-,$(HANDOFF_RUNS)) \
-		handoff-check-gds
+handoff-check: $(HANDOFF_VIEWS) handoff-check-views handoff-check-corners \
+		$(addprefix handoff-check-,$(HANDOFF_RUNS)) handoff-check-gds
 	@cd $(HANDOFF_DIR) && ls -l $(notdir $(HANDOFF_VIEWS)) | tee work/sizes.log
 
 handoff-check-views: $(HANDOFF_LEF) $(HANDOFF_LIBERTY) scripts/handoff_check.tcl
 	LEF_FILES="$(CHECK_LEFS)" DEF_FILE=$(HANDOFF_DEF) ABSTRACT_LEF=$(HANDOFF_LEF) \
 		LIBERTY_VIEWS="$(foreach run,$(HANDOFF_RUNS),$(firstword $(subst _, ,$(run))):$(HANDOFF_DIR)/usedom_cdr_$(run).lib)" \
 		$(OPENROAD_RUN) scripts/handoff_check.tcl 2>&1 | tee $(HANDOFF_WORK)/check_views.log
+
+# Every FF arc must be faster than its SS twin, which a model written with
+# both corners loaded would not be.
+handoff-check-corners: $(HANDOFF_LIBERTY) scripts/handoff_corners.py
+	python3 scripts/handoff_corners.py $(HANDOFF_LIBERTY) 2>&1 | tee $(HANDOFF_WORK)/check_corners.log
 
 define netlist_check
 handoff-check-$(1)_$(2): $(HANDOFF_NETLIST) $(HANDOFF_DIR)/usedom_cdr_$(1).sdc \
