@@ -45,7 +45,7 @@ puts [format "core %.3f x %.3f um at (%.3f, %.3f)" [expr {[$core dx] / double($d
   [expr {[$core dy] / double($dbu)}] [expr {[$core xMin] / double($dbu)}] [expr {[$core yMin] / double($dbu)}]]
 puts "layout: [dict size $ports] ports"
 
-# Signal pins by side, with their span along the edge
+# Signal pins by side and bus, with their span along the edge
 set width  [expr {[$die dx] / double($dbu)}]
 set height [expr {[$die dy] / double($dbu)}]
 set sides {}
@@ -71,12 +71,13 @@ dict for {name port} $ports {
     fail "port $name lies off the die edge"
     continue
   }
-  dict lappend sides "$side $layer" $along
+  regsub {\[\d+\]$} $name {} group
+  dict lappend sides "$side $layer $group" $along
 }
 foreach key [lsort [dict keys $sides]] {
   set spans [lsort -real [dict get $sides $key]]
-  puts [format "  %-10s %4d pins, %8.3f to %8.3f um along the edge" $key [llength $spans] \
-    [lindex $spans 0] [lindex $spans end]]
+  puts [format "  %-5s %-3s %-12s %4d pins, %8.3f to %8.3f um along the edge" {*}$key \
+    [llength $spans] [lindex $spans 0] [lindex $spans end]]
 }
 
 # -----------------------------------------------------------------------------
