@@ -1,0 +1,243 @@
+.. ===========================================================================
+.. integration.rst : integration notes for the chip
+.. ===========================================================================
+
+==================================
+Usedom-CDR integration notes
+==================================
+
+1 Design
+========
+
+Usedom-CDR is the equalizing clock-recovery engine of one input channel. It
+is delivered as one flat ASAP7 hard macro, ``usedom_cdr``, clocked at
+1.0 GHz, and the ASIC places four of them. Its function, ports and registers
+are given in the *Usedom-CDR engine specification* and the *Usedom-CDR
+interface* documents. Figures that rest on the SRAM macros are estimates,
+because the kit's views of those macros are typical-only.
+
+2 Views
+=======
+
+``make handoff`` builds the views from the final layout into
+``build/handoff`` and reads each of them back (*Run: hand-off views*). The
+views are listed below.
+
+===========================  ==============================================
+File                         Content
+===========================  ==============================================
+``usedom_cdr.gds``           layout
+``usedom_cdr.lef``           abstract: pins, obstructions on M1 to M7, M7
+                             supply pins
+``usedom_cdr_func_ss.lib``   timing model, functional mode, SS
+``usedom_cdr_func_ff.lib``   timing model, functional mode, FF
+``usedom_cdr_shift_ss.lib``  timing model, scan shift, SS
+``usedom_cdr_shift_ff.lib``  timing model, scan shift, FF
+``usedom_cdr.v``             netlist, without taps, fill and decap cells
+``usedom_cdr_ss.spef``       parasitics for SS (max RC)
+``usedom_cdr_ff.spef``       parasitics for FF (min RC)
+``usedom_cdr_func.sdc``      constraints of the functional mode
+``usedom_cdr_shift.sdc``     constraints of scan shift
+===========================  ==============================================
+
+Each timing model holds one cell, ``usedom_cdr``, in a library named as its
+file. It was written with only its own corner loaded and without port
+drivers, so its arcs start at the block's pins and include the clock
+insertion inside the block. The SS and FF SPEF files carry the same values,
+because the kit has one set of extraction rules. The SDC files name the
+register at the mean clock arrival of the final clock tree as the reference
+of every port delay, and need no other script. The netlist with these
+SPEF and SDC files gives the slack of the sign-off run within 1 ps.
+
+3 Outline and pins
+==================
+
+The die is 152.064 x 127.440 um, with the long side west to east, and the
+core is 147.744 x 123.120 um, placed 2.160 um inside the die on every side.
+Every signal pin lies on the die edge, 0.084 um deep and 0.024 um wide, and
+pins are at least 0.432 um apart. The sides are listed below (*Run: hand-off
+views*), with positions measured from the south-west corner.
+
+=====  =====  ==================================  ====  ======================
+Side   Layer  Ports                               Pins  Span (um)
+=====  =====  ==================================  ====  ======================
+west   M4     ``adc_data``, ``adc_valid``         129   y 45.216 to 100.512
+east   M4     ``ui_center``, ``ui_decision``,     128   y 21.024 to 75.888
+              ``ui_valid``, ``ui_phase``
+north  M5     ``pclk``, ``presetn``, ``clk``,     4     x 70.272 to 81.936
+              ``rst_n``
+north  M5     ``apb_*``                           85    x 86.256 to 146.736
+south  M5     ``scan_en``, ``scan_in``,           17    x 5.040 to 75.888
+              ``scan_out``
+south  M5     ``cap_*``, ``trig_*``               68    x 101.376 to 146.736
+=====  =====  ==================================  ====  ======================
+
+The abstract blocks M1 to M7 over the whole die, so the chip reaches the
+signal pins from outside the outline. M8 and M9 over the block are the
+chip's own.
+
+4 Clocks and resets
+===================
+
+The chip provides the clocks below. ``clk`` and ``pclk`` are asynchronous to
+each other, and the block needs no phase relation between them. The only
+crossing is the APB bridge, which synchronizes its own request and
+acknowledge.
+
+=========  ==============  ==============  =======================================
+Clock      Functional      Scan shift      Ports timed against it
+=========  ==============  ==============  =======================================
+``clk``    1.0 GHz         100 MHz         ``adc_*``, ``ui_*``, ``cap_*``,
+                                           ``trig_*``, ``scan_in[6:0]``,
+                                           ``scan_out[6:0]``
+``pclk``   100 MHz         100 MHz         ``apb_*``, ``scan_in[7]``,
+                                           ``scan_out[7]``
+=========  ==============  ==============  =======================================
+
+The clock insertion from each clock pin to the block's registers is given by
+the timing models, and the chip's tree must balance against it. At the
+sharpest clock edge the models give the figures below (*Run: hand-off
+views*).
+
+=========  ==================  ==================
+Clock      SS (ps)             FF (ps)
+=========  ==================  ==================
+``clk``    164.8 to 198.1      101.4 to 119.0
+``pclk``   68.5 to 73.8        40.3 to 43.8
+=========  ==================  ==================
+
+``rst_n`` (core) and ``presetn`` (APB) are active low and asynchronous, and
+each may rise and fall at any time relative to either clock. Inside the
+block each passes a two-flop synchronizer of its own domain and then acts as
+a synchronous reset, so its clock must run while it is low. Each must be held
+low for at least 4 cycles of its own clock. The two resets are independent:
+the effect of each alone, and of an APB transfer across a core reset, is
+given in section 5 of the *Usedom-CDR interface* document. The core leaves
+reset 10 ``clk`` cycles after ``rst_n`` is first sampled high.
+
+5 Port timing budgets
+=====================
+
+The port budgets of the specification are counted from the mean clock
+arrival at the block's registers, with an RVT ``BUFx4`` driving each input
+and 5 fF on each output. The timing models turn them into arcs at the pins.
+An input budget is the time after the clock edge by which the chip must
+present the data, and an output budget is the time that the chip keeps for
+itself before the next edge. The minimum delay of every port is 0.
+
+===========================================  =========  ===========  ==================
+Ports                                        Clock      Direction    Budget
+===========================================  =========  ===========  ==================
+``adc_data``, ``adc_valid``                  ``clk``    in           400 ps
+``ui_center``, ``ui_decision``,              ``clk``    out          450 ps
+``ui_valid``, ``ui_phase``
+``cap_ready``, ``trig_event``, ``trig_run``  ``clk``    in           550 ps
+``cap_data``, ``cap_valid``                  ``clk``    out          550 ps
+``apb_*``                                    ``pclk``   in and out   4.0 ns
+``scan_in``, ``scan_out`` (shift only)       ``clk``,   in and out   4.0 ns of 10 ns
+                                             ``pclk``
+===========================================  =========  ===========  ==================
+
+``rst_n`` and ``presetn`` are bounded only by one period of their own clock
+from the pin to the first synchronizer stage. ``scan_en`` is held by the
+mode and is not timed as data.
+
+6 Power grid
+============
+
+The block's supply pins are its M7 straps, which run north to south from
+y = 2.151 to 125.289 um. They are 0.288 um wide and alternate between VDD
+and VSS every 2.7 um, and every 1.35 um over the six macro columns, which
+gives 43 VDD and 42 VSS straps. Every macro sits at the north or south end of
+these straps and draws its current from there.
+
+The chip feeds the block from its own M8 straps, which run west to east
+across the M7 pins, a VDD and a VSS strap at each position. The straps must
+be at most 25 um apart, and the outermost must lie within 10 um of the north
+and south die edges (*Usedom-CDR engine specification*, section 9). The
+static drop inside the block was computed from the points where the M8
+straps cross the M7 pins (*Run: IR-drop feed points*), with 3 mW for each
+table and 4 mW for each capture bank, as listed below (*Run: make signoff
+from a clean checkout*).
+
+==========================================  ======  ===================  ============
+M8 straps                                   Pairs   Drop                 Limit
+==========================================  ======  ===================  ============
+sparsest set within the rule: y 10.00 to    6       0.81% (5.69 mV)      2% per rail
+117.44 um, pitch 21.49 um
+the same set shifted north by half a        5       1.30% (9.09 mV)      2% per rail
+pitch, outermost 20.74 um from the edges
+==========================================  ======  ===================  ============
+
+The drops of the chip and the block add. The chip's own drop at the
+crossings must therefore stay within 0.7% of the supply. The block's cells
+then see at most 2% even with the straps placed as in the shifted set, which
+lies outside the rule, and the sparsest set within the rule leaves 1.19%.
+
+7 Power
+=======
+
+Full load is the sustained 8 Gb/s PRBS31 workload of the testbench, and idle
+is the same bench with ``trig_run`` low and the readout drained. The figures
+below are at the typical corner with extracted parasitics and are estimates,
+because the SRAM views are typical-only. The macro figure at full load
+includes the specification's 3 mW for each table and 4 mW for each capture
+bank on top of the macros' own views.
+
+=====================  ===========  ===========
+Item                   Full load    Idle
+=====================  ===========  ===========
+standard cells         17.73 mW     1.20 mW
+macros                 60.21 mW     1.29 mW
+total, one engine      77.94 mW     2.49 mW
+=====================  ===========  ===========
+
+The full-load figures come from the power check of *Run: make signoff from a
+clean checkout*, the idle ones from *Run: idle power*. That run measured
+1.20 mW idle against 17.74 mW at full load in the standard cells, 6.8% where
+the specification allows 15%. The idle macro figure is that of the macros'
+own views, without the specification's allowance, and the idle total adds
+the two. The standby budget counts all four engines, about 10 mW idle.
+
+8 Scan
+======
+
+The block holds full scan in 8 chains of one clock each, 5,247 flip-flops in
+all (*Run: scan shift*). ``scan_en`` high selects shift and also opens every
+clock gate through its test enable, and it must be held low in functional
+operation. Both clocks run at 100 MHz in shift.
+
+The chains are listed below.
+
+=====  =========  ====================  ==========================
+Chain  Clock      Flip-flops            ``scan_out``
+=====  =========  ====================  ==========================
+0-6    ``clk``    5,125 together        inverted from ``scan_in``
+7      ``pclk``   122                   true
+=====  =========  ====================  ==========================
+
+Each chain runs from ``scan_in[k]`` to ``scan_out[k]``. No chain crosses
+between the clocks, so the block holds no lockup latch. The shift models and
+the shift SDC time the scan ports at 4.0 ns of the 10 ns period.
+
+9 SRAM inputs
+=============
+
+The kit's SRAM views ask for 50 ps of hold on every input, and their one
+typical view serves every corner. The block meets it with +15.8 ps to spare
+at FF and +74.1 ps at SS (*Run: hand-off views*). The constraints derate the
+macros' delays by 10%, since their views are typical-only. If production views of these macros ask
+for more than 65.8 ps of hold at FF, the block's SRAM inputs must be
+repaired again.
+
+10 Restrictions
+===============
+
+The chip must not:
+
+- place cells, fill or wires of its own on M1 to M7 inside the outline;
+- feed the supply other than through M8 straps that cross the M7 pins as in
+  section 6;
+- drive ``scan_en`` high in functional operation, or run a clock faster than
+  section 4 gives for the mode;
+- release a reset that was held low for fewer than 4 cycles of its clock.
