@@ -20,11 +20,11 @@ $(SYNTH_NETLIST): tools/synth.tcl constraints/usedom_cdr_func.sdc $(RTL_SOURCES)
 # ==========================================================================
 
 # The synthesized netlist, and the placed layout with its scan chains
-eqcheck: $(SYNTH_NETLIST)
+equiv: $(SYNTH_NETLIST)
 	tools/eqcheck $(SYNTH_NETLIST) -name synth
 
-eqcheck-placed:
+equiv-placed:
 	@test -n "$(PLACED_DEF)" || { echo "no placed layout: the layout include sets PLACED_DEF"; exit 1; }
 	tools/eqcheck $(PLACED_DEF) -scan -name placed
 
-.PHONY: synth eqcheck eqcheck-placed
+.PHONY: synth equiv equiv-placed
