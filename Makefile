@@ -29,7 +29,7 @@ all: final
 clean: layout-clean
 endif
 
-all: synth eqcheck
+all: synth equiv
 
 # ==========================================================================
 # Sign-off
@@ -151,7 +151,7 @@ endif
 # Continuous integration
 # ==========================================================================
 
-ci: bench place eqcheck-placed signoff-early
+ci: bench place equiv-placed signoff-early
 
 clean: checks-clean
 	rm -rf build/synth build/eq build/signoff
