@@ -54,8 +54,12 @@ floorplan, power grid, scan chains, clock tree, routing and GDS; the whole
 sign-off run and the own checks (scan shift, four-state reset, idle power,
 SLVT share, floorplan, clock insertion and skew, IR drop with shifted straps).
 
-Open: the confirming whole sign-off run after the pending list was emptied;
-the hand-off views and the integration notes. Weaknesses: control mutant 106
+The hand-off views (GDS, abstract LEF, Liberty at SS and FF for both modes,
+netlist, SPEF, SDC) are built by `make handoff` and read back
+(`runs/handoff.rst`), and `doc/integration.rst` holds the integration notes.
+
+Open: the confirming whole sign-off run after the pending list was emptied.
+Weaknesses: control mutant 106
 in the APB bridge survives, because no test that keeps to the APB protocol
 can reach it (`runs/signoff_clean.rst`); the DRC deck checks 42 of the die's
 208 windows, as the command chooses; the margins left are 8.5 ps of hold at
@@ -85,7 +89,7 @@ platform, OpenROAD, Verilator and KLayout.
 
 | Folder | Contents |
 |---|---|
-| `doc/` | specification, interface, design review |
+| `doc/` | specification, interface, design review, integration notes |
 | `rtl/` | the RTL, one module per file |
 | `model/` | the reference model |
 | `tb/` | the testbench and the macro and cell models |
