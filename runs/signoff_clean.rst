@@ -109,3 +109,16 @@ value, which the APB side keeps stable for the whole request, so no port
 sees the change while the APB protocol is kept. It stays listed as a
 weakness of the bench: a test would need a protocol violation on the APB
 port to reach it.
+
+5 Confirming run
+================
+
+After the pending row of the figures record was removed (commit b0d5430), the
+whole sign-off ran again on the same build, with ``signoff run
+signoff/usedom_cdr.toml``, in 20 minutes. Every check passed, the record
+among them, with the main figures within 2% of ``runs/signoff.csv``:
+
+::
+
+   PASS  record       22 of 22 items passed, 0 s
+   SIGNOFF PASS usedom_cdr-aligned: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
