@@ -122,3 +122,26 @@ among them, with the main figures within 2% of ``runs/signoff.csv``:
 
    PASS  record       22 of 22 items passed, 0 s
    SIGNOFF PASS usedom_cdr-aligned: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+6 Signed-off run
+================
+
+``make signoff`` then ran once more in a fresh clone of commit a35bf28, with
+an empty build folder and an empty HOME, in 37 minutes. It rebuilt the
+layout to GDS and the hand-off views, and ended with exit status 0:
+
+::
+
+   SIGNOFF PASS usedom_cdr-aligned: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PARTIAL usedom_cdr-shifted (not signed off): 2 passed (power, ir only)
+   check_floorplan: all passed at stage floorplan
+   pass  all sinks     5135 sinks  insertion  224.0 ps  skew  24.6 ps
+   FINAL CELLS PASS
+   SCAN CHAINS PASS: 5247 flip-flops on 8 chains
+   SCAN SHIFT PASS: 8 chains, 5247 flip-flops
+   RESET X PASS   (RTL and final netlist)
+   idle_power_ratio            6.8 %  (limit 15%)
+   IDLE POWER PASS
+
+The layout was identical to that of commit 2e408a0, so the figures of
+section 2 stand for this run too.

@@ -11,16 +11,16 @@ banks record phase and decisions around each trigger. It holds eight slots
 
 ![Routed block](runs/routed.png)
 
-**Status.** The RTL is frozen at commit 492cee1. `make signoff` on a clean
-checkout of commit 2e408a0 passed every check of the sign-off command but the
-figures record, which then held a stale pending row, and every own check
-(`runs/signoff_clean.rst`). The row has been removed; the confirming whole
-run is recorded in `runs/signoff_clean.rst` once it has passed.
+**Status: signed off.** `make signoff` on a clean checkout of commit
+a35bf28 gave SIGNOFF PASS, passed the IR check with the chip's straps shifted,
+and passed every own check (`runs/signoff_clean.rst`, section 6). The RTL is
+frozen at commit 492cee1.
 
 ## Targets and results
 
-The figures below come from the sign-off run of `make signoff` on commit
-2e408a0 (`runs/signoff_clean.rst`) unless another run record is named. Every
+The figures below come from the sign-off runs of `make signoff` on commits
+2e408a0 and a35bf28, which built the same layout (`runs/signoff_clean.rst`),
+unless another run record in `runs/` is named. Every
 figure that depends on the SRAM macros is an estimate, because their Liberty
 views are typical-only.
 
@@ -58,12 +58,11 @@ The hand-off views (GDS, abstract LEF, Liberty at SS and FF for both modes,
 netlist, SPEF, SDC) are built by `make handoff` and read back
 (`runs/handoff.rst`), and `doc/integration.rst` holds the integration notes.
 
-Open: the confirming whole sign-off run after the pending list was emptied.
-Weaknesses: control mutant 106
-in the APB bridge survives, because no test that keeps to the APB protocol
-can reach it (`runs/signoff_clean.rst`); the DRC deck checks 42 of the die's
-208 windows, as the command chooses; the margins left are 8.5 ps of hold at
-FF and 5.4 ps of skew.
+Open: nothing of the sign-off. Weaknesses: control mutant 106 in the APB
+bridge survives, because no test that keeps to the APB protocol can reach it
+(`runs/signoff_clean.rst`); the DRC deck checks 42 of the die's 208 windows,
+as the command chooses; the margins left are 8.5 ps of hold at FF and 5.4 ps
+of skew; every figure through the SRAMs rests on typical-only views.
 
 ## Use
 
