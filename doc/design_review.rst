@@ -70,7 +70,42 @@ R8    All ten macros sit at the north and south edges, the   medium    The integ
       fall.
 ====  =====================================================  ========  ===================================================  ==========================================
 
-3 Checked and found sound
+3 Second review
+===============
+
+A second reading of the plan against the requirements found the three cases
+below. Each holds for the plan as written, and the specification had already
+closed each of them before the RTL was written. A directed testbench check now
+shows each case on the design, and each check was seen to fail on a copy of
+the RTL with the fix taken out.
+
+====  =====================================================  ========  ===================================================  ==========================================
+ID    Failing case                                           Severity  Fix                                                  Covered by
+====  =====================================================  ========  ===================================================  ==========================================
+R9    The plan refused only table writes while the engine    high      Every table access, read or write, ends with         Bench run ``registers``: reads of word 10
+      ran. A host read of a table then took the macro's                ``apb_slverr`` while CTRL.ENABLE is 1 and never      of slot 3 and of every slot, and writes,
+      one port for a cycle, and the slot filtered with the             reaches the macro (spec 6, interface 2 and 5.3).     while running locked, with the model
+      word that the host asked for. Its decision and error                                                                  comparison and the PRBS checker on;
+      left with ``ui_valid`` 1 and moved p and T.                                                                           refused while enabled and stopped; a
+                                                                                                                            read right after ENABLE is written 0
+                                                                                                                            is served.
+R10   The plan gave only p a start value. T came out of a    high      UI_PERIOD is loaded into T (clamped) with p = 0 at   Bench run ``restart``: spans 0 to 12
+      core reset as 0, clamped to 2.0, which a source at               every start, the corrections and the DFE carry are   after a core reset (T 5.0) and after a
+      5 samples per UI cannot pull in, and a restart was               cleared, and a table access while stopped clocks     locked run (T 2.0 and 4.9) follow the
+      free to keep or reload T. Kept, T could also move                only the slots, so PHASE and UI_LENGTH hold          recurrence from p = 0 with no
+      while a table access held the gates open.                        (spec 2.3, 4, 7.1).                                  correction; lock at 5.0; PHASE and
+                                                                                                                            UI_LENGTH unchanged by table accesses
+                                                                                                                            while stopped.
+R11   The capture gate stayed open only for a closed bank    high      ``u_cg_capture`` stays open in the first cycle       Bench run ``capture``: ``trig_run``
+      with unread words or ``cap_valid`` 1. A segment still            without run, whose closing edge closes the open      falling before the trigger, in the
+      open when ``trig_run`` fell was never closed, since              segment, and the closed segment holds it open        trigger cycle, 1 to 3 words after it,
+      closing needs a clock edge, and was overwritten at               afterwards (spec 5.2, 7.1).                          mid-segment and around the 256th word,
+      the next start.                                                                                                       with the other bank empty, with
+                                                                                                                            ``cap_ready`` low across the stop, and
+                                                                                                                            by ENABLE written 0.
+====  =====================================================  ========  ===================================================  ==========================================
+
+4 Checked and found sound
 =========================
 
 The same review found these sound: the window and history index ranges

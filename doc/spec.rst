@@ -234,8 +234,9 @@ selections in D1.
 ----------------------
 
 The update that writes p_(j+1) and T_(j+1) in cycle s + j + 1 uses the
-corrections of err_(j-12). For j < 12 the corrections are 0, so spans 0 to
-12 advance with Pcorr = Tcorr = 0.
+corrections of err_(j-12). For j < 12 the corrections are 0, so p_0 to p_12
+and T_0 to T_12 are formed without correction, and the update that writes
+p_13 is the first to use one (that of err_0).
 
 4 Run control, start and warm-up
 ================================
@@ -253,6 +254,9 @@ CTRL.ENABLE is 1 and the core is out of reset. This is written run(m).
 - After a start the east outputs stay 0 until span 0 reaches them in cycle
   s + 10 (a warm-up of the pipeline depth), and the loop uses the corrections
   of err_0 and later only (3.3).
+- No loop state is carried from one run to the next. A table access while
+  the engine is stopped clocks only the slots (7.1), so p and T, which PHASE
+  and UI_LENGTH read, hold until the next start loads them.
 - Changes of CTRL.ENABLE, LOOP_GAIN, DFE_TAPS and UI_PERIOD take effect in
   some cycle between the start and the end of their APB transfer. A
   cycle-exact start is made by raising ``trig_run`` with ENABLE already 1.
@@ -352,8 +356,9 @@ its own behavioural model of it. The macros' clock pins are on the register
 clock tree of their domain.
 
 The tables are written and read over APB only while CTRL.ENABLE is 0. An
-access while ENABLE is 1 ends with ``apb_slverr`` and changes nothing, because
-every slot reads its table in every running cycle.
+access while ENABLE is 1, read or write, ends with ``apb_slverr`` and never
+reaches the macro's port, because every slot reads its table in every running
+cycle and a host access would take the place of that read.
 
 7 Clocks, resets and modes
 ==========================
@@ -378,6 +383,11 @@ u_cg_loop          NCO, transport, DFE, detector, loop        run, core reset
 u_cg_capture       capture control and banks                  run or the cycle after, core reset, a closed
                                                               segment not yet read out, ``cap_valid``
 =================  =========================================  ==============================================
+
+An open segment is closed at the edge that ends the first cycle without run
+(5.2), so ``u_cg_capture`` stays open for that cycle. After one cycle closed,
+the gate is held open again by the closed segment until its last word is
+transferred.
 
 The enables come from registers on the ungated branch beside the gates. The
 test enable of every gate is ``scan_en``. The run control, the register file,
