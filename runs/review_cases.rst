@@ -77,7 +77,7 @@ Some lines from the failing runs:
 
    table access while running: read of 0x2c50 answered apb_slverr 0, read data 0x000443fe
    first start after a core reset, T 5.0: span 0 phase 0.0000000 valid 0xff, expected 0.0000000 0x0f
-   restart 0.70 samples from the settled phase: span 1 phase 0.0026855 ..., expected 0.0000000
+   restart 0.70 samples from the settled phase: span 1 phase 0.0026855 valid 0xff, expected 0.0000000 0xff
    trig_run falling at word 0 after the trigger word, PRE_DEPTH 16: 0 words read out, expected 17
 
 4 Limits of the checks
