@@ -49,6 +49,7 @@ afterwards.
    PASS  gatesim      24 of 24 items passed
    PASS  drc          3 of 3 items passed
    PASS  mutants      2 of 2 items passed
+   PASS  record       22 of 22 items passed
    PASS  rtl          7 of 7 items passed
    PASS  power        4 of 4 items passed
    PASS  ir           2 of 2 items passed
@@ -145,3 +146,27 @@ layout to GDS and the hand-off views, and ended with exit status 0:
 
 The layout was identical to that of commit 2e408a0, so the figures of
 section 2 stand for this run too.
+
+7 Run with the review checks
+============================
+
+The bench gained the directed checks of design review R9 to R11 (commit
+e790e0e), with the RTL unchanged. ``make signoff SIGNOFF_FLAGS=--record`` ran
+in a fresh clone of commit 120958d, with an empty build folder and an empty
+HOME, in 48 minutes, and ended with exit status 0. It rebuilt the same
+layout, the figures written to ``runs/signoff.csv`` equalled those already
+there, and the own checks gave the lines of section 6 again. The whole
+sign-off then ran once more on that build, with the record compared:
+
+::
+
+   PASS  bench        16 of 16 items passed
+   PASS  coverage     3 of 3 items passed
+   PASS  mutants      2 of 2 items passed
+   PASS  record       22 of 22 items passed
+   SIGNOFF PASS usedom_cdr-aligned: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PARTIAL usedom_cdr-shifted (not signed off): 2 passed (power, ir only)
+
+Coverage stayed at 100% of lines (575) and branches (226), the mutant scores
+at 30 of 30 and 19 of 20 with the same survivor 106, and the twelve bench
+runs took 9.3 s of RTL simulation together.

@@ -12,14 +12,14 @@ banks record phase and decisions around each trigger. It holds eight slots
 ![Routed block](runs/routed.png)
 
 **Status: signed off.** `make signoff` on a clean checkout of commit
-a35bf28 gave SIGNOFF PASS, passed the IR check with the chip's straps shifted,
-and passed every own check (`runs/signoff_clean.rst`, section 6). The RTL is
+120958d gave SIGNOFF PASS, passed the IR check with the chip's straps shifted,
+and passed every own check (`runs/signoff_clean.rst`, section 7). The RTL is
 frozen at commit 492cee1.
 
 ## Targets and results
 
 The figures below come from the sign-off runs of `make signoff` on commits
-2e408a0 and a35bf28, which built the same layout (`runs/signoff_clean.rst`),
+2e408a0, a35bf28 and 120958d, which built the same layout (`runs/signoff_clean.rst`),
 unless another run record in `runs/` is named. Every
 figure that depends on the SRAM macros is an estimate, because their Liberty
 views are typical-only.
@@ -53,6 +53,12 @@ coverage and mutants; synthesis with the netlist proved equal to the RTL;
 floorplan, power grid, scan chains, clock tree, routing and GDS; the whole
 sign-off run and the own checks (scan shift, four-state reset, idle power,
 SLVT share, floorplan, clock insertion and skew, IR drop with shifted straps).
+
+The design review's cases R9 to R11 (a table access while running, the start
+values of p and T, a stop inside a capture segment) were already closed by
+the specification. Directed checks in the bench runs `registers`,
+`restart` and `capture` now show each one, and each check was seen to fail
+with its fix taken out of a copy of the RTL (`runs/review_cases.rst`).
 
 The hand-off views (GDS, abstract LEF, Liberty at SS and FF for both modes,
 netlist, SPEF, SDC) are built by `make handoff` and read back
