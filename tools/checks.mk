@@ -59,3 +59,25 @@ $(CHECKS_WORK)/workload.vcd: $(CELL_MODELS) $(CHECKS_WORK)/usedom_cdr.v $(CHECKS
 		> $(CHECKS_WORK)/workload_netlist.log 2>&1
 	grep -q '^BENCH PASS' $(CHECKS_WORK)/workload_netlist.log
 	$(call WINDOW_ARGS,$(CHECKS_WORK)/workload_netlist.log) | cmp - $(CHECKS_WORK)/windows.f
+
+# ==========================================================================
+# Qualified crossings of the APB bridge, every bench run on the RTL
+# ==========================================================================
+
+# The sign-off bench may not reach inside the design, so the bound check
+# runs here, in the same bench and runs.
+CROSSING_CHECK := tb/cdr_bridge_crossing_check.sv
+CROSSING_WORK  := $(CHECKS_WORK)/crossings
+CROSSING_RUNS  := $(shell python3 -c 'import json; print(" ".join(a.removeprefix("+test=") for a in json.load(open("design.json"))["bench"]["plusargs"]))')
+
+.PHONY: crossing-check
+
+crossing-check: $(CELL_MODELS) $(CROSSING_CHECK) scripts/crossing_verdict.py
+	rm -rf $(CROSSING_WORK)
+	@mkdir -p $(CROSSING_WORK)
+	for run in $(CROSSING_RUNS); do \
+		$(RTL_RUN) $(BENCH_INCLUDE) $(BENCH_FILES) $(CROSSING_CHECK) --top usedom_cdr_tb \
+			+test=$$run > $(CROSSING_WORK)/$$run.log 2>&1; \
+		echo $$? > $(CROSSING_WORK)/$$run.status; \
+	done
+	python3 scripts/crossing_verdict.py $(CROSSING_WORK) $(CROSSING_RUNS) | tee $(CROSSING_WORK)/verdict.log
