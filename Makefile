@@ -56,7 +56,7 @@ signoff-layout: final
 SIGNOFF_OUT   := build/signoff/usedom_cdr-aligned
 SHIFTED_OUT   := build/signoff/usedom_cdr-shifted
 SIGNOFF_STEPS := signoff-run signoff-shifted check-floorplan check-clock check-final \
-	scan-shift reset-x idle-power
+	scan-shift reset-x idle-power crossing-check
 
 signoff: all
 	$(MAKE) --no-print-directory -k $(SIGNOFF_STEPS)
@@ -74,9 +74,9 @@ signoff-shifted: $(IR_SOURCES)
 # Own checks
 # ==========================================================================
 
-# What the sign-off command does not measure, on the final layout. The
-# simulator's runs are in tools/checks.mk, the clock report in the layout
-# include.
+# What the sign-off command does not measure, on the final layout, and the
+# assertions of the bridge's crossings on the RTL. The simulator's runs are
+# in tools/checks.mk, the clock report in the layout include.
 CHECKS_WORK   ?= build/checks
 CHECKS_DEF    ?= build/flow/final/usedom_cdr.def
 CHECKS_SPEF   ?= $(SIGNOFF_OUT)/parasitics/TT.spef
@@ -151,7 +151,7 @@ endif
 # Continuous integration
 # ==========================================================================
 
-ci: bench place equiv-placed signoff-early
+ci: bench crossing-check place equiv-placed signoff-early
 
 clean: checks-clean
 	rm -rf build/synth build/eq build/signoff

@@ -87,6 +87,24 @@ from   = ["u_apb_bridge.resp_rdata_hold", "u_apb_bridge.resp_error_hold"]
 to     = ["u_apb_bridge.apb_rdata", "u_apb_bridge.apb_slverr", "u_apb_bridge.table_low"]
 reason = "the response is held on the clk side while the acknowledge is high and taken in pclk only on the synchronized acknowledge"
 
+# Faults of the bridge's qualified crossings. The bench sees none of them at
+# the ports, so the own crossing check, with its assertions bound in the
+# bridge, must fail on each.
+[[fault]]
+patch   = "tb/faults/mutant_106.patch"
+command = "make crossing-check"
+says    = "CROSSING CHECK FAIL"
+
+[[fault]]
+patch   = "tb/faults/request_low_unqualified.patch"
+command = "make crossing-check"
+says    = "CROSSING CHECK FAIL"
+
+[[fault]]
+patch   = "tb/faults/table_low_unqualified.patch"
+command = "make crossing-check"
+says    = "CROSSING CHECK FAIL"
+
 # Power
 [power]
 mode     = "func"
