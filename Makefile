@@ -55,14 +55,22 @@ signoff-layout: final
 # and the target fails if any of them fails.
 SIGNOFF_OUT   := build/signoff/usedom_cdr-aligned
 SHIFTED_OUT   := build/signoff/usedom_cdr-shifted
-SIGNOFF_STEPS := signoff-run signoff-shifted check-floorplan check-clock check-final \
-	scan-shift reset-x idle-power crossing-check
+SIGNOFF_STEPS := signoff-run signoff-shifted macro-margin check-floorplan check-clock \
+	check-final scan-shift reset-x idle-power crossing-check
 
 signoff: all
 	$(MAKE) --no-print-directory -k $(SIGNOFF_STEPS)
 
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv from a whole run
 SIGNOFF_FLAGS ?=
+
+# Release: the same steps under the release bars, recorded, and then the
+# hand-off views of that layout, each read back
+RELEASE_FLAGS ?= --release --record
+
+release: all
+	$(MAKE) --no-print-directory -k SIGNOFF_FLAGS="$(RELEASE_FLAGS)" $(SIGNOFF_STEPS)
+	$(MAKE) --no-print-directory handoff
 
 signoff-run: $(IR_SOURCES)
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)
@@ -140,9 +148,11 @@ checks-clean:
 # Hand-off views
 # ==========================================================================
 
-# GDS, abstract LEF, Liberty, netlist, SPEF and SDC of the final layout
+# GDS, abstract LEF, Liberty, netlist, SPEF and SDC of the final layout, and
+# the timing margin of its SRAM paths, which shares their corner libraries
 ifneq ($(wildcard tools/layout.mk),)
 include tools/handoff.mk
+include tools/margin.mk
 all: handoff
 clean: handoff-clean
 endif
@@ -156,5 +166,5 @@ ci: bench crossing-check place equiv-placed signoff-early
 clean: checks-clean
 	rm -rf build/synth build/eq build/signoff
 
-.PHONY: all signoff-early bench signoff-layout signoff signoff-run signoff-shifted ci clean \
+.PHONY: all signoff-early bench signoff-layout signoff release signoff-run signoff-shifted ci clean \
 	ir-sources check-final idle-power checks-clean
