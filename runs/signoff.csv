@@ -9,6 +9,7 @@ usedom_cdr-aligned,bench_throughput_gbps,8
 usedom_cdr-aligned,cell_area_um2,4396.41
 usedom_cdr-aligned,core_area_um2,18190.2
 usedom_cdr-aligned,die_area_um2,19379
+usedom_cdr-aligned,die_aspect_ratio,1.19322
 usedom_cdr-aligned,excepted_endpoints,1220
 usedom_cdr-aligned,exceptions,22
 usedom_cdr-aligned,hold_slack_ns,0.008483

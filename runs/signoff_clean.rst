@@ -170,3 +170,55 @@ sign-off then ran once more on that build, with the record compared:
 Coverage stayed at 100% of lines (575) and branches (226), the mutant scores
 at 30 of 30 and 19 of 20 with the same survivor 106, and the twelve bench
 runs took 9.3 s of RTL simulation together.
+
+8 Run with the outline goals and the crossing check
+===================================================
+
+The locked limits gained two goals on the outline (die area at most
+19,400 um2, aspect ratio between 1.18 and 1.22) and a cell ceiling of 56,000
+in place of 100,000. The own checks gained the crossing check of the APB
+bridge, and the sign-off configuration three seeded faults of the bridge's
+crossings, which only that check sees (*Run: crossing check of the APB
+bridge*). The RTL and the layout scripts are unchanged.
+
+``make signoff SIGNOFF_FLAGS=--record`` ran in a fresh clone of commit
+ee20901, with an empty build folder and an empty HOME, in 52 minutes, and
+ended with exit status 0. It rebuilt the same layout. The record gained the
+new figure ``die_aspect_ratio`` and every other figure equalled the one
+already there.
+
+::
+
+   PASS  goals        5 of 5 items passed
+   PASS  faults       3 of 3 items passed
+   N/A   record       21 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS usedom_cdr-aligned: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
+   CROSSING CHECK PASS: 12 runs, assertions bound in the APB bridge
+
+The figures before and after are listed below.
+
+===================================  ====================  ====================
+Figure                               Commit 120958d        Commit ee20901
+===================================  ====================  ====================
+die area                             19,379 um2            19,379 um2 (goal
+                                                           at most 19,400)
+die aspect ratio                     not a figure          1.1932 (goal 1.18
+                                                           to 1.22)
+synthesized cells                    24,223 (ceiling       24,223 (ceiling
+                                     100,000)              56,000)
+setup SS, hold FF                    +91.3 ps, +8.5 ps     +91.3 ps, +8.5 ps
+IR drop, aligned / shifted straps    0.81% / 1.30%         0.81% / 1.30%
+idle power, SLVT share               6.8%, 5.6%            6.8%, 5.6%
+faults of the configuration          none (not             3 of 3 caught
+                                     applicable)
+control mutants                      19 of 20              19 of 20, and 106
+                                                           caught by the
+                                                           crossing check
+===================================  ====================  ====================
+
+Faults was the check that was not applicable before, and record is the one
+that is not applicable here, because ``--record`` writes the file instead of
+comparing it. The whole sign-off on the main working copy's build of the
+same layout (``signoff run --release``, started before the faults were
+listed) compared the other 21 figures with the record and failed only on
+the missing ``die_aspect_ratio``, which this run then wrote.
