@@ -110,7 +110,7 @@ Clock      SS (ps)             FF (ps)
 each may rise and fall at any time relative to either clock. Inside the
 block each passes a two-flop synchronizer of its own domain and then acts as
 a synchronous reset, so its clock must run while it is low. Each must be held
-low for at least 4 cycles of its own clock. The two resets are independent:
+low for at least 4 cycles of its own clock. The two resets are independent, and either may be released first:
 the effect of each alone, and of an APB transfer across a core reset, is
 given in section 5 of the *Usedom-CDR interface* document. The core leaves
 reset 10 ``clk`` cycles after ``rst_n`` is first sampled high.
@@ -220,15 +220,36 @@ Each chain runs from ``scan_in[k]`` to ``scan_out[k]``. No chain crosses
 between the clocks, so the block holds no lockup latch. The shift models and
 the shift SDC time the scan ports at 4.0 ns of the 10 ns period.
 
-9 SRAM inputs
-=============
+9 SRAM timing requirement
+=========================
 
-The kit's SRAM views ask for 50 ps of hold on every input, and their one
-typical view serves every corner. The block meets it with +15.8 ps to spare
-at FF and +74.1 ps at SS (*Run: hand-off views*). The constraints derate the
-macros' delays by 10%, since their views are typical-only. If production views of these macros ask
-for more than 65.8 ps of hold at FF, the block's SRAM inputs must be
-repaired again.
+Every path into or out of the ten SRAM macros is timed with the kit's
+typical-only views of ``fakeram7_128x64`` (tables) and ``fakeram_256x64``
+(capture banks), whose delays the constraints derate by 10%. Production
+views of these macros must stay within the limits below, which are the
+figures at which the first path of the final layout would fail (*Run: SRAM
+timing margin*). Each limit is the typical view's figure times the margin
+factor of the group, taken over the functional and shift modes.
+
+==========================================  =======  ============  ==============  ==============
+Macro figure                                Corner   Typical view  Tables, limit   Banks, limit
+==========================================  =======  ============  ==============  ==============
+setup check, address, data, enables         SS       50 ps         472 ps          447 ps
+hold check, address, data, enables          SS       50 ps         133 ps          124 ps
+hold check, address, data, enables          FF       50 ps         66.8 ps         65.8 ps
+clock to read data, as derated (late)       SS       239.8 ps      858 ps          770 ps
+clock to read data, as derated (early)      FF       196.2 ps      at least 16 ps  at least 5 ps
+minimum clock period                        any      157 ps        1,000 ps        1,000 ps
+==========================================  =======  ============  ==============  ==============
+
+The kit's standard cells are 1.43 times slower at SS than at TT, and every
+SS limit above is at least 2.48 times the typical view, so a slow macro
+leaves every path met. The binding limit is hold at FF. The write data of
+the capture banks hold by 15.8 ps at FF, so a production FF view that asks
+for more than 65.8 ps of hold on any SRAM input would need the block's SRAM
+inputs repaired. The kit's flip-flops hold for 3 to 6% less time at FF
+than at TT, which suggests that the FF views will not ask for more than the
+typical one, but this is an estimate until those views exist.
 
 10 Restrictions
 ===============
@@ -241,3 +262,24 @@ The chip must not:
 - drive ``scan_en`` high in functional operation, or run a clock faster than
   section 4 gives for the mode;
 - release a reset that was held low for fewer than 4 cycles of its clock.
+- use production SRAM views outside the limits of section 9 without timing
+  the block again.
+
+11 Estimates
+============
+
+The figures below rest on views or models that are not final, and are
+estimates.
+
+=========================================  ==============================================
+Figure                                     Reason
+=========================================  ==============================================
+slack of every path through an SRAM        typical-only macro views, derated by 10%
+(sections 5 and 9)
+SRAM timing limits (section 9)             need at SS and FF taken from the kit's cells
+macro power and the IR drop (sections 6    the specification's 3 mW per table and 4 mW
+and 7)                                     per bank on top of typical-only views
+full-load and idle power (section 7)       typical corner and the bench's workload
+DRC (section 2)                            the sign-off command judges a sample of the
+                                           die's windows, as it chooses
+=========================================  ==============================================

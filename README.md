@@ -43,6 +43,7 @@ views are typical-only.
 | Coverage, lines and branches | >= 90% | 100%, 100% | `signoff_clean` |
 | Mutants caught | 85% of 30, 70% of 20 in control | 30 of 30, 19 of 20; 106 caught by the crossing check | `signoff_clean`, `crossing_check` |
 | APB bridge crossings (own check) | assertions hold in every run, fail on each seeded fault | 12 of 12 runs, 3 of 3 faults | `crossing_check` |
+| SRAM timing margin (own check) | every factor at least 1.43 at SS, 1.00 at FF | 2.48 at SS, 1.32 at FF (hold into the capture banks) | `macro_margin` |
 | DRC, LVS, routing | clean | 0 judged markers, clean, 0 violations | `signoff_clean` |
 
 The cell count is half the plan's 50,000 with eight slots, the most that the
@@ -89,7 +90,9 @@ checks, the flow through placement with the floorplan checks, the
 equivalence check of the placed netlist against the RTL, and the early
 sign-off checks of the placed design. `make` builds every result from the
 committed files, and `make signoff` rebuilds the layout to GDS and runs the
-whole sign-off and the own checks.
+whole sign-off and the own checks. `make release` runs the same under the
+release bars with `--record`, and then builds and reads back the hand-off
+views (`doc/integration.rst`).
 
 ## Tools
 
