@@ -64,9 +64,11 @@ signoff: all
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv from a whole run
 SIGNOFF_FLAGS ?=
 
-# Release: the same steps under the release bars, recorded, and then the
-# hand-off views of that layout, each read back
-RELEASE_FLAGS ?= --release --record
+# Release: the same steps under the release bars, and then the hand-off
+# views of that layout, each read back. A release compares its figures with
+# runs/signoff.csv and cannot write it, so the record comes from a whole
+# make signoff with --record beforehand.
+RELEASE_FLAGS ?= --release
 
 release: all
 	$(MAKE) --no-print-directory -k SIGNOFF_FLAGS="$(RELEASE_FLAGS)" $(SIGNOFF_STEPS)

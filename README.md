@@ -91,8 +91,8 @@ equivalence check of the placed netlist against the RTL, and the early
 sign-off checks of the placed design. `make` builds every result from the
 committed files, and `make signoff` rebuilds the layout to GDS and runs the
 whole sign-off and the own checks. `make release` runs the same under the
-release bars with `--record`, and then builds and reads back the hand-off
-views (`doc/integration.rst`).
+release bars, which compare the figures with `runs/signoff.csv`, and then
+builds and reads back the hand-off views (`doc/integration.rst`).
 
 ## Tools
 
