@@ -21,7 +21,9 @@ because the kit's views of those macros are typical-only.
 
 ``make handoff`` builds the views from the final layout into
 ``build/handoff`` and reads each of them back (*Run: hand-off views*). The
-views are listed below.
+views of release 1.0 come from ``make release`` on a clean checkout of
+commit ec0916a, tagged ``v1.0`` (*Run: release 1.0*). They are listed
+below.
 
 ===========================  ==============================================
 File                         Content
@@ -280,6 +282,6 @@ SRAM timing limits (section 9)             need at SS and FF taken from the kit'
 macro power and the IR drop (sections 6    the specification's 3 mW per table and 4 mW
 and 7)                                     per bank on top of typical-only views
 full-load and idle power (section 7)       typical corner and the bench's workload
-DRC (section 2)                            the sign-off command judges a sample of the
-                                           die's windows, as it chooses
+DRC of the GDS                             the sign-off command judges 42 of the die's
+                                           208 windows in a run, as it chooses
 =========================================  ==============================================

@@ -9,3 +9,4 @@ signoff-1,2e408a0,signoff,91.3,0,8.5,0,0,4396.4,28118
 signoff-2,a35bf28,signoff,91.3,0,8.5,0,0,4396.4,28118
 signoff-3,120958d,signoff,91.3,0,8.5,0,0,4396.4,28118
 signoff-4,ee20901,signoff,91.3,0,8.5,0,0,4396.4,28118
+release-1.0,ec0916a,signoff,91.3,0,8.5,0,0,4396.4,28118
