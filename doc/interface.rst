@@ -126,18 +126,22 @@ OKAY.
 =======  ================  ======  ============  ===========================================
 Offset   Name              Access  Reset         Function
 =======  ================  ======  ============  ===========================================
-0x0000   ID                RO      0x55430100    block identifier
+0x0000   ID                RO      0x55430101    block identifier (0x55430100 in
+                                                 release 1.0)
 0x0004   CTRL              RW      0x00000000    bit 0 ENABLE
 0x0008   UI_PERIOD         RW      0x10000000    UI length loaded into T at a start, u5.27
 0x000C   LOOP_GAIN         RW      0x0000160E    bits 4:0 KP, bits 12:8 KI
 0x0010   DFE_TAPS          RW      0x00000000    bits 9:0 h1, bits 25:16 h2 (two's complement)
 0x0014   CAPTURE_CFG       RW      0x00000080    bits 7:0 PRE_DEPTH
 0x0018   STATUS            mixed   0x00000000    bit 0 RUNNING (RO), bit 1 SLIP (W1C),
-                                                 bit 2 CAPTURE_PENDING (RO)
+                                                 bit 2 CAPTURE_PENDING (RO), bit 3 LOCKED
+                                                 (RO), bit 4 LOCK_LOST (W1C)
 0x001C   SLIP_COUNT        WC      0x00000000    bits 15:0, dropped UIs, saturates at 65535
 0x0020   MISSED_TRIGGERS   WC      0x00000000    bits 15:0, missed triggers, saturates
 0x0024   PHASE             RO      0x00000000    the phase register p (s4.27)
 0x0028   UI_LENGTH         RO      0x00000000    the UI-length register T (u5.27)
+0x002C   LOCK_CFG          RW      0x00080100    bits 11:0 LOCK_THRESHOLD, bits 19:16
+                                                 LOCK_WINDOW
 =======  ================  ======  ============  ===========================================
 
 Notes on the fields:
@@ -146,6 +150,22 @@ Notes on the fields:
   closed segment has not been transferred completely.
 - SLIP is set by every dropped UI and cleared by writing 1 to bit 1. A drop in
   the cycle of the clearing write leaves it set.
+- LOCKED is 1 once 2^LOCK_WINDOW good spans (a counted transition and
+  abs(err_j) <= LOCK_THRESHOLD) of the current run have followed each other
+  with no bad span between them (spec sections 2.8 and 3.4). It reads 0 in
+  every cycle in which RUNNING reads 0, in the warm-up and after a core
+  reset. A dropped UI does not affect it.
+- LOCK_LOST is set when LOCKED falls because of a bad span while the engine
+  runs (a span above the threshold, or the 64th span in a row without a
+  transition), and cleared by writing 1 to bit 4. A stop or a core reset
+  does not set it. A loss in the cycle of the clearing write leaves it set,
+  as for SLIP.
+- LOCK_THRESHOLD (0 to 4,095) is compared with abs(err_j), and LOCK_WINDOW (0
+  to 15) gives the window of 2^LOCK_WINDOW spans. The reset values, 256 and 8,
+  are derived in spec section 2.8. Bits 15:12 and 31:20 read 0.
+- Release 1.1 adds LOCKED, LOCK_LOST and LOCK_CFG and reads ID 0x55430101.
+  In release 1.0 these bits read 0, 0x002C is unmapped (``apb_slverr``) and ID
+  reads 0x55430100.
 - WC registers are cleared by any write, whatever its data. An event in the cycle of the clearing
   write is counted after the clear, so the register then reads 1.
 - PHASE and UI_LENGTH read the registers of stage N0. While the engine is
@@ -209,7 +229,8 @@ keeps running:
 
 An APB reset (``presetn`` low) clears the ``pclk`` side of the bridge and the
 table staging register. The engine and all registers of section 3 are not
-affected, and the engine keeps running. ``apb_ready`` is 0 during the reset.
+affected, and the engine keeps running. LOCKED, LOCK_LOST and the count of the
+lock detector go on as if no reset had come. ``apb_ready`` is 0 during the reset.
 A transfer cut by the APB reset may or may not have been executed. After the
 reset the bridge waits for the acknowledge of any cut request to fall before
 it raises the next request.
@@ -225,6 +246,13 @@ Case                                             Outcome
 table access while CTRL.ENABLE is 1              ``apb_slverr``, no change, read data 0
 counter event during its clearing write          counted after the clear (reads 1)
 SLIP set and cleared in one cycle                set wins
+LOCK_LOST set and cleared in one cycle           set wins
+LOCK_CFG written while running                   takes effect in a cycle of the transfer; the count is
+                                                 kept (spec 3.4)
+stop in the cycle that LOCKED would rise         LOCKED stays 0, LOCK_LOST unchanged
+stop while LOCKED                                LOCKED reads 0 from the first cycle without run,
+                                                 LOCK_LOST unchanged
+core reset while LOCKED                          LOCKED and LOCK_LOST 0, LOCK_CFG at its reset value
 both capture banks closed                        no bank written; triggers counted missed until the
                                                  older segment's last word is transferred
 a bank closes as the other is freed              the freed bank becomes the write bank

@@ -24,7 +24,16 @@ The engine is sized by ``NUM_SLOTS`` (6 to 8). It is built with 8 slots, which
 gives the top rate of 8 Gb/s NRZ (1 Gb/s per slot). The recurrence of section
 2.3 relies on eight slots at T = 2.0: with fewer slots the lower limit of T
 would have to be 16 / NUM_SLOTS, so 8 is the only value that the RTL supports
-as written. The block holds about 50,000 standard cells and ten SRAM macros.
+as written. The block holds ten SRAM macros and, in release 1.0, 24,223
+standard cells after synthesis and 28,118 placed cells in the final layout
+(the release 1.0 run, record ``release_1_0``). The plan's estimate of 50,000
+cells was not reached because eight slots, the most that the design allows,
+synthesize to half of it.
+
+Release 1.1 adds a lock detector (2.8), which software reads before it arms
+the eye histogram. It was added to the routed layout of release 1.0 as a
+functional ECO (section 13), so every other function, port and the outline
+are those of release 1.0.
 
 The ports and registers are specified in the *Usedom-CDR interface* document.
 
@@ -178,6 +187,70 @@ in LSBs of 2^-27 sample, with KP and KI from the LOOP_GAIN register
 positive error means late sampling, so both corrections reduce p and T. The
 saturation of Tcorr does not change T_(j+1), because T stays within 2.0 to 6.0.
 
+2.8 Lock detector
+-----------------
+
+The lock detector tells software when the recovered stream can be trusted.
+It looks at the span error err_j and at whether span j had at least one
+counted transition (an e_k counted by 2.6 with d_k different from d_(k-1)).
+A span with a counted transition is good when
+
+    abs(err_j) <= LOCK_THRESHOLD
+
+and bad otherwise. STATUS.LOCKED is 1 once 2^LOCK_WINDOW good spans of the
+current run have followed each other, with no bad span between them. A span
+without a counted transition (a run of equal bits, or invalid data) carries
+no phase information, so it neither counts nor breaks the lock. The 64th such
+span in a row is taken as a lost signal and counts as a bad span. Without
+this rule, an input held at a constant level or marked invalid would give
+err_j = 0 in every span and reach LOCKED. PRBS31 has at most 31 equal bits in
+a row, which take at most 12 spans at 2.67 Gb/s and 4 at 8 Gb/s.
+
+LOCKED falls after the first bad span, in the first cycle without run and
+on a core reset. A fall caused by a bad span while the engine runs sets the
+sticky STATUS.LOCK_LOST bit, so that software sees a loss of lock during an
+acquisition. A stop or a core reset never sets it. A dropped UI (2.3) does
+not affect LOCKED or LOCK_LOST, so software reads SLIP and SLIP_COUNT
+together with LOCKED. Both fields and the LOCK_CFG register are given in the
+interface document, section 3.
+
+The field sizes follow from the error format. abs(err_j) is at most 4,092
+(2.6), so LOCK_THRESHOLD is 12 bits wide (0 to 4,095). A threshold of 4,092
+or more accepts every span, and a threshold of 0 accepts only spans with no
+error. LOCK_WINDOW is 4 bits wide (0 to 15), which gives windows of 1 to
+32,768 spans (1 ns to 32.8 us). The count is 15 bits wide. It is held and
+unused while LOCKED is 1, so the span that completes a window of 2^15, which
+leaves it at 0, has no effect.
+
+The reset values are set from the sustained 8 Gb/s PRBS31 workload of
+section 11, which must reach LOCKED and hold it to its end:
+
+===========================================  ============  =============================
+Quantity                                     Value         Source
+===========================================  ============  =============================
+largest abs(err_j), whole workload           142           first 200 spans (acquisition)
+largest abs(err_j), after span 200           88            locked operation
+LOCK_THRESHOLD at reset                      256           the next power of two above
+                                                           1.5 x 142
+LOCK_WINDOW at reset                         8             256 spans
+===========================================  ============  =============================
+
+The error figures were read from the err register in a simulation of the
+workload run on the release 1.0 RTL. A threshold of 256 leaves a margin of 1.8
+over the acquisition peak and 2.9 over locked operation. A window of 256
+spans is about 20 loop latencies. With the reset values, the workload is
+locked from cycle s + 268, 269 cycles after the start cycle m0 of section 4,
+and holds it to the end. One of its first 257 spans has no counted
+transition, which puts the lock one span after the earliest, s + 267.
+
+The threshold counts LSBs of the edge values, so it holds for the workload's
+signal swing and edge taps, whose edge values at the data center are some
+hundreds of LSBs. A phase half a UI off then gives about one full edge value
+on each of the four or so transitions of a span, far above 256. For a smaller
+swing, or for edge taps of lower gain, software scales LOCK_THRESHOLD down
+in proportion, because with the reset value a swing of a quarter of the ADC
+range can stay below the threshold at any phase.
+
 3 Pipeline and timing
 =====================
 
@@ -237,6 +310,43 @@ The update that writes p_(j+1) and T_(j+1) in cycle s + j + 1 uses the
 corrections of err_(j-12). For j < 12 the corrections are 0, so p_0 to p_12
 and T_0 to T_12 are formed without correction, and the update that writes
 p_13 is the first to use one (that of err_0).
+
+3.4 Lock detector timing
+------------------------
+
+The detector is clocked by the ungated ``clk`` and reads two registers of
+stage P1, which hold err_j and its transition flag in cycle s + j + 11. The
+flag is registered in P0 and P1 beside the slot errors. The detector takes
+no part in the N0 recurrence or the D1 decision carry. A span is looked at
+in cycle m when the engine runs in m and m >= s + 11, that is when P1 holds
+a span of the current run. The detector keeps the count c of good spans and
+the count q of spans without a transition. At the end of such a cycle:
+
+- A good span sets q to 0 and c to c + 1 (c is held while LOCKED is 1), and
+  LOCKED becomes 1 if c + 1 >= 2^LOCK_WINDOW.
+- A span with a transition above the threshold, or a span without a
+  transition while q = 63, is bad: c and LOCKED become 0, and LOCK_LOST is
+  set if LOCKED was 1. q becomes 0 after a span with a transition and stays
+  at 63 otherwise.
+- Any other span without a transition sets q to q + 1 and keeps c and
+  LOCKED.
+
+At the end of a cycle in which the engine does not run, or that lies in the
+warm-up (m <= s + 10), c, q and LOCKED become 0 and LOCK_LOST is kept. A core
+reset clears c, q, LOCKED and LOCK_LOST. The latency from err_j to STATUS is
+therefore one cycle: when span j completes the window, LOCKED is 1 from cycle
+s + j + 12, and when span j is bad, LOCKED is 0 and LOCK_LOST is 1 from cycle
+s + j + 12. A run whose spans are all good from span 0 on is locked from
+cycle s + 2^LOCK_WINDOW + 11.
+
+STATUS bit 3 reads the detector's LOCKED and RUNNING together, so it is 0 in
+every cycle without run, including the first cycle of a stop, in which the
+detector's register still holds 1.
+
+LOCK_THRESHOLD and LOCK_WINDOW are read in every counted cycle. They are
+meant to be written while the engine is stopped. A write while it runs takes
+effect in some cycle of its transfer (section 4), keeps the count, and from
+then on compares the count and the errors with the new values.
 
 4 Run control, start and warm-up
 ================================
@@ -379,7 +489,7 @@ Three root clock gates sit near the die center and drive nearly the whole
 Gate               Registers                                  Enable
 =================  =========================================  ==============================================
 u_cg_slots         input, history, slots, tables              run, core reset, table access pending
-u_cg_loop          NCO, transport, DFE, detector, loop        run, core reset
+u_cg_loop          NCO, transport, DFE, phase detector, loop  run, core reset
 u_cg_capture       capture control and banks                  run or the cycle after, core reset, a closed
                                                               segment not yet read out, ``cap_valid``
 =================  =========================================  ==============================================
@@ -391,8 +501,9 @@ transferred.
 
 The enables come from registers on the ungated branch beside the gates. The
 test enable of every gate is ``scan_en``. The run control, the register file,
-the bridge's ``clk`` side and the east output registers are ungated (about
-400 flip-flops).
+the bridge's ``clk`` side, the east output registers and, from release 1.1,
+the lock detector are ungated (about 400 flip-flops in release 1.0, and 39
+more with the lock detector and LOCK_CFG).
 
 7.2 Resets
 ----------
@@ -521,7 +632,9 @@ macro input hold margin           50 ps
 =========================  ====================================================
 Item                       Plan
 =========================  ====================================================
-standard cells             about 50,000 placed; ceiling 100,000
+standard cells             28,118 placed in release 1.0 (24,223 synthesized);
+                           ceiling 56,000, twice the placed cells of eight
+                           slots at the first synthesis
 flip-flops                 about 5,500, all scan
 SLVT                       at most 28% of cells (aim 20%); LVT first
 =========================  ====================================================
@@ -555,3 +668,24 @@ frozen netlist holds 24,223 synthesized cells, and at 46% utilization it gives
 a core of 147.74 x 123.12 um (1.2:1) inside a die of 152.06 x 127.44 um. From
 the freeze on, an RTL change needs a reason from a report, a review or a
 failing test, and CI runs coverage with the bench.
+
+Release 1.0 (commit ec0916a) is signed off, and its RTL, testbench and layout
+scripts stay as they are, so that the build reproduces its database exactly.
+
+13 Functional ECO of release 1.1
+================================
+
+Release 1.1 adds the lock detector of 2.8 without a new synthesis and layout
+of the block. The RTL, model and testbench changes are patches in ``eco/``,
+applied to a copy of the release 1.0 sources. The patched RTL is synthesized
+alone, and a scripted ECO stage on the routed release 1.0 database takes in
+the registers and logic whose function changed, places the new cells with
+every other cell fixed, swaps the new flip-flops for scan flip-flops and
+stitches them into a ``clk`` chain, clocks them from the nearest leaf of the
+ungated ``clk`` tree, repairs and routes only the new and changed nets, and
+fills the rows again. The ports, pins, outline and the placement of every
+release 1.0 cell are kept, and the abstract LEF is unchanged.
+
+Release 1.1 changes the register map only: STATUS bits 3 and 4, LOCK_CFG at
+0x002C and the ID value. No port, no east output, capture, table access or
+loop behaviour changes, and the phase loop latency stays 13 cycles.
