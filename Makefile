@@ -160,6 +160,40 @@ clean: handoff-clean
 endif
 
 # ==========================================================================
+# Release 1.1: lock detector ECO
+# ==========================================================================
+
+# The patches in eco/ are applied to a copy of the release 1.0 sources, whose
+# design description then names the copy's files.
+ECO_DIR     ?= build/eco
+ECO_SOURCE  := $(ECO_DIR)/src
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+ECO_DESIGN  := $(ECO_DIR)/design.json
+ECO_CONFIG  := signoff/usedom_cdr_eco.toml
+ECO_VARS     = -D eco=$(ECO_DIR)
+
+eco-source: $(ECO_DESIGN)
+
+$(ECO_DESIGN): design.json $(ECO_PATCHES) scripts/eco_design.py $(wildcard rtl/*.v tb/*.sv tb/*.svh model/*.sv)
+	rm -rf $(ECO_SOURCE)
+	mkdir -p $(ECO_SOURCE)
+	cp -r rtl tb model design.json $(ECO_SOURCE)/
+	for patch in $(ECO_PATCHES); do \
+		patch -p1 -s -d $(ECO_SOURCE) < $$patch || exit 1; \
+	done
+	python3 scripts/eco_design.py $(ECO_SOURCE) > $@.new
+	mv $@.new $@
+
+ifneq ($(wildcard tools/layout.mk),)
+include tools/eco.mk
+endif
+
+eco-bench: $(ECO_DESIGN)
+	signoff run $(ECO_CONFIG) $(ECO_VARS) --only $(BENCH_CHECKS) --out build/signoff/eco-bench
+
+.PHONY: eco-source eco-bench
+
+# ==========================================================================
 # Continuous integration
 # ==========================================================================
 
