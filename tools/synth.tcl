@@ -6,7 +6,7 @@ set rtl_folder [expr {[llength $argv] ? [lindex $argv 0] : "rtl"}]
 set flow_home  [expr {[info exists ::env(FLOW_HOME)] ? $::env(FLOW_HOME) : "/opt/orfs/flow"}]
 set platform   $flow_home/platforms/asap7
 set libs       $platform/lib/NLDM
-set out        build/synth
+set out        [expr {[info exists ::env(SYNTH_OUT)] ? $::env(SYNTH_OUT) : "build/synth"}]
 
 file mkdir $out
 set_thread_count 3
