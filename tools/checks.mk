@@ -2,12 +2,15 @@
 # checks.mk : poppy runs of the own sign-off checks
 # ==========================================================================
 
+# The design description whose RTL and bench the runs take
+CHECKS_DESIGN ?= design.json
+
 POPPY         := poppy sim --timescale 1ns/1ps --threads $(CHECK_THREADS) --seed 1
 CELL_MODELS   := $(addprefix $(CHECKS_WORK)/cells/,primitives.v cells_R.v cells_L.v cells_SL.v)
 MACRO_MODELS  := $(sort $(wildcard tb/macros/*.v))
-DESIGN_FILES  := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
-BENCH_FILES   := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
-BENCH_INCLUDE := $(addprefix -I,$(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["inc"]))'))
+DESIGN_FILES  := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(CHECKS_DESIGN)"))["files"]))')
+BENCH_FILES   := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(CHECKS_DESIGN)"))["bench"]["files"]))')
+BENCH_INCLUDE := $(addprefix -I,$(shell python3 -c 'import json; print(" ".join(json.load(open("$(CHECKS_DESIGN)"))["bench"]["inc"]))'))
 
 # The netlist runs from X with the kit's cell models and no timing.
 NETLIST_RUN   := $(POPPY) -nospecify $(CELL_MODELS) $(MACRO_MODELS) $(CHECKS_WORK)/usedom_cdr.v
@@ -68,7 +71,7 @@ $(CHECKS_WORK)/workload.vcd: $(CELL_MODELS) $(CHECKS_WORK)/usedom_cdr.v $(CHECKS
 # runs here, in the same bench and runs.
 CROSSING_CHECK := tb/cdr_bridge_crossing_check.sv
 CROSSING_WORK  := $(CHECKS_WORK)/crossings
-CROSSING_RUNS  := $(shell python3 -c 'import json; print(" ".join(a.removeprefix("+test=") for a in json.load(open("design.json"))["bench"]["plusargs"]))')
+CROSSING_RUNS  := $(shell python3 -c 'import json; print(" ".join(a.removeprefix("+test=") for a in json.load(open("$(CHECKS_DESIGN)"))["bench"]["plusargs"]))')
 
 .PHONY: crossing-check
 

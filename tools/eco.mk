@@ -28,9 +28,10 @@ ECO_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	ECO_CHAINS=$(ECO_CHAINS) ECO_NETLIST=$(ECO_NETLIST) ECO_NEW_CELLS=$(ECO_NEW_CELLS) \
 	ECO_REPAIR_CELLS=$(ECO_REPAIR_CELLS)
 
-.PHONY: eco eco-synth eco-layout eco-clean
+.PHONY: eco eco-synth eco-equiv eco-layout eco-clean
 
 eco: eco-layout
+all: eco-equiv eco-handoff
 
 # -----------------------------------------------------------------------------
 # Synthesis of the patched RTL
@@ -51,6 +52,10 @@ $(ECO_SYNTH): $(ECO_RTL_SUM) tools/synth.tcl constraints/usedom_cdr_func.sdc
 	SYNTH_OUT=$(@D) gatesyn --run-record $(@D)/run.json tools/synth.tcl $(ECO_SOURCE)/rtl \
 		2>&1 | tee $(@D)/synth.log
 	@cat $(@D)/census.rpt
+
+# The synthesized netlist of the change against the patched RTL
+eco-equiv: $(ECO_SYNTH)
+	tools/eqcheck $(ECO_SYNTH) -name eco-synth -rtl $(ECO_SOURCE)/rtl -stages $(ECO_DIR)/synth/stages
 
 # -----------------------------------------------------------------------------
 # Start: the release 1.0 final database and its scan links
@@ -104,3 +109,27 @@ eco-layout: $(ECO_FINAL_GDS)
 
 eco-clean:
 	rm -rf $(ECO_DIR)/synth $(ECO_WORK) $(ECO_FINAL_DIR) $(ECO_CHAINS) $(ECO_NETLIST) $(ECO_NEW_CELLS) $(ECO_REPAIR_CELLS)
+
+# -----------------------------------------------------------------------------
+# Own checks of the ECO layout that run in its flow folder
+# -----------------------------------------------------------------------------
+.PHONY: eco-check-layout eco-handoff eco-lef-check
+
+eco-check-layout: $(ECO_FINAL_GDS)
+	$(ECO_FLOW) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl CHECK_STAGE=place \
+		CHECK_DESIGN=6_final.odb RUN_LOG_NAME_STEM=eco_check_floorplan
+	$(ECO_FLOW) run RUN_SCRIPT=$(CURDIR)/scripts/clock_report.tcl CLOCK_DESIGN=6_final.odb \
+		RUN_LOG_NAME_STEM=eco_check_clock
+
+# Hand-off views of release 1.1, and its abstract against that of 1.0
+ECO_HANDOFF_VARS = HANDOFF_DIR=$(ECO_DIR)/handoff HANDOFF_DEF=$(ECO_FINAL_DEF) \
+	HANDOFF_GDS_IN=$(ECO_FINAL_GDS)
+
+eco-handoff: $(ECO_FINAL_GDS)
+	$(MAKE) --no-print-directory $(ECO_HANDOFF_VARS) handoff
+
+eco-lef-check: $(ECO_FINAL_GDS)
+	$(MAKE) --no-print-directory build/handoff/usedom_cdr.lef
+	$(MAKE) --no-print-directory $(ECO_HANDOFF_VARS) $(ECO_DIR)/handoff/usedom_cdr.lef
+	python3 scripts/lef_compare.py build/handoff/usedom_cdr.lef $(ECO_DIR)/handoff/usedom_cdr.lef \
+		| tee $(ECO_DIR)/lef_compare.log

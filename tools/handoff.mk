@@ -6,7 +6,8 @@ HANDOFF_DIR     ?= build/handoff
 HANDOFF_WORK    := $(HANDOFF_DIR)/work
 HANDOFF_THREADS ?= 4
 
-HANDOFF_DEF      = $(FINAL_DEF)
+HANDOFF_DEF     ?= $(FINAL_DEF)
+HANDOFF_GDS_IN  ?= $(FINAL_GDS)
 HANDOFF_LIBS     = $(PLATFORM_DIR)/lib/NLDM
 MACRO_LIBS       = $(HANDOFF_LIBS)/fakeram7_128x64.lib $(HANDOFF_LIBS)/fakeram_256x64.lib
 
@@ -42,11 +43,11 @@ handoff-views: $(HANDOFF_VIEWS)
 # -----------------------------------------------------------------------------
 # Layout views
 # -----------------------------------------------------------------------------
-$(HANDOFF_GDS): $(FINAL_GDS)
+$(HANDOFF_GDS): $(HANDOFF_GDS_IN)
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(HANDOFF_LEF) $(HANDOFF_NETLIST) &: $(HANDOFF_DEF) $(FINAL_GDS) scripts/handoff_layout.tcl
+$(HANDOFF_LEF) $(HANDOFF_NETLIST) &: $(HANDOFF_DEF) $(HANDOFF_GDS_IN) scripts/handoff_layout.tcl
 	@mkdir -p $(HANDOFF_WORK)
 	LEF_FILES="$(CHECK_LEFS)" DEF_FILE=$(HANDOFF_DEF) LEF_OUT=$(HANDOFF_LEF) \
 		NETLIST_OUT=$(HANDOFF_NETLIST) \
@@ -55,7 +56,7 @@ $(HANDOFF_LEF) $(HANDOFF_NETLIST) &: $(HANDOFF_DEF) $(FINAL_GDS) scripts/handoff
 # The router's extraction read 9% more capacitance than sign-off's, which
 # would make the FF views optimistic for hold, so OpenROAD's extractor runs
 # here with the rules and cut resistances of sign-off.
-$(HANDOFF_SPEF) &: $(HANDOFF_DEF) $(FINAL_GDS) scripts/handoff_extract.tcl
+$(HANDOFF_SPEF) &: $(HANDOFF_DEF) $(HANDOFF_GDS_IN) scripts/handoff_extract.tcl
 	@mkdir -p $(HANDOFF_WORK)
 	LEF_FILES="$(CHECK_LEFS)" LIB_FILES="$(call corner_libs,SS)" DEF_FILE=$(HANDOFF_DEF) \
 		RC_FILE=$(PLATFORM_DIR)/setRC.tcl RULES_FILE=$(PLATFORM_DIR)/rcx_patterns.rules \
