@@ -156,9 +156,9 @@ foreach flop $new_flops {
 # -----------------------------------------------------------------------------
 # Scan enable and chains
 # -----------------------------------------------------------------------------
-# SE takes the scan_en net of the nearest scan flip-flop of release 1.0. The
-# new flip-flops join the clk chain at the link nearest to them, as one
-# segment ordered by nearest neighbour.
+# SE takes the scan_en net of a nearby scan flip-flop of release 1.0. The new
+# flip-flops join a clk chain at the link nearest to them, as one segment
+# ordered by nearest neighbour.
 set old_flops {}
 foreach inst [$block getInsts] {
   if {[string match SDF* [[$inst getMaster] getName]] && ![dict exists $is_new [$inst getName]]} {
@@ -166,26 +166,28 @@ foreach inst [$block getInsts] {
   }
 }
 
-proc nearest_old_flop {here} {
-  set best ""
-  foreach entry $::old_flops {
-    lassign $entry inst place
-    set gap [distance $here $place]
-    if {$best eq "" || $gap < $best_gap} {
-      set best $inst
-      set best_gap $gap
+# A leaf net of the scan_en tree drives at most 32 pins, as in release 1.0,
+# so a full one passes the flip-flop on to the next nearest.
+set enable_fanout 32
+foreach flop $new_flops {
+  set here [center_of $flop]
+  set chosen ""
+  foreach entry [lsort -integer -index 0 [lmap entry $old_flops {
+      list [distance $here [lindex $entry 1]] [lindex $entry 0]}]] {
+    set net [[[lindex $entry 1] findITerm SE] getNet]
+    if {[llength [$net getITerms]] <= $enable_fanout} {
+      set chosen $net
+      break
     }
   }
-  return $best
+  if {$chosen eq ""} {
+    utl::error FLW 984 "No scan_en net with room for [$flop getName]."
+  }
+  [$flop findITerm SE] connect $chosen
 }
 
-foreach flop $new_flops {
-  set neighbour [nearest_old_flop [center_of $flop]]
-  [$flop findITerm SE] connect [[$neighbour findITerm SE] getNet]
-}
-
-# Link into which the segment goes: the SI pin of the nearest old flip-flop
-# driven by a flip-flop of the clk chains, from whichever net now feeds it.
+# The segment goes in ahead of the release 1.0 clk flip-flop nearest to the
+# new ones, between it and whatever now feeds its SI pin.
 set sum_x 0
 set sum_y 0
 foreach flop $new_flops {

@@ -72,11 +72,31 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] 1
 }
 
-# Hold is repaired only where it fails, since the margin that release 1.0
-# kept on its own paths would otherwise pad them again.
 repair_design
 repair_timing -setup -setup_margin 0
-repair_timing -hold -hold_margin -0.01
+
+# Hold gets the margin of release 1.0 on the nets of new cells alone. Nets
+# that touch no new cell are held too, or repair would pad the paths that
+# release 1.0 closed again.
+set quiet_nets {}
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set touched 0
+  foreach pin [$net getITerms] {
+    if {[dict exists $is_new [[$pin getInst] getName]] || ![dict exists $before [[$pin getInst] getName]]} {
+      set touched 1
+      break
+    }
+  }
+  if {!$touched} {
+    lappend quiet_nets [$net getName]
+  }
+}
+set_dont_touch [get_nets $quiet_nets]
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+unset_dont_touch [get_nets $quiet_nets]
 
 set repaired {}
 foreach inst [$block getInsts] {
