@@ -70,9 +70,9 @@ SIGNOFF_FLAGS ?=
 # make signoff with --record beforehand.
 RELEASE_FLAGS ?= --release
 
-release: all
-	$(MAKE) --no-print-directory -k SIGNOFF_FLAGS="$(RELEASE_FLAGS)" $(SIGNOFF_STEPS)
-	$(MAKE) --no-print-directory handoff
+release: all eco-layout
+	$(MAKE) --no-print-directory -k SIGNOFF_FLAGS="$(RELEASE_FLAGS)" $(SIGNOFF_STEPS) $(ECO_SIGNOFF_STEPS)
+	$(MAKE) --no-print-directory handoff eco-handoff
 
 signoff-run: $(IR_SOURCES)
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)
@@ -191,13 +191,40 @@ endif
 eco-bench: $(ECO_DESIGN)
 	signoff run $(ECO_CONFIG) $(ECO_VARS) --only $(BENCH_CHECKS) --out build/signoff/eco-bench
 
-.PHONY: eco-source eco-bench
+# The crossing check on the patched RTL, which the configuration's seeded
+# faults of the bridge must fail
+crossing-check-eco: $(ECO_DESIGN)
+	$(MAKE) --no-print-directory CHECKS_DESIGN=$(ECO_DESIGN) CHECKS_WORK=$(ECO_DIR)/checks crossing-check
+
+# Sign-off of release 1.1: the configuration, the IR drop with shifted
+# straps, and the own checks on the ECO layout
+ECO_SIGNOFF_OUT := build/signoff/usedom_cdr-eco-aligned
+ECO_SHIFTED_OUT := build/signoff/usedom_cdr-eco-shifted
+ECO_CHECKS_VARS  = CHECKS_DESIGN=$(ECO_DESIGN) CHECKS_WORK=$(ECO_DIR)/checks \
+	CHECKS_DEF=$(ECO_FINAL_DEF) SIGNOFF_OUT=$(ECO_SIGNOFF_OUT)
+ECO_SIGNOFF_STEPS := eco-signoff-run eco-signoff-shifted eco-checks eco-check-layout eco-lef-check
+
+eco-signoff: eco-layout
+	$(MAKE) --no-print-directory -k $(ECO_SIGNOFF_STEPS)
+
+eco-signoff-run: $(ECO_DESIGN)
+	signoff run $(ECO_CONFIG) $(ECO_VARS) $(SIGNOFF_FLAGS) --out $(ECO_SIGNOFF_OUT)
+
+eco-signoff-shifted: $(ECO_DESIGN)
+	signoff run $(ECO_CONFIG) $(ECO_VARS) -D straps=shifted --only power,ir --out $(ECO_SHIFTED_OUT)
+
+eco-checks: $(ECO_DESIGN)
+	$(MAKE) --no-print-directory -k $(ECO_CHECKS_VARS) macro-margin check-final scan-shift \
+		reset-x idle-power crossing-check
+
+.PHONY: eco-source eco-bench crossing-check-eco eco-signoff eco-signoff-run eco-signoff-shifted \
+	eco-checks
 
 # ==========================================================================
 # Continuous integration
 # ==========================================================================
 
-ci: bench crossing-check place equiv-placed signoff-early
+ci: bench crossing-check eco-bench crossing-check-eco place equiv-placed signoff-early
 
 clean: checks-clean
 	rm -rf build/synth build/eq build/signoff

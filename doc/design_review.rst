@@ -115,3 +115,57 @@ chain (about 660 ps), the root gate enables, port budgets counted from the
 mean arrival, the outline (168 x 140 um at 46%), the pins per edge (129 west,
 128 east, 85 south, 89 north, recounted from the interface), the cell estimate (40,000 to 55,000), eight
 scan chains at 100 MHz and the idle power estimate.
+
+5 Review of release 1.1
+=======================
+
+The lock detector of release 1.1 (spec 2.8, 3.4, 13) was reviewed before its
+ECO against the requirements, the specification and the change alone, by
+working the cases below through the specification and the RTL cycle by
+cycle: thresholds of 0 and 4,095, windows of 0 and 15, a stop or a core reset
+in the cycle that LOCKED would rise, a clearing write of LOCK_LOST in the
+cycle that sets it, an APB reset alone while locked, restarts, warm-up,
+dropped UIs, LOCK_CFG written while running and the first access after each
+reset. The table gives each fault found, its fix and the test that covers it.
+
+====  =====================================================  ========  ===================================================  ==========================================
+ID    Failing case                                           Severity  Fix                                                  Covered by
+====  =====================================================  ========  ===================================================  ==========================================
+L1    No signal reached LOCKED. With ``adc_valid`` held 0,   high      A span counts only if it had a counted transition;   Bench run ``invalid``: ``adc_valid`` held
+      every slot holds invalid data, no e_k is counted and             the phase detector registers that flag beside err    0 and a constant input never lock; the
+      err_j = 0 in every span, so LOCKED rose in cycle                 in P0 and P1. Spans without one neither count nor    input taken away while locked clears
+      s + 267 with every ``ui_valid`` bit 0. A constant                break the lock, and the 64th in a row counts as a    LOCKED and sets LOCK_LOST on the 64th
+      input did the same, and an input lost while locked               bad span (spec 2.8, 3.4).                            quiet span.
+      left LOCKED at 1.
+L2    The threshold counts edge LSBs, so its meaning         medium    The specification states the swing behind the reset  Bench run ``registers``: thresholds 0
+      follows the signal swing. At a quarter of the ADC                value and that software scales LOCK_THRESHOLD with   and 4,095 with windows 0 and 15; the
+      range with unity edge taps, abs(err_j) <= 256 holds              the input swing and edge taps (spec 2.8). A          workload locks with the reset values.
+      at any phase, so an open loop 1% off frequency                   threshold normalized per transition was not taken,
+      locked with the reset values.                                    because the software already knows the swing.
+L3    LOCKED read 1 with RUNNING 0. In the first cycle of a  medium    STATUS bit 3 reads LOCKED and RUNNING together, so   Bench run ``restart``: stops by
+      stop the detector's register still held 1, and the               it is 0 in every cycle without run (spec 3.4,        ``trig_run`` and by ENABLE while locked,
+      interface said that LOCKED is 0 while stopped.                   interface 3 and 5.3).                                every STATUS read compared with the
+                                                                                                                            model's cycle-by-cycle LOCKED.
+L4    A dropped UI left no trace in the lock bits: at        low       The specification says that drops do not affect      Bench run ``slip``: SLIP_COUNT rises while
+      +100 ppm over 8 Gb/s the loop stays locked and drops             LOCKED or LOCK_LOST and that software reads SLIP     LOCKED stays 1 and LOCK_LOST 0, compared
+      a UI every 1,250 spans.                                          with LOCKED (spec 2.8, interface 3).                 with the model.
+L5    The workload's lock cycle was stated one cycle early   low       The specification gives the cycle from s and from    Workload figure ``lock_rise_cycles``
+      against the start cycle m0.                                      m0, from the measured run (spec 2.8).                against the model.
+L6    The count is 15 bits and the span that completes a     low       The specification says that the count is held and    Bench run ``registers``: window 15 locks
+      window of 2^15 leaves it at 0, against the text.                 unused while LOCKED is 1 (spec 2.8).                 after 2^15 spans and again 2^15 spans
+                                                                                                                            after a bad span.
+L7    The clock table still put the detector under           low       ``u_cg_loop`` now says phase detector, and the lock  ECO clock step: each new flip-flop on a
+      ``u_cg_loop`` and left the lock detector out of the              detector is listed with the ungated registers        leaf of its own root (ungated ``clk`` for
+      ungated registers.                                               (spec 7.1).                                          the detector); idle power on the ECO
+                                                                                                                            layout.
+====  =====================================================  ========  ===================================================  ==========================================
+
+The same review found these sound: a threshold of 4,095 accepts every legal
+error, a window of 0 locks one cycle after the first good span, a stop or a
+core reset at the counting edge keeps LOCKED at 0, a loss in the cycle of its
+clearing write leaves LOCK_LOST set, an APB reset alone changes no lock bit,
+a restart after a locked run counts from err_0 again, the warm-up spans are
+not counted, LOCK_CFG written while running keeps the count, the reset values
+of the first access after each reset, the derivation of the reset values,
+and that the detector reads only the P1 registers, so the N0 recurrence, the
+D1 carry and the 13-cycle loop latency are unchanged.

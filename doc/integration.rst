@@ -22,7 +22,7 @@ because the kit's views of those macros are typical-only.
 ``make handoff`` builds the views from the final layout into
 ``build/handoff`` and reads each of them back (*Run: hand-off views*). The
 views of release 1.0 come from ``make release`` on a clean checkout of
-commit ec0916a, tagged ``v1.0`` (*Run: release 1.0*). They are listed
+commit ec0916a (*Run: release 1.0*). They are listed
 below.
 
 ===========================  ==============================================

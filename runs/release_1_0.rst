@@ -9,7 +9,7 @@ Run: release 1.0
 1 Run
 =====
 
-Release 1.0 is commit ec0916a, tagged ``v1.0``. ``make release`` ran in a
+Release 1.0 is commit ec0916a. ``make release`` ran in a
 fresh clone of that commit, with an empty build folder and an empty HOME, on
 8 threads for the layout and 4 for the checks, in 48 minutes, and ended with
 exit status 0. It synthesized the RTL, built the layout to GDS, ran the

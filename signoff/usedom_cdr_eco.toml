@@ -24,12 +24,14 @@ gds   = "$eco/final/usedom_cdr.gds"
 start  = "build/flow/final/usedom_cdr.def"
 keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 except = ["u_lock_detect.*", "u_regs.lock_*", "u_phase_detector.span_transition*",
-          "u_phase_detector.err_transition*", "FILLER_*", "_30431_", "_30437_", "_30458_", "_30459_"]
-reason = "the lock detector's new flip-flops join the clock tree; the fill cells give way to the new cells and are laid again; the synthesis of the change leaves four gates of release 1.0 without a load, and the ECO removes them"
+          "u_phase_detector.err_transition*", "_30431_", "_30437_", "_30458_", "_30459_"]
+reason = "the new flip-flops of the lock detector, LOCK_CFG, LOCK_LOST and the transition flag join the clock tree; the changed read and decode logic leaves four gates of release 1.0 without a load, and the netlist import removes them"
 
-# Size of the change: the synthesis of the patched RTL adds 290 cells, and
-# repair may add a few more. No release 1.0 cell may move, and only the nets
-# on new cells are routed again.
+# Size of the change. Synthesis of the patched RTL gives 285 cells more than
+# release 1.0, and the import rebuilds the cones of the changed registers
+# around them, so 400 cells leave room for that and for repair. No release
+# 1.0 cell may move. The new cells touch about 470 nets, and the router may
+# mend the wires of some neighbours.
 [[goal]]
 figure = "cells_added"
 max    = 400
@@ -40,7 +42,13 @@ max    = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max    = 600
+max    = 700
+
+# The workload locks before its measured load window, which starts 800
+# spans after the start
+[[goal]]
+figure = "bench_lock_rise_cycles"
+max    = 800
 
 # Modes
 [[mode]]
