@@ -158,6 +158,11 @@ L7    The clock table still put the detector under           low       ``u_cg_lo
       ``u_cg_loop`` and left the lock detector out of the              detector is listed with the ungated registers        leaf of its own root (ungated ``clk`` for
       ungated registers.                                               (spec 7.1).                                          the detector); idle power on the ECO
                                                                                                                             layout.
+L8    Found by the testbench after the L1 fix: with every    high      A transition counts for the detector only where its  Bench run ``invalid``: an input held at 0
+      sample 0 and DFE taps not 0, the DFE alone                       edge value is not 0 (spec 2.8, 3.4). A DFE that      with nonzero taps never locks. A
+      alternates its decisions, each alternation is a                  alternates on a constant nonzero input (h1 larger    constant nonzero input with taps larger
+      counted transition with an edge value of 0, and                  than the filter output) is a stated limit of the     than it is a stated limit and is not
+      LOCKED rose after 256 spans (STATUS read 0x9).                   detector.                                            tested.
 ====  =====================================================  ========  ===================================================  ==========================================
 
 The same review found these sound: a threshold of 4,095 accepts every legal

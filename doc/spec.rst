@@ -192,7 +192,8 @@ saturation of Tcorr does not change T_(j+1), because T stays within 2.0 to 6.0.
 
 The lock detector tells software when the recovered stream can be trusted.
 It looks at the span error err_j and at whether span j had at least one
-counted transition (an e_k counted by 2.6 with d_k different from d_(k-1)).
+counted transition: an e_k counted by 2.6 with d_k different from d_(k-1)
+and a nonzero edge value.
 A span with a counted transition is good when
 
     abs(err_j) <= LOCK_THRESHOLD
@@ -203,8 +204,17 @@ without a counted transition (a run of equal bits, or invalid data) carries
 no phase information, so it neither counts nor breaks the lock. The 64th such
 span in a row is taken as a lost signal and counts as a bad span. Without
 this rule, an input held at a constant level or marked invalid would give
-err_j = 0 in every span and reach LOCKED. PRBS31 has at most 31 equal bits in
-a row, which take at most 12 spans at 2.67 Gb/s and 4 at 8 Gb/s.
+err_j = 0 in every span and reach LOCKED. The edge value must be nonzero
+because on a zero input the DFE alone alternates its decisions when its taps
+are not zero, and every such transition has an edge value of 0. PRBS31 has
+at most 31 equal bits in a row, which take at most 12 spans at 2.67 Gb/s and
+4 at 8 Gb/s.
+
+The detector cannot tell data from a DFE that alternates on a constant
+nonzero input, which happens when h1 is larger than the input's filter
+output. Its edge values are then equal with alternating signs, so err_j
+stays near 0 and LOCKED can rise. Software keeps the DFE taps below the
+signal's filter output, as any working link needs.
 
 LOCKED falls after the first bad span, in the first cycle without run and
 on a core reset. A fall caused by a bad span while the engine runs sets the
@@ -316,7 +326,8 @@ p_13 is the first to use one (that of err_0).
 
 The detector is clocked by the ungated ``clk`` and reads two registers of
 stage P1, which hold err_j and its transition flag in cycle s + j + 11. The
-flag is registered in P0 and P1 beside the slot errors. The detector takes
+flag is registered in P0 and P1 beside the slot errors, from the counted
+transitions whose edge value is not zero. The detector takes
 no part in the N0 recurrence or the D1 decision carry. A span is looked at
 in cycle m when the engine runs in m and m >= s + 11, that is when P1 holds
 a span of the current run. The detector keeps the count c of good spans and

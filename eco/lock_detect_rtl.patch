@@ -97,10 +97,20 @@ diff -ruN a/rtl/cdr_phase_detector.v b/rtl/cdr_phase_detector.v
  );
  
      integer slot;
-@@ -48,11 +49,15 @@
+@@ -48,11 +49,25 @@
          end
      end
  
++    // A transition counts for the lock detector only with a nonzero edge
++    // value, since the DFE alone can alternate its decisions on a zero input.
++    reg [NUM_SLOTS-1:0] edge_nonzero;
++
++    always @(*) begin
++        for (slot = 0; slot < NUM_SLOTS; slot = slot + 1) begin
++            edge_nonzero[slot] = |edge_value[10*slot+:10];
++        end
++    end
++
 +    reg span_transition;
 +
      always @(posedge clk) begin
@@ -111,11 +121,11 @@ diff -ruN a/rtl/cdr_phase_detector.v b/rtl/cdr_phase_detector.v
          end else begin
 -            slot_error <= slot_error_next;
 +            slot_error      <= slot_error_next;
-+            span_transition <= |(rising | falling);
++            span_transition <= |((rising | falling) & edge_nonzero);
          end
      end
  
-@@ -69,11 +74,14 @@
+@@ -69,11 +84,14 @@
          end
      end
  

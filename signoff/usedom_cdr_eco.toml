@@ -24,8 +24,8 @@ gds   = "$eco/final/usedom_cdr.gds"
 start  = "build/flow/final/usedom_cdr.def"
 keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 except = ["u_lock_detect.*", "u_regs.lock_*", "u_phase_detector.span_transition*",
-          "u_phase_detector.err_transition*", "_30431_", "_30437_", "_30458_", "_30459_"]
-reason = "the new flip-flops of the lock detector, LOCK_CFG, LOCK_LOST and the transition flag join the clock tree; the changed read and decode logic leaves four gates of release 1.0 without a load, and the netlist import removes them"
+          "u_phase_detector.err_transition*"]
+reason = "the new flip-flops of the lock detector, LOCK_CFG, LOCK_LOST and the transition flags join the clock tree"
 
 # Size of the change. Synthesis of the patched RTL gives 285 cells more than
 # release 1.0, and the import rebuilds the cones of the changed registers
