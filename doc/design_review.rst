@@ -158,11 +158,17 @@ L7    The clock table still put the detector under           low       ``u_cg_lo
       ``u_cg_loop`` and left the lock detector out of the              detector is listed with the ungated registers        leaf of its own root (ungated ``clk`` for
       ungated registers.                                               (spec 7.1).                                          the detector); idle power on the ECO
                                                                                                                             layout.
-L8    Found by the testbench after the L1 fix: with every    high      A transition counts for the detector only where its  Bench run ``invalid``: an input held at 0
-      sample 0 and DFE taps not 0, the DFE alone                       edge value is not 0 (spec 2.8, 3.4). A DFE that      with nonzero taps never locks. A
-      alternates its decisions, each alternation is a                  alternates on a constant nonzero input (h1 larger    constant nonzero input with taps larger
-      counted transition with an edge value of 0, and                  than the filter output) is a stated limit of the     than it is a stated limit and is not
-      LOCKED rose after 256 spans (STATUS read 0x9).                   detector.                                            tested.
+L8    Found by the testbench after the L1 fix: with every    high      A transition counts for the detector only where the  Bench run ``invalid``: inputs held at 0
+      sample 0 and DFE taps not 0, the DFE alone                       filter outputs of its two slots differ in sign       and at a constant 50 never lock; the
+      alternates its decisions, each alternation is a                  (spec 2.8, 3.4). A zero or constant input has no     input marked invalid while locked sets
+      counted transition with an edge value of 0, and                  such transition. A first fix that asked for a        LOCK_LOST on the 64th quiet span.
+      LOCKED rose after 256 spans (STATUS read 0x9).                   nonzero edge value failed L9.
+L9    Found by the testbench with the first L8 fix: a        high      The sign test of the filter outputs takes the place  Bench run ``latency``: the clean 1010
+      clean 1010 input, once the loop has settled, is                  of the edge value test (spec 2.8).                   input with threshold 4,095 and window 15
+      sampled at its crossings, so every edge value is 0,                                                                   locks in exactly cycle s + 32,779.
+      no span counted, and the 64th span without a
+      transition broke the lock. A window over 2^6 never
+      locked.
 ====  =====================================================  ========  ===================================================  ==========================================
 
 The same review found these sound: a threshold of 4,095 accepts every legal

@@ -150,9 +150,9 @@ Notes on the fields:
   closed segment has not been transferred completely.
 - SLIP is set by every dropped UI and cleared by writing 1 to bit 1. A drop in
   the cycle of the clearing write leaves it set.
-- LOCKED is 1 once 2^LOCK_WINDOW good spans (a counted transition with a
-  nonzero edge value, and abs(err_j) <= LOCK_THRESHOLD) of the current run
-  have followed each other
+- LOCKED is 1 once 2^LOCK_WINDOW good spans (a counted transition across
+  which the filter output changes sign, and abs(err_j) <= LOCK_THRESHOLD) of
+  the current run have followed each other
   with no bad span between them (spec sections 2.8 and 3.4). It reads 0 in
   every cycle in which RUNNING reads 0, in the warm-up and after a core
   reset. A dropped UI does not affect it.

@@ -192,8 +192,9 @@ saturation of Tcorr does not change T_(j+1), because T stays within 2.0 to 6.0.
 
 The lock detector tells software when the recovered stream can be trusted.
 It looks at the span error err_j and at whether span j had at least one
-counted transition: an e_k counted by 2.6 with d_k different from d_(k-1)
-and a nonzero edge value.
+counted transition: an e_k counted by 2.6, for k >= 1, with d_k different
+from d_(k-1) and filter outputs y_k and y_(k-1) of opposite sign (one
+negative, the other zero or positive).
 A span with a counted transition is good when
 
     abs(err_j) <= LOCK_THRESHOLD
@@ -204,17 +205,14 @@ without a counted transition (a run of equal bits, or invalid data) carries
 no phase information, so it neither counts nor breaks the lock. The 64th such
 span in a row is taken as a lost signal and counts as a bad span. Without
 this rule, an input held at a constant level or marked invalid would give
-err_j = 0 in every span and reach LOCKED. The edge value must be nonzero
-because on a zero input the DFE alone alternates its decisions when its taps
-are not zero, and every such transition has an edge value of 0. PRBS31 has
-at most 31 equal bits in a row, which take at most 12 spans at 2.67 Gb/s and
-4 at 8 Gb/s.
-
-The detector cannot tell data from a DFE that alternates on a constant
-nonzero input, which happens when h1 is larger than the input's filter
-output. Its edge values are then equal with alternating signs, so err_j
-stays near 0 and LOCKED can rise. Software keeps the DFE taps below the
-signal's filter output, as any working link needs.
+err_j = 0 in every span and reach LOCKED. The filter outputs must change
+sign because on a zero or constant input the DFE alone alternates its
+decisions when h1 is larger than the filter output, with edge values that
+cancel. The edge value itself is not used for this test, because a clean
+input sampled exactly at its crossings gives edge values of 0 on every
+transition. The transition from the previous span into slot 0 is not used,
+so no sign needs to be carried. PRBS31 has at most 31 equal bits in a row,
+which take at most 12 spans at 2.67 Gb/s and 4 at 8 Gb/s.
 
 LOCKED falls after the first bad span, in the first cycle without run and
 on a core reset. A fall caused by a bad span while the engine runs sets the
@@ -249,9 +247,9 @@ The error figures were read from the err register in a simulation of the
 workload run on the release 1.0 RTL. A threshold of 256 leaves a margin of 1.8
 over the acquisition peak and 2.9 over locked operation. A window of 256
 spans is about 20 loop latencies. With the reset values, the workload is
-locked from cycle s + 268, 269 cycles after the start cycle m0 of section 4,
-and holds it to the end. One of its first 257 spans has no counted
-transition, which puts the lock one span after the earliest, s + 267.
+locked from cycle s + 269, 270 cycles after the start cycle m0 of section 4,
+and holds it to the end. Two of its first 258 spans have no counted
+transition, which puts the lock two spans after the earliest, s + 267.
 
 The threshold counts LSBs of the edge values, so it holds for the workload's
 signal swing and edge taps, whose edge values at the data center are some
@@ -327,7 +325,7 @@ p_13 is the first to use one (that of err_0).
 The detector is clocked by the ungated ``clk`` and reads two registers of
 stage P1, which hold err_j and its transition flag in cycle s + j + 11. The
 flag is registered in P0 and P1 beside the slot errors, from the counted
-transitions whose edge value is not zero. The detector takes
+transitions at k >= 1 across which the filter output changes sign. The detector takes
 no part in the N0 recurrence or the D1 decision carry. A span is looked at
 in cycle m when the engine runs in m and m >= s + 11, that is when P1 holds
 a span of the current run. The detector keeps the count c of good spans and

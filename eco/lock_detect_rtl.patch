@@ -87,7 +87,13 @@ diff -ruN a/rtl/cdr_lock_detect.v b/rtl/cdr_lock_detect.v
 diff -ruN a/rtl/cdr_phase_detector.v b/rtl/cdr_phase_detector.v
 --- a/rtl/cdr_phase_detector.v
 +++ b/rtl/cdr_phase_detector.v
-@@ -14,7 +14,8 @@
+@@ -9,12 +9,14 @@
+     input  wire                     rst,
+     input  wire [NUM_SLOTS-1:0]     decision,
+     input  wire [NUM_SLOTS*10-1:0]  edge_value,
++    input  wire [NUM_SLOTS-1:0]     center_sign,
+     input  wire [NUM_SLOTS-1:0]     data_valid,
+     input  wire                     prev_decision,
      input  wire                     prev_valid,
      input  wire [NUM_SLOTS-1:0]     slot_placed,
      input  wire                     span_drop,
@@ -97,19 +103,14 @@ diff -ruN a/rtl/cdr_phase_detector.v b/rtl/cdr_phase_detector.v
  );
  
      integer slot;
-@@ -48,11 +49,25 @@
+@@ -48,11 +50,20 @@
          end
      end
  
-+    // A transition counts for the lock detector only with a nonzero edge
-+    // value, since the DFE alone can alternate its decisions on a zero input.
-+    reg [NUM_SLOTS-1:0] edge_nonzero;
-+
-+    always @(*) begin
-+        for (slot = 0; slot < NUM_SLOTS; slot = slot + 1) begin
-+            edge_nonzero[slot] = |edge_value[10*slot+:10];
-+        end
-+    end
++    // A transition inside the span counts for the lock detector only where
++    // the filter outputs of the two slots differ in sign. On a zero or
++    // constant input the DFE alone can alternate its decisions.
++    wire [NUM_SLOTS-1:0] sign_change = {center_sign[NUM_SLOTS-1:1] ^ center_sign[NUM_SLOTS-2:0], 1'b0};
 +
 +    reg span_transition;
 +
@@ -121,11 +122,11 @@ diff -ruN a/rtl/cdr_phase_detector.v b/rtl/cdr_phase_detector.v
          end else begin
 -            slot_error <= slot_error_next;
 +            slot_error      <= slot_error_next;
-+            span_transition <= |((rising | falling) & edge_nonzero);
++            span_transition <= |((rising | falling) & sign_change);
          end
      end
  
-@@ -69,11 +84,14 @@
+@@ -69,11 +80,14 @@
          end
      end
  
@@ -260,15 +261,26 @@ diff -ruN a/rtl/cdr_regs.v b/rtl/cdr_regs.v
 diff -ruN a/rtl/usedom_cdr.v b/rtl/usedom_cdr.v
 --- a/rtl/usedom_cdr.v
 +++ b/rtl/usedom_cdr.v
-@@ -228,6 +228,7 @@
+@@ -228,6 +228,8 @@
      wire                    prev_decision;
      wire                    prev_valid;
      wire [13:0]             err;
 +    wire                    err_transition;
++    wire [NUM_SLOTS-1:0]    center_sign;
  
      cdr_dfe #(
          .NUM_SLOTS (NUM_SLOTS)
-@@ -252,16 +253,17 @@
+@@ -249,19 +251,28 @@
+         .prev_valid     (prev_valid)
+     );
+ 
++    genvar slot_index;
++    generate
++        for (slot_index = 0; slot_index < NUM_SLOTS; slot_index = slot_index + 1) begin : g_center_sign
++            assign center_sign[slot_index] = center[10*slot_index+9];
++        end
++    endgenerate
++
      cdr_phase_detector #(
          .NUM_SLOTS (NUM_SLOTS)
      ) u_phase_detector (
@@ -286,6 +298,7 @@ diff -ruN a/rtl/usedom_cdr.v b/rtl/usedom_cdr.v
 +        .rst            (rst),
 +        .decision       (decision),
 +        .edge_value     (edge_value),
++        .center_sign    (center_sign),
 +        .data_valid     (data_valid),
 +        .prev_decision  (prev_decision),
 +        .prev_valid     (prev_valid),
@@ -296,7 +309,7 @@ diff -ruN a/rtl/usedom_cdr.v b/rtl/usedom_cdr.v
      );
  
      cdr_loop_filter u_loop_filter (
-@@ -346,6 +348,28 @@
+@@ -346,6 +357,28 @@
      );
  
      // =======================================================================
@@ -325,7 +338,7 @@ diff -ruN a/rtl/usedom_cdr.v b/rtl/usedom_cdr.v
      // APB bridge and registers
      // =======================================================================
  
-@@ -396,6 +420,8 @@
+@@ -396,6 +429,8 @@
          .slip            (slip),
          .missed_trigger  (missed_trigger),
          .capture_pending (capture_pending),
@@ -334,7 +347,7 @@ diff -ruN a/rtl/usedom_cdr.v b/rtl/usedom_cdr.v
          .phase           (phase),
          .ui_length       (ui_length),
          .table_word      (table_word),
-@@ -406,6 +432,8 @@
+@@ -406,6 +441,8 @@
          .h1              (h1),
          .h2              (h2),
          .pre_depth       (pre_depth),
