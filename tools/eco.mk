@@ -6,8 +6,7 @@ ECO_SYNTH     := $(ECO_DIR)/synth/usedom_cdr.v
 ECO_WORK      := $(abspath $(ECO_DIR))/flow
 ECO_RESULTS   := $(ECO_WORK)/results/asap7/usedom_cdr/base
 ECO_LOGS      := $(ECO_WORK)/logs/asap7/usedom_cdr/base
-ECO_CHAINS    := $(abspath $(ECO_DIR))/chains.tsv
-ECO_NETLIST   := $(abspath $(ECO_DIR))/scan_netlist.v
+ECO_NETLIST   := $(abspath $(ECO_DIR))/spliced_netlist.v
 ECO_NEW_CELLS := $(abspath $(ECO_DIR))/new_cells.txt
 ECO_REPAIR_CELLS := $(abspath $(ECO_DIR))/repair_cells.txt
 ECO_FINAL_DIR := $(abspath $(ECO_DIR))/final
@@ -25,7 +24,7 @@ ECO_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	SYNTH_NETLIST_FILES=$(abspath $(ECO_SYNTH)) \
 	SDC_FILE=$(abspath $(LAYOUT_SDC)) \
 	ECO_START_ODB=eco_0_start.odb ECO_START_SDC=eco_0_start.sdc \
-	ECO_CHAINS=$(ECO_CHAINS) ECO_NETLIST=$(ECO_NETLIST) ECO_NEW_CELLS=$(ECO_NEW_CELLS) \
+	ECO_NETLIST=$(ECO_NETLIST) ECO_NEW_CELLS=$(ECO_NEW_CELLS) \
 	ECO_REPAIR_CELLS=$(ECO_REPAIR_CELLS)
 
 .PHONY: eco eco-synth eco-equiv eco-layout eco-clean
@@ -58,18 +57,22 @@ eco-equiv: $(ECO_SYNTH)
 	tools/eqcheck $(ECO_SYNTH) -name eco-synth -rtl $(ECO_SOURCE)/rtl -stages $(ECO_DIR)/synth/stages
 
 # -----------------------------------------------------------------------------
-# Start: the release 1.0 final database and its scan links
+# Start: the release 1.0 final database, and its netlist with the cones of
+# the changed registers from the new synthesis
 # -----------------------------------------------------------------------------
-$(ECO_RESULTS)/eco_0_start.odb: $(FINAL_GDS)
-	mkdir -p $(@D)
-	cp $(LAYOUT_RESULTS)/6_final.odb $@
-	cp $(LAYOUT_RESULTS)/6_final.sdc $(ECO_RESULTS)/eco_0_start.sdc
+# Registers of the modules that the patches change are compared; all others
+# keep the layout's cells as they are.
+ECO_MODULES   := u_regs. u_lock_detect. u_phase_detector.
 
-$(ECO_CHAINS): $(ECO_RESULTS)/eco_0_start.odb flow/eco_chains.tcl
-	$(ECO_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/eco_chains.tcl RUN_LOG_NAME_STEM=eco_chains
+ECO_START := $(addprefix $(ECO_RESULTS)/eco_0_start.,odb sdc v)
 
-$(ECO_NETLIST): $(ECO_SYNTH) $(ECO_CHAINS) flow/eco_scan_netlist.py
-	python3 flow/eco_scan_netlist.py $(ECO_SYNTH) $(ECO_CHAINS) $@ | tee $(ECO_DIR)/scan_netlist.log
+$(ECO_START) &: $(FINAL_GDS)
+	mkdir -p $(ECO_RESULTS)
+	for view in odb sdc v; do cp $(LAYOUT_RESULTS)/6_final.$$view $(ECO_RESULTS)/eco_0_start.$$view; done
+
+$(ECO_NETLIST): $(ECO_START) $(SYNTH_NETLIST) $(ECO_SYNTH) flow/eco_splice.py
+	python3 flow/eco_splice.py $(ECO_RESULTS)/eco_0_start.v $(SYNTH_NETLIST) $(ECO_SYNTH) $@ \
+		$(ECO_MODULES) | tee $(ECO_DIR)/splice.log
 
 # -----------------------------------------------------------------------------
 # ECO steps on the routed database, one database each
@@ -108,7 +111,7 @@ $(ECO_FINAL_GDS): $(ECO_RESULTS)/6_final.odb
 eco-layout: $(ECO_FINAL_GDS)
 
 eco-clean:
-	rm -rf $(ECO_DIR)/synth $(ECO_WORK) $(ECO_FINAL_DIR) $(ECO_CHAINS) $(ECO_NETLIST) $(ECO_NEW_CELLS) $(ECO_REPAIR_CELLS)
+	rm -rf $(ECO_DIR)/synth $(ECO_WORK) $(ECO_FINAL_DIR) $(ECO_NETLIST) $(ECO_NEW_CELLS) $(ECO_REPAIR_CELLS)
 
 # -----------------------------------------------------------------------------
 # Own checks of the ECO layout that run in its flow folder

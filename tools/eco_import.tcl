@@ -11,8 +11,9 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] 1
 }
 
-# Registers pair by name. Logic whose function is unchanged stays with its
-# wires, and only the cones of changed registers are rebuilt.
+# Registers pair by name. The netlist is the layout's own but for the cones
+# of changed registers, so every other cell stays with its wires, and of
+# those cones only the logic whose function changed is built anew.
 update_netlist $::env(ECO_NETLIST)
 
 # New and removed cells, for the later steps
