@@ -57,12 +57,17 @@ foreach scene {slow fast shift_slow shift_fast} {
 # -----------------------------------------------------------------------------
 # Repair
 # -----------------------------------------------------------------------------
-# Cells of release 1.0 stay as they are, so repair sizes and buffers only the
-# new logic and the nets that it loads.
+# Cells of release 1.0 stay as they are and where they are, so repair sizes,
+# buffers and legalizes only the new logic and the nets that it loads.
 set held {}
+set firm {}
 foreach inst [$block getInsts] {
   if {![dict exists $is_new [$inst getName]] && ![[$inst getMaster] isBlock]} {
     lappend held [$inst getName]
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus FIRM
+      lappend firm $inst
+    }
   }
 }
 set_dont_touch [get_cells $held]
@@ -108,24 +113,17 @@ puts "ECO repair: [llength $repaired] cells added"
 unset_dont_touch [get_cells $held]
 
 if {[llength $repaired] > 0} {
-  set firm {}
-  foreach inst [$block getInsts] {
-    if {![dict exists $is_new [$inst getName]] && [lsearch -exact $repaired [$inst getName]] < 0 \
-        && [$inst getPlacementStatus] eq "PLACED"} {
-      $inst setPlacementStatus FIRM
-      lappend firm $inst
-    }
-  }
   detailed_placement
-  foreach inst $firm {
-    $inst setPlacementStatus PLACED
-  }
   check_placement -verbose
 
   global_route -start_incremental
   reroute_nets $repaired
   global_route -end_incremental
   estimate_parasitics -global_routing
+}
+
+foreach inst $firm {
+  $inst setPlacementStatus PLACED
 }
 
 foreach scene {slow fast shift_slow shift_fast} {

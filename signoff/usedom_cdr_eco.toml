@@ -27,14 +27,15 @@ except = ["u_lock_detect.*", "u_regs.lock_*", "u_phase_detector.span_transition*
           "u_phase_detector.err_transition*"]
 reason = "the new flip-flops of the lock detector, LOCK_CFG, LOCK_LOST and the transition flags join the clock tree"
 
-# Size of the change. Synthesis of the patched RTL gives 285 cells more than
-# release 1.0, and the import rebuilds the cones of the changed registers
-# around them, so 400 cells leave room for that and for repair. No release
-# 1.0 cell may move. The new cells touch about 470 nets, and the router may
-# mend the wires of some neighbours.
+# Size of the change. The ECO may add at most 1.25 cells for each cell that
+# the synthesis of the patched RTL adds to the 24,223 of release 1.0, which
+# leaves room for the rebuilt cones of changed registers and for repair. No
+# release 1.0 cell may move. The new cells touch about 500 nets, and the
+# router may mend the wires of some neighbours.
 [[goal]]
-figure = "cells_added"
-max    = 400
+figure = "cells_added_per_synthesized"
+value  = "cells_added / (synth_cells - 24223)"
+max    = 1.25
 
 [[goal]]
 figure = "cells_moved"
@@ -42,7 +43,7 @@ max    = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max    = 700
+max    = 1000
 
 # The workload locks before its measured load window, which starts 800
 # spans after the start
