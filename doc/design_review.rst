@@ -131,37 +131,40 @@ reset. The table gives each fault found, its fix and the test that covers it.
 ====  =====================================================  ========  ===================================================  ==========================================
 ID    Failing case                                           Severity  Fix                                                  Covered by
 ====  =====================================================  ========  ===================================================  ==========================================
-L1    No signal reached LOCKED. With ``adc_valid`` held 0,   high      A span counts only if it had a counted transition;   Bench run ``invalid``: ``adc_valid`` held
-      every slot holds invalid data, no e_k is counted and             the phase detector registers that flag beside err    0 and a constant input never lock; the
-      err_j = 0 in every span, so LOCKED rose in cycle                 in P0 and P1. Spans without one neither count nor    input taken away while locked clears
-      s + 267 with every ``ui_valid`` bit 0. A constant                break the lock, and the 64th in a row counts as a    LOCKED and sets LOCK_LOST on the 64th
-      input did the same, and an input lost while locked               bad span (spec 2.8, 3.4).                            quiet span.
-      left LOCKED at 1.
-L2    The threshold counts edge LSBs, so its meaning         medium    The specification states the swing behind the reset  Bench run ``registers``: thresholds 0
-      follows the signal swing. At a quarter of the ADC                value and that software scales LOCK_THRESHOLD with   and 4,095 with windows 0 and 15; the
-      range with unity edge taps, abs(err_j) <= 256 holds              the input swing and edge taps (spec 2.8). A          workload locks with the reset values.
-      at any phase, so an open loop 1% off frequency                   threshold normalized per transition was not taken,
-      locked with the reset values.                                    because the software already knows the swing.
-L3    LOCKED read 1 with RUNNING 0. In the first cycle of a  medium    STATUS bit 3 reads LOCKED and RUNNING together, so   Bench run ``restart``: stops by
-      stop the detector's register still held 1, and the               it is 0 in every cycle without run (spec 3.4,        ``trig_run`` and by ENABLE while locked,
-      interface said that LOCKED is 0 while stopped.                   interface 3 and 5.3).                                every STATUS read compared with the
-                                                                                                                            model's cycle-by-cycle LOCKED.
-L4    A dropped UI left no trace in the lock bits: at        low       The specification says that drops do not affect      Bench run ``slip``: SLIP_COUNT rises while
-      +100 ppm over 8 Gb/s the loop stays locked and drops             LOCKED or LOCK_LOST and that software reads SLIP     LOCKED stays 1 and LOCK_LOST 0, compared
-      a UI every 1,250 spans.                                          with LOCKED (spec 2.8, interface 3).                 with the model.
-L5    The workload's lock cycle was stated one cycle early   low       The specification gives the cycle from s and from    Workload figure ``lock_rise_cycles``
-      against the start cycle m0.                                      m0, from the measured run (spec 2.8).                against the model.
-L6    The count is 15 bits and the span that completes a     low       The specification says that the count is held and    Bench run ``registers``: window 15 locks
-      window of 2^15 leaves it at 0, against the text.                 unused while LOCKED is 1 (spec 2.8).                 after 2^15 spans and again 2^15 spans
-                                                                                                                            after a bad span.
+L1    No signal reached LOCKED. With ``adc_valid`` held 0,   high      A span counts only if it had a counted transition;   Bench runs ``invalid`` and ``latency``:
+      every slot holds invalid data, no e_k is counted and             the phase detector registers that flag beside err    adc_valid 0 from the start, inputs held at
+      err_j = 0 in every span, so LOCKED rose in cycle                 in P0 and P1. Spans without one neither count nor    0 and 50 never lock; an input marked
+      s + 267 with every ``ui_valid`` bit 0. A constant                break the lock, and the 64th in a row counts as a    invalid while locked sets LOCK_LOST on the
+      input did the same, and an input lost while locked               bad span (spec 2.8, 3.4).                            64th quiet span; 65 invalid words at
+      left LOCKED at 1.                                                                                                     window 15 give one bad span and a relock
+                                                                                                                            2^15 spans later.
+L2    The threshold counts edge LSBs, so its meaning         medium    The specification states the swing behind the reset  Bench runs ``latency`` and ``workload``:
+      follows the signal swing. At a quarter of the ADC                value and that software scales LOCK_THRESHOLD with   thresholds 0, 4,095, equal to the error
+      range with unity edge taps, abs(err_j) <= 256 holds              the input swing and edge taps (spec 2.8). A          and one below; windows 0, 4 and 15; the
+      at any phase, so an open loop 1% off frequency                   threshold normalized per transition was not taken,   workload locks with the reset values. An
+      locked with the reset values.                                    because the software already knows the swing.        open loop at a quarter of the ADC range is
+                                                                                                                            not run.
+L3    LOCKED read 1 with RUNNING 0. In the first cycle of a  medium    STATUS bit 3 reads LOCKED and RUNNING together, so   Bench runs ``latency`` and ``restart``: a
+      stop the detector's register still held 1, and the               it is 0 in every cycle without run (spec 3.4,        stop in the cycle of the rise, LOCKED 1 in
+      interface said that LOCKED is 0 while stopped.                   interface 3 and 5.3).                                the last running cycle and 0 in the first
+                                                                                                                            without run, stops by ``trig_run`` and
+                                                                                                                            ENABLE.
+L4    A dropped UI left no trace in the lock bits: at        low       The specification says that drops do not affect      Bench run ``slip``: 29 STATUS reads give
+      +100 ppm over 8 Gb/s the loop stays locked and drops             LOCKED or LOCK_LOST and that software reads SLIP     LOCKED alone while SLIP_COUNT rises from 0
+      a UI every 1,250 spans.                                          with LOCKED (spec 2.8, interface 3).                 to 5.
+L5    The workload's lock cycle was stated one cycle early   low       The specification gives the cycle from s and from    Workload figure ``lock_rise_cycles`` (269)
+      against the start cycle m0.                                      m0, from the measured run (spec 2.8).                from the model, bracketed by STATUS reads.
+L6    The count is 15 bits and the span that completes a     low       The specification says that the count is held and    Bench run ``latency``: window 15 locks in
+      window of 2^15 leaves it at 0, against the text.                 unused while LOCKED is 1 (spec 2.8).                 exactly cycle s + 32,779, and again 2^15
+                                                                                                                            spans after a bad span.
 L7    The clock table still put the detector under           low       ``u_cg_loop`` now says phase detector, and the lock  ECO clock step: each new flip-flop on a
       ``u_cg_loop`` and left the lock detector out of the              detector is listed with the ungated registers        leaf of its own root (ungated ``clk`` for
-      ungated registers.                                               (spec 7.1).                                          the detector); idle power on the ECO
-                                                                                                                            layout.
-L8    Found by the testbench after the L1 fix: with every    high      A transition counts for the detector only where the  Bench run ``invalid``: inputs held at 0
-      sample 0 and DFE taps not 0, the DFE alone                       filter outputs of its two slots differ in sign       and at a constant 50 never lock; the
-      alternates its decisions, each alternation is a                  (spec 2.8, 3.4). A zero or constant input has no     input marked invalid while locked sets
-      counted transition with an edge value of 0, and                  such transition. A first fix that asked for a        LOCK_LOST on the 64th quiet span.
+      ungated registers.                                               (spec 7.1).                                          the detector); clock report and idle power
+                                                                                                                            on the ECO layout.
+L8    Found by the testbench after the L1 fix: with every    high      A transition counts for the detector only where the  Bench run ``invalid``: inputs held at 0,
+      sample 0 and DFE taps not 0, the DFE alone                       filter outputs of its two slots differ in sign       50 and -50 never lock, the last two with
+      alternates its decisions, each alternation is a                  (spec 2.8, 3.4). A zero or constant input has no     h1 120 so that the DFE alternates.
+      counted transition with an edge value of 0, and                  such transition. A first fix that asked for a
       LOCKED rose after 256 spans (STATUS read 0x9).                   nonzero edge value failed L9.
 L9    Found by the testbench with the first L8 fix: a        high      The sign test of the filter outputs takes the place  Bench run ``latency``: the clean 1010
       clean 1010 input, once the loop has settled, is                  of the edge value test (spec 2.8).                   input with threshold 4,095 and window 15
