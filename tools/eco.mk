@@ -31,6 +31,7 @@ ECO_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 eco: eco-layout
 all: eco-equiv eco-handoff
+clean: eco-clean
 
 # -----------------------------------------------------------------------------
 # Synthesis of the patched RTL
@@ -111,7 +112,7 @@ $(ECO_FINAL_GDS): $(ECO_RESULTS)/6_final.odb
 eco-layout: $(ECO_FINAL_GDS)
 
 eco-clean:
-	rm -rf $(ECO_DIR)/synth $(ECO_WORK) $(ECO_FINAL_DIR) $(ECO_NETLIST) $(ECO_NEW_CELLS) $(ECO_REPAIR_CELLS)
+	rm -rf $(ECO_DIR)
 
 # -----------------------------------------------------------------------------
 # Own checks of the ECO layout that run in its flow folder
