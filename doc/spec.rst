@@ -690,9 +690,10 @@ applied to a copy of the release 1.0 sources. The patched RTL is synthesized
 alone, and a scripted ECO stage on the routed release 1.0 database takes in
 the registers and logic whose function changed, places the new cells with
 every other cell fixed, swaps the new flip-flops for scan flip-flops and
-stitches them into a ``clk`` chain, clocks them from the nearest leaf of the
-ungated ``clk`` tree, repairs and routes only the new and changed nets, and
-fills the rows again. The ports, pins, outline and the placement of every
+stitches them into a ``clk`` chain, clocks each from the nearest leaf of its
+own branch of the tree (the ungated ``clk`` for the lock detector and
+LOCK_CFG, ``u_cg_loop`` for the transition flags of the phase detector),
+repairs and routes only the new and changed nets, and fills the rows again. The ports, pins, outline and the placement of every
 release 1.0 cell are kept, and the abstract LEF is unchanged.
 
 Release 1.1 changes the register map only: STATUS bits 3 and 4, LOCK_CFG at
