@@ -16,14 +16,23 @@ are given in the *Usedom-CDR engine specification* and the *Usedom-CDR
 interface* documents. Figures that rest on the SRAM macros are estimates,
 because the kit's views of those macros are typical-only.
 
+These notes describe release 1.1, which adds the lock detector (STATUS bits
+3 and 4, LOCK_CFG) to release 1.0 as an ECO of its layout. Its outline,
+pins, abstract, clocks, resets, port budgets, power grid and restrictions
+are those of release 1.0. Where a figure of 1.1 differs from 1.0, both are
+given.
+
 2 Views
 =======
 
-``make handoff`` builds the views from the final layout into
-``build/handoff`` and reads each of them back (*Run: hand-off views*). The
-views of release 1.0 come from ``make release`` on a clean checkout of
-commit ec0916a (*Run: release 1.0*). They are listed
-below.
+``make handoff`` builds the views of release 1.0 from its final layout into
+``build/handoff``, and ``make eco-handoff`` those of release 1.1 from the
+ECO layout into ``build/eco/handoff``. Each view is read back (*Run:
+hand-off views*). The views of release 1.0 come from ``make release`` on a
+clean checkout of commit ec0916a (*Run: release 1.0*), those of release 1.1
+from ``make release`` on a clean checkout of commit 25484f9 (*Run:
+release 1.1*). The abstract LEF of 1.1 equals that of 1.0 line for line.
+The views are listed below.
 
 ===========================  ==============================================
 File                         Content
@@ -98,13 +107,14 @@ Clock      Functional      Scan shift      Ports timed against it
 
 The clock insertion from each clock pin to the block's registers is given by
 the timing models, and the chip's tree must balance against it. At the
-sharpest clock edge the models give the figures below (*Run: hand-off
-views*).
+sharpest clock edge the models of release 1.1 give the figures below (*Run:
+release 1.1*). Those of release 1.0 (*Run: hand-off views*) differ only for
+``clk``, 164.8 to 198.1 ps at SS and 101.4 to 119.0 ps at FF.
 
 =========  ==================  ==================
 Clock      SS (ps)             FF (ps)
 =========  ==================  ==================
-``clk``    164.8 to 198.1      101.4 to 119.0
+``clk``    164.8 to 201.5      101.6 to 119.0
 ``pclk``   68.5 to 73.8        40.3 to 43.8
 =========  ==================  ==================
 
@@ -160,7 +170,8 @@ and south die edges (*Usedom-CDR engine specification*, section 9). The
 static drop inside the block was computed from the points where the M8
 straps cross the M7 pins (*Run: IR-drop feed points*), with 3 mW for each
 table and 4 mW for each capture bank, as listed below (*Run: make signoff
-from a clean checkout*).
+from a clean checkout*). The ECO of release 1.1 leaves the grid as it is,
+and its own runs gave the same drops (*Run: release 1.1*).
 
 ==========================================  ======  ===================  ============
 M8 straps                                   Pairs   Drop                 Limit
@@ -186,35 +197,42 @@ because the SRAM views are typical-only. The macro figure at full load
 includes the specification's 3 mW for each table and 4 mW for each capture
 bank on top of the macros' own views.
 
-=====================  ===========  ===========
-Item                   Full load    Idle
-=====================  ===========  ===========
-standard cells         17.73 mW     1.20 mW
-macros                 60.21 mW     1.29 mW
-total, one engine      77.94 mW     2.49 mW
-=====================  ===========  ===========
+=====================  ===========  ===========  ===========  ===========
+Item                   Full load    Idle         Full load    Idle
+                       (1.1)        (1.1)        (1.0)        (1.0)
+=====================  ===========  ===========  ===========  ===========
+standard cells         17.85 mW     1.27 mW      17.73 mW     1.20 mW
+macros                 60.21 mW     1.29 mW      60.21 mW     1.29 mW
+total, one engine      78.06 mW     2.56 mW      77.94 mW     2.49 mW
+=====================  ===========  ===========  ===========  ===========
 
-The full-load figures come from the power check of *Run: make signoff from a
-clean checkout*, the idle ones from *Run: idle power*. That run measured
-1.20 mW idle against 17.74 mW at full load in the standard cells, 6.8% where
-the specification allows 15%. The idle macro figure is that of the macros'
+The full-load figures come from the power check of the whole sign-off run of
+each release (*Run: release 1.1*, *Run: make signoff from a clean
+checkout*), the idle ones from the idle power check (*Run: release 1.1*,
+*Run: idle power*). For release 1.1 that check measured 1.266 mW idle against
+17.861 mW at full load in the standard cells, 7.1% where the specification
+allows 15% (6.8% in release 1.0). The idle macro figure is that of the macros'
 own views, without the specification's allowance, and the idle total adds
 the two. The standby budget counts all four engines, about 10 mW idle.
 
 8 Scan
 ======
 
-The block holds full scan in 8 chains of one clock each, 5,247 flip-flops in
-all (*Run: scan shift*). ``scan_en`` high selects shift and also opens every
+The block holds full scan in 8 chains of one clock each, 5,288 flip-flops in
+all in release 1.1 and 5,247 in release 1.0 (*Run: scan shift*, *Run: lock
+detector ECO*). ``scan_en`` high selects shift and also opens every
 clock gate through its test enable, and it must be held low in functional
 operation. Both clocks run at 100 MHz in shift.
 
 The chains are listed below.
 
 =====  =========  ====================  ==========================
-Chain  Clock      Flip-flops            ``scan_out``
+Chain  Clock      Flip-flops (1.1)      ``scan_out`` (1.1)
 =====  =========  ====================  ==========================
-0-6    ``clk``    5,125 together        inverted from ``scan_in``
+0-3    ``clk``    733 each              inverted from ``scan_in``
+4      ``clk``    774 (733 in 1.0)      true (inverted in 1.0)
+5      ``clk``    733                   inverted from ``scan_in``
+6      ``clk``    727                   inverted from ``scan_in``
 7      ``pclk``   122                   true
 =====  =========  ====================  ==========================
 
@@ -230,15 +248,18 @@ typical-only views of ``fakeram7_128x64`` (tables) and ``fakeram_256x64``
 (capture banks), whose delays the constraints derate by 10%. Production
 views of these macros must stay within the limits below, which are the
 figures at which the first path of the final layout would fail (*Run: SRAM
-timing margin*). Each limit is the typical view's figure times the margin
-factor of the group, taken over the functional and shift modes.
+timing margin*, and its run on the release 1.1 layout in *Run: release
+1.1*). Each limit is the typical view's figure times the margin factor of
+the group, taken over the functional and shift modes. The limits are those
+of release 1.1. Release 1.0 left 9 to 10 ps more for the setup checks (472
+and 447 ps) and 0.2 ps less for the tables' hold at FF.
 
 ==========================================  =======  ============  ==============  ==============
 Macro figure                                Corner   Typical view  Tables, limit   Banks, limit
 ==========================================  =======  ============  ==============  ==============
-setup check, address, data, enables         SS       50 ps         472 ps          447 ps
+setup check, address, data, enables         SS       50 ps         463 ps          437 ps
 hold check, address, data, enables          SS       50 ps         133 ps          124 ps
-hold check, address, data, enables          FF       50 ps         66.8 ps         65.8 ps
+hold check, address, data, enables          FF       50 ps         67.0 ps         65.8 ps
 clock to read data, as derated (late)       SS       239.8 ps      858 ps          770 ps
 clock to read data, as derated (early)      FF       196.2 ps      at least 16 ps  at least 5 ps
 minimum clock period                        any      157 ps        1,000 ps        1,000 ps
