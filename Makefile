@@ -224,10 +224,14 @@ eco-checks: $(ECO_DESIGN)
 # Continuous integration
 # ==========================================================================
 
-ci: bench crossing-check eco-bench crossing-check-eco place equiv-placed signoff-early
+ci: ci-benches crossing-check crossing-check-eco place equiv-placed signoff-early
+
+# The bench checks of the two releases are independent and run side by side
+ci-benches:
+	$(MAKE) --no-print-directory -j2 bench eco-bench
 
 clean: checks-clean
 	rm -rf build/synth build/eq build/signoff
 
-.PHONY: all signoff-early bench signoff-layout signoff release signoff-run signoff-shifted ci clean \
+.PHONY: all signoff-early bench signoff-layout signoff release signoff-run signoff-shifted ci ci-benches clean \
 	ir-sources check-final idle-power checks-clean
