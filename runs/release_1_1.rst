@@ -163,3 +163,25 @@ The hand-off views of release 1.1 were built from the ECO layout into
   points on 20,000 random cycles, and no scan output is compared.
 - The crossing check of shift mode was not searched, since that mode only
   shifts the scan chains. Power counts no glitches.
+
+5 Repeat on a later commit
+==========================
+
+``make release`` was run again on a clean checkout of commit 63a1fe2 (the
+release 1.1 sources with later changes to the README, the run records, the
+clean target and the CI order only), with an empty build folder and an empty
+HOME, on a new machine with the same installed tools, on 8 threads for the
+layouts and 4 for the checks. It took 109 minutes, printed no make error and
+left the working copy unchanged. It gave the same two verdicts,
+
+::
+
+   SIGNOFF PASS usedom_cdr-aligned: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+   SIGNOFF PASS usedom_cdr-eco-aligned: 31 passed; not applicable: antenna, rebuilt, levels
+
+with the record check passing (23 of 23 and 25 of 25 figures equal to
+``runs/signoff.csv``), setup +91.3 and +86.9 ps, hold +8.5 and +8.2 ps, and
+every own check and hand-off check of section 2 passing again. The hand-off
+files of release 1.1 have the byte sizes given in section 3. The build
+folder of the first run was not kept, so the layouts were compared by these
+figures and sizes, not byte for byte.

@@ -14,3 +14,4 @@ eco-1,d756da8,eco-grt,54.6,0,8.2,0,,4439.8,28472
 eco-1,d756da8,eco-final,64.9,0,8.7,0,0,4439.8,28472
 eco-1,d756da8,signoff,86.9,0,8.2,0,0,4439.8,28472
 release-1.1,25484f9,signoff,86.9,0,8.2,0,0,4439.8,28472
+release-1.1-repeat,63a1fe2,signoff,86.9,0,8.2,0,0,4439.8,28472

@@ -100,6 +100,9 @@ It took 105 minutes and ended with exit status 0. The IR checks with shifted
 straps (1.30% for both layouts), every own check on both layouts and the
 hand-off checks of both sets of views passed (`runs/release_1_1.rst`).
 
+The same run on a clean checkout of 63a1fe2, on another machine, gave the
+same verdicts and figures in 109 minutes (`runs/release_1_1.rst`, section 5).
+
 ## Release 1.0
 
 Release 1.0 is commit ec0916a. `make release` on a clean checkout of it, with
