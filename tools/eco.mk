@@ -1,5 +1,5 @@
 # =============================================================================
-# eco.mk : release 1.1 ECO, gatesyn and laypnr steps
+# eco.mk : functional ECO, gatesyn and laypnr steps
 # =============================================================================
 
 ECO_SYNTH     := $(ECO_DIR)/synth/usedom_cdr.v
@@ -14,8 +14,8 @@ ECO_FINAL_DEF := $(ECO_FINAL_DIR)/usedom_cdr.def
 ECO_FINAL_GDS := $(ECO_FINAL_DIR)/usedom_cdr.gds
 ECO_IMAGE     := $(abspath runs/eco_routed.png)
 
-# The ECO runs in a flow folder of its own, from a copy of the release 1.0
-# final database.
+# The ECO runs in a flow folder of its own, from a copy of the final database
+# of the current layout.
 ECO_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
 	WORK_HOME=$(ECO_WORK) \
@@ -30,7 +30,6 @@ ECO_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 .PHONY: eco eco-synth eco-equiv eco-layout eco-clean
 
 eco: eco-layout
-all: eco-equiv eco-handoff
 clean: eco-clean
 
 # -----------------------------------------------------------------------------
@@ -58,12 +57,13 @@ eco-equiv: $(ECO_SYNTH)
 	tools/eqcheck $(ECO_SYNTH) -name eco-synth -rtl $(ECO_SOURCE)/rtl -stages $(ECO_DIR)/synth/stages
 
 # -----------------------------------------------------------------------------
-# Start: the release 1.0 final database, and its netlist with the cones of
-# the changed registers from the new synthesis
+# Start: the final database of the current layout, and its netlist with the
+# cones of the changed registers from the new synthesis
 # -----------------------------------------------------------------------------
 # Registers of the modules that the patches change are compared; all others
-# keep the layout's cells as they are.
-ECO_MODULES   := u_regs. u_lock_detect. u_phase_detector.
+# keep the layout's cells as they are. The ECO names its modules, as release
+# 1.1 did with u_regs. u_lock_detect. u_phase_detector.
+ECO_MODULES   ?=
 
 ECO_START := $(addprefix $(ECO_RESULTS)/eco_0_start.,odb sdc v)
 
@@ -125,7 +125,8 @@ eco-check-layout: $(ECO_FINAL_GDS)
 	$(ECO_FLOW) run RUN_SCRIPT=$(CURDIR)/scripts/clock_report.tcl CLOCK_DESIGN=6_final.odb \
 		RUN_LOG_NAME_STEM=eco_check_clock
 
-# Hand-off views of release 1.1, and its abstract against that of 1.0
+# Hand-off views of the ECO layout, and its abstract against that of the
+# current layout
 ECO_HANDOFF_VARS = HANDOFF_DIR=$(ECO_DIR)/handoff HANDOFF_DEF=$(ECO_FINAL_DEF) \
 	HANDOFF_GDS_IN=$(ECO_FINAL_GDS)
 

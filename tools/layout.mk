@@ -106,13 +106,13 @@ check-place:
 # or its own scripts change. A change of the flow settings or the placement
 # scripts takes the run back to the floorplan.
 $(LAYOUT_RESULTS)/3_place.odb: $(LAYOUT_NETLIST) $(LAYOUT_SDC) flow/config.mk \
-		flow/floorplan.tcl flow/pdn.tcl flow/pins.tcl flow/scan_swap.tcl \
+		flow/floorplan.tcl flow/spares.tcl flow/pdn.tcl flow/pins.tcl flow/scan_swap.tcl \
 		flow/scan_stitch.tcl
 	$(MAKE) --no-print-directory place
 
 # Clock tree: root gates at the center, macros on the register tree, repair
 $(LAYOUT_RESULTS)/4_cts.odb: $(LAYOUT_RESULTS)/3_place.odb flow/cts.tcl \
-		flow/post_cts.tcl flow/modes.tcl constraints/usedom_cdr_shift.sdc
+		flow/post_cts.tcl flow/scan_stitch.tcl flow/modes.tcl constraints/usedom_cdr_shift.sdc
 	$(LAYOUT_FLOW) do-cts
 	$(STAGE_REPORT) REPORT_STAGE=4_cts REPORT_ODB=4_cts.odb REPORT_SDC=4_cts.sdc \
 		REPORT_DEF=$(CTS_DEF) RUN_LOG_NAME_STEM=4_cts_report
