@@ -70,9 +70,9 @@ SIGNOFF_FLAGS ?=
 # make signoff with --record beforehand.
 RELEASE_FLAGS ?= --release
 
-release: all eco-layout
-	$(MAKE) --no-print-directory -k SIGNOFF_FLAGS="$(RELEASE_FLAGS)" $(SIGNOFF_STEPS) $(ECO_SIGNOFF_STEPS)
-	$(MAKE) --no-print-directory handoff eco-handoff
+release: all
+	$(MAKE) --no-print-directory -k SIGNOFF_FLAGS="$(RELEASE_FLAGS)" $(SIGNOFF_STEPS)
+	$(MAKE) --no-print-directory handoff
 
 signoff-run: $(IR_SOURCES)
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)
@@ -96,8 +96,7 @@ PLATFORM_DIR  := $(FLOW_HOME)/platforms/asap7
 CHECK_LEFS    := $(addprefix $(PLATFORM_DIR)/lef/,asap7_tech_1x_201209.lef \
 	asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef \
 	asap7sc7p5t_28_R_1x_220121a.lef fakeram7_128x64.lef fakeram_256x64.lef)
-POWER_LIBS    := $(foreach vt,LVT SLVT,$(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_$(vt)_TT_nldm_2*.lib*)) \
-	$(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_INVBUF_RVT_TT_nldm_2*.lib*) \
+POWER_LIBS    := $(foreach vt,LVT SLVT RVT,$(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_$(vt)_TT_nldm_2*.lib*)) \
 	$(PLATFORM_DIR)/lib/NLDM/fakeram7_128x64.lib $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
 LAYOUT_TCL    := LEF_FILES="$(CHECK_LEFS)" DEF_FILE=$(CHECKS_DEF) openroad -no_init -exit
 
@@ -160,16 +159,18 @@ clean: handoff-clean
 endif
 
 # ==========================================================================
-# Release 1.1: lock detector ECO
+# Functional ECO on the current layout
 # ==========================================================================
 
-# The patches in eco/ are applied to a copy of the release 1.0 sources, whose
-# design description then names the copy's files.
+# A functional change is made as patches in eco/, which are applied to a copy
+# of the sources, and as a scripted stage on the final database of the
+# current layout, with a sign-off configuration of its own. No change is
+# pending, so none of these targets is part of all, release or ci.
 ECO_DIR     ?= build/eco
 ECO_SOURCE  := $(ECO_DIR)/src
 ECO_PATCHES := $(sort $(wildcard eco/*.patch))
 ECO_DESIGN  := $(ECO_DIR)/design.json
-ECO_CONFIG  := signoff/usedom_cdr_eco.toml
+ECO_CONFIG  ?= signoff/usedom_cdr_eco.toml
 ECO_VARS     = -D eco=$(ECO_DIR)
 
 eco-source: $(ECO_DESIGN)
@@ -191,13 +192,8 @@ endif
 eco-bench: $(ECO_DESIGN)
 	signoff run $(ECO_CONFIG) $(ECO_VARS) --only $(BENCH_CHECKS) --out build/signoff/eco-bench
 
-# The crossing check on the patched RTL, which the configuration's seeded
-# faults of the bridge must fail
-crossing-check-eco: $(ECO_DESIGN)
-	$(MAKE) --no-print-directory CHECKS_DESIGN=$(ECO_DESIGN) CHECKS_WORK=$(ECO_DIR)/checks crossing-check
-
-# Sign-off of release 1.1: the configuration, the IR drop with shifted
-# straps, and the own checks on the ECO layout
+# Sign-off of an ECO: its configuration, the IR drop with shifted straps, and
+# the own checks on the ECO layout
 ECO_SIGNOFF_OUT := build/signoff/usedom_cdr-eco-aligned
 ECO_SHIFTED_OUT := build/signoff/usedom_cdr-eco-shifted
 ECO_CHECKS_VARS  = CHECKS_DESIGN=$(ECO_DESIGN) CHECKS_WORK=$(ECO_DIR)/checks \
@@ -217,21 +213,16 @@ eco-checks: $(ECO_DESIGN)
 	$(MAKE) --no-print-directory -k $(ECO_CHECKS_VARS) macro-margin check-final scan-shift \
 		reset-x idle-power crossing-check
 
-.PHONY: eco-source eco-bench crossing-check-eco eco-signoff eco-signoff-run eco-signoff-shifted \
-	eco-checks
+.PHONY: eco-source eco-bench eco-signoff eco-signoff-run eco-signoff-shifted eco-checks
 
 # ==========================================================================
 # Continuous integration
 # ==========================================================================
 
-ci: ci-benches crossing-check crossing-check-eco place equiv-placed signoff-early
-
-# The bench checks of the two releases are independent and run side by side
-ci-benches:
-	$(MAKE) --no-print-directory -j2 bench eco-bench
+ci: bench crossing-check place equiv-placed signoff-early
 
 clean: checks-clean
 	rm -rf build/synth build/eq build/signoff
 
-.PHONY: all signoff-early bench signoff-layout signoff release signoff-run signoff-shifted ci ci-benches clean \
+.PHONY: all signoff-early bench signoff-layout signoff release signoff-run signoff-shifted ci clean \
 	ir-sources check-final idle-power checks-clean

@@ -12,6 +12,7 @@
     "rtl/cdr_dfe.v",
     "rtl/cdr_phase_detector.v",
     "rtl/cdr_loop_filter.v",
+    "rtl/cdr_lock_detect.v",
     "rtl/cdr_ui_output.v",
     "rtl/cdr_capture_ram.v",
     "rtl/cdr_capture.v",
