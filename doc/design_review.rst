@@ -183,3 +183,71 @@ not counted, LOCK_CFG written while running keeps the count, the reset values
 of the first access after each reset, the derivation of the reset values,
 and that the detector reads only the P1 registers, so the N0 recurrence, the
 D1 carry and the 13-cycle loop latency are unchanged.
+
+6 Review of release 2.0
+=======================
+
+The layout plan of release 2.0 (spec 7.3, 8.3, 8.4, 10.1, 10.3, 14) was
+reviewed before the layout work against the requirements, the specification
+and the change alone, by reading and arithmetic: setup into and out of each
+SRAM group at SS with the planned lead, hold at FF in both modes for every
+class of endpoint, a shift through a chain in the new order, a spare
+flip-flop's clock and scan state in both modes, and the idle figure with the
+spare cells in. The table gives each fault found, its fix and the run that
+covers it. The runs are recorded in ``runs/reimplementation.rst``.
+
+====  =====================================================  ========  ===================================================  ==========================================
+ID    Failing case                                           Severity  Fix                                                  Covered by
+====  =====================================================  ========  ===================================================  ==========================================
+S1    Power recovery trimmed every path with slack to the    high      Recovery swaps threshold voltage only, and the       SRAM margin run on the release 2.0
+      margin, the paths into and out of the macros too. At             cells between each SRAM pin and the registers on     layout (``make macro-margin``), every
+      25 ps of slack the SRAM margin factor fell to about              either side keep their cells (spec 10.3).            factor against 1.43 at SS and 1.00 at FF.
+      1.06, against 1.43 at SS.
+S2    The lead was set against the branch's mean arrival at  high      Hold of every SRAM input is judged at FF against     Hold report of the tree before repair
+      SS, while hold is checked at FF against the launching            its own launching register on the tree before        (``4_cts_hold_plan``): no table input and
+      register. The capture banks' data comes from the                 repair, and repair covers what the lead leaves       50 bank write-data ends below the 10 ps
+      ungated east output registers, for which the lead                (spec 8.3). A last hold repair on extracted wires    margin, worst +5.4 ps; hold buffers by
+      may be nothing, and the hold figures of the plan were            after routing covers the estimate's error. The       class in the final layout; sign-off
+      measured with release 1.1's hold buffers in place.               800 goal is judged by class on the final layout.     hold at FF in both modes.
+S3    A recovery floor judged on global-route estimates      medium    Recovery keeps 30 ps, goes in batches from 300 ps    Sign-off setup at SS and FF in both modes
+      does not survive extraction, the hold repair after it            of slack down to 70 ps, puts back any batch that     on the routed layout.
+      takes setup slack, and clock cells were not excluded.            costs a path its margin, sizes nothing and leaves
+                                                                       clock-tree cells, gates and spares alone (spec
+                                                                       10.3).
+S4    The spare flip-flops have no clock, so timing sees 96  medium    The stitch script and the chain checks leave the     Trial sign-off of the constrained and
+      unclocked registers, and the plan did not say how                ``spare_*`` instances out by name. The sign-off      structure checks on the first routed
+      stitching skips them.                                            command's constrained and structure checks pass      layout (pass); scan shift through all 8
+                                                                       with them (trial run); the timer's own report lists  chains; equivalence of the placed
+                                                                       their clock pins as unclocked, which is expected.    netlist in CI.
+S5    On an 8 x 6 grid the 15 um reach holds in a straight   medium    The reach is specified in a straight line to the     Floorplan check at floorplan and
+      line (about 14 um) but not along wires (19.5 um).                nearest cell of a placed group, and measured on      placement: at most 12.8 um.
+                                                                       the placed groups (spec 8.4).
+S6    With the frozen outline, the spare cells and the lock  low       The specification gives 46.3% for release 2.0 and    Floorplan check: 46.32% at the floorplan,
+      detector, utilization at the floorplan is over 46%.              the reason, the chip's fixed instances (spec 8.1).   within its 1% band.
+S7    Using a spare flip-flop was under-specified: chain     low       The specification lists the checks that such a       Not run: no metal-only change is made.
+      balance, hold of the new hops, resets, and an ID that            change must pass, splices into the shortest chain,
+      cannot change in metal.                                          and states that the ID stays (spec 8.4).
+S8    The new order did not say how a chain avoids ending    low       The stitch script moves a synchronizer's first       Floorplan check at placement and on the
+      on a synchronizer's first stage, and hops between                stage off the chain's end and the floorplan check    final layout; scan-hop hold buffers by
+      root gates lose shared clock path.                               fails a chain that ends on one (spec 7.3). Hops      class.
+                                                                       between leaves and root gates are repaired.
+S9    Idle ratio and SLVT share had no release 2.0 figure.   low       Both are measured on the 2.0 layout and in the       Idle power check; SLVT share check.
+                                                                       release table.
+S10   Three statements contradicted each other: RVT used     low       Corrected: RVT for power recovery and the spare      Reading of spec 10.1, 10.3.
+      nowhere else, the 40 mW estimate against the measured            cells, the measured 17.861 mW beside the estimate,
+      17.861 mW, and the trigger and ``cap_ready`` inputs              all clocked inputs in the hold table.
+      missing from the hold table.
+S11   The spare group in the channel between the capture     low       Kept, because the channel's southern end needs it    Router: no overflow and no violation on
+      banks sits where C0's pins come out.                             for the 15 um reach. It uses M1 alone (spec 8.4).    the final layout.
+====  =====================================================  ========  ===================================================  ==========================================
+
+The same review found these sound: setup into the tables and banks at SS
+with a lead of up to 60 ps (362 and 337 ps left), setup out of every macro
+and hold of its read data at SS, the SRAM margin with the lead alone, the
+macro and spare areas and their shares, the outline, the chain balance of
+the layout (one flip-flop in 771), idle power with the spare cells in,
+leakage after recovery, the scan-enable tree, and the outline, pins and ID
+across the specification and the interface. It also noted that in the shift
+mode the open root gates clock the tables while their enables shift, so a
+scan test leaves the table contents undefined. The integration notes say
+that the tables must be loaded again after a scan test.

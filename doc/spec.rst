@@ -35,6 +35,12 @@ the eye histogram. It was added to the routed layout of release 1.0 as a
 functional ECO (section 13), so every other function, port and the outline
 are those of release 1.0.
 
+Release 2.0 has the function of release 1.1 and lays it out again from the
+RTL, with the same outline, pins and pin order (section 14). Hold is met
+mostly by the clock and scan plans (8.3, 7.3) in place of hold buffers,
+setup slack is spent for power (10.3), and spare-cell groups are spread over
+the logic area for metal-only changes (8.4).
+
 The ports and registers are specified in the *Usedom-CDR interface* document.
 
 2 Number formats and algorithm
@@ -540,9 +546,23 @@ func        0           1.0 ns       10 ns        normal operation
 shift       1           10 ns        10 ns        scan shift
 ==========  ==========  ===========  ===========  =============================
 
-Scan is full, with 8 chains of one clock each, stitched by placement. Chains 0
-to 6 hold ``clk`` flip-flops and chain 7 the ``pclk`` flip-flops. No chain ends
-on the first stage of a synchronizer.
+Scan is full, with 8 chains of one clock each. Chains 0 to 6 hold the ``clk``
+flip-flops, split from west to east into strips of equal count (within one
+flip-flop), and chain 7 holds the ``pclk`` flip-flops. No chain ends on the
+first stage of a synchronizer, and the spare flip-flops (8.4) are on no
+chain.
+
+The chains are stitched by location after global placement, and ordered
+again once the clock tree is built. A chain then takes its flip-flops leaf by
+leaf, where a leaf is the buffer that drives their clock pins: the leaves run
+up the west half of the strip and back down the east half, and inside a leaf
+each hop goes to the nearest flip-flop not yet taken. A hop inside a leaf
+has almost no skew, so it meets hold at FF in the shift mode from the
+flip-flop's own clock-to-output. Only the hops between leaves, about one in
+25, and the first flip-flop after ``scan_in`` can need a hold buffer. Where
+the last flip-flop of a chain would be the first stage of a synchronizer,
+the next one before it takes its place, and the floorplan check fails a
+chain that ends on one.
 
 8 Floorplan and clocking
 ========================
@@ -555,6 +575,10 @@ floorplan. The macros take 8 x 361.2 + 2 x 702.2 = 4,294 um2. With the plan's
 6,500 um2 of cells the core is (6,500 + 4,294) / 0.46 = 23,465 um2, or 168 x
 140 um at 1.2:1 with the long side west to east. The outline is set from the
 first full synthesis and frozen with the RTL.
+
+Release 2.0 keeps that outline, because the chip's four instances stand on
+it. With the lock detector's cells and the spare cells (8.4) the
+utilization at the floorplan is 46.3%.
 
 8.2 Placement
 -------------
@@ -588,8 +612,84 @@ beside it.
 The three root gates are placed near the die center. The SRAM clock pins are
 on the register tree of their domain, not on a separate macro tree, because
 scattered SRAMs on their own tree arrive up to 165 ps apart on this kit. The
-targets are an insertion delay of at most 300 ps and a skew of at most 30 ps
-at SS.
+targets for the registers are an insertion delay of at most 300 ps and a skew
+of at most 30 ps at SS.
+
+From release 2.0 each SRAM clock pin is clocked ahead of the registers that
+launch its inputs. Its own buffer, a twin of the nearest leaf buffer of its
+root gate, is driven from the tree one level above that leaf's driver. The
+planned window is 15 to 60 ps ahead of the mean register arrival of the
+branch at SS, which the clock report checks. A tap at the root gate itself
+was tried and loaded the gate so much that its registers came 25 ps late.
+The budget comes from the SRAM margin run of release 1.0 in the table below
+(worst paths of each pin class at SS, functional mode).
+
+=========================  ==============  ==============  ===================================
+Path                       Setup at SS     Hold at SS      Effect of a clock 60 ps ahead
+=========================  ==============  ==============  ===================================
+into the tables            422 ps          83 ps           setup 362 ps, hold gains 60 ps
+into the capture banks     397 ps          74 ps           setup 337 ps, hold gains 60 ps
+read data out of a macro   531 ps          177 ps          setup gains 60 ps, hold 117 ps
+=========================  ==============  ==============  ===================================
+
+The inputs of every macro need 50 ps of hold. With the clock ahead, the
+launching flip-flop's clock-to-output and wire cover it at FF for nearly
+every input, where release 1.1 needed about 450 hold buffers in front of the
+macros. Hold at FF is judged against the launching registers themselves, on
+the tree before any repair: every table input then meets the repair margin,
+and only the capture banks' write data misses it by a few ps, because it
+comes from the ungated east output registers, whose clock at FF is as early
+as the banks'. Repair covers those ends. The SRAM timing margin of the
+integration notes is kept: every factor at least 1.43 at SS and 1.00 at FF,
+which power recovery does not spend (10.3).
+
+8.4 Spare cells
+---------------
+
+Spare-cell groups are the resource for metal-only changes after tape-out.
+They are placed at the floorplan, before the logic, by a script that lays an
+8 x 6 grid over the core and puts one group at the free place nearest each
+grid point, beside a macro where the point lies under one. Every point of the
+rows is then within 15 um of a group, in a straight line to the nearest cell
+of the group, which the floorplan check measures on the placed groups. Each group has the cells below, of
+regular threshold voltage, stacked in four rows so that it fits the 2.9 um
+channel between the capture banks.
+
+===========================  =====  ==========================================
+Cell                         Count  Use
+===========================  =====  ==========================================
+SDFHx1 (scan flip-flop)      2      a register, with its scan pins
+NAND2x1, NOR2x1              2, 2   logic
+INVx1, BUFx2                 2, 1   inversion, buffering
+AOI21x1, OAI21x1             1, 1   complex gates
+TIELOx1                      1      the group's inputs
+===========================  =====  ==========================================
+
+The 48 groups take about 73 um2, 1.6 to 1.8% of the standard-cell area. All
+inputs of a group, the flip-flops' ``D``, ``SI``, ``SE`` and ``CLK`` among
+them, are on the group's tie-low cell, and every output is open. The
+instances are named ``spare_c<column>_r<row>_<cell><n>`` and are fixed in
+place, and all but the flip-flops are marked dont_touch, so that repair
+keeps them. The flip-flops are not marked, because the tree builder refuses
+a flip-flop so marked, and repair leaves them as they have no load.
+
+A spare flip-flop is unclocked and holds an unknown value in both modes. It
+is on no scan chain, so the shift mode leaves it alone and the chain lengths
+do not count it. A change that uses one connects its ``CLK`` to the nearest
+leaf of the right root gate, its ``SE`` to the nearest ``scan_en`` buffer,
+and either splices it into the nearest chain (one hop cut, two wires) or
+lists it as a flip-flop without scan. Such a change must then pass timing in
+both modes at both corners, the scan shift check with the new chain length,
+the four-state reset check and the equivalence check against its patched
+RTL. It splices into the shortest chain, and the 1% balance of the chains is
+a goal of the release layout, not of later metal-only changes. The ID
+register is a constant in the logic, so a metal-only change leaves it as it
+is. The spare cells are counted apart from the function's cells in every
+table of cells, area and power.
+
+The spare group in the 2.9 um channel between the capture banks stands in
+the channel that the pins of C0 face. It uses M1 alone, and the channel is
+needed for the 15 um reach of its southern end.
 
 9 Power grid
 ============
@@ -631,9 +731,29 @@ east outputs                      450 ps before the next edge
 capture and trigger               550 ps
 APB                               4.0 ns of the 10 ns ``pclk`` period
 scan ports (shift mode)           4.0 ns of the 10 ns shift period
-clock insertion, skew             300 ps, 30 ps
+clock insertion, skew             300 ps, 30 ps (registers)
 macro input hold margin           50 ps
+SRAM clock ahead of its branch    15 to 60 ps at SS (8.3)
+hold at FF, both modes            at least +8 ps at sign-off, repaired to +10 ps
 ================================  ===================================================
+
+Hold at FF is met by the plan first and by repair only where the plan leaves
+a miss. The classes of endpoint and what covers each are listed below.
+
+===========================  ==================================================
+Endpoint                     Plan
+===========================  ==================================================
+SRAM inputs                  clock pins ahead of the launching registers (8.3)
+scan hops                    chains ordered leaf by leaf after the tree (7.3)
+register to register         the tree's skew of at most 30 ps, repair for the
+                             rest
+input ports                  repair: the port budgets allow an input to change
+                             at the mean clock arrival, so each ``adc_*``,
+                             ``apb_*``, ``trig_*`` and ``cap_ready`` input needs
+                             about 20 ps of delay at FF in front of its register
+all                          a last hold repair on extracted wires after
+                             routing, at the ends that miss the margin
+===========================  ==================================================
 
 10.2 Area and cells
 -------------------
@@ -645,7 +765,9 @@ standard cells             28,118 placed in release 1.0 (24,223 synthesized);
                            ceiling 56,000, twice the placed cells of eight
                            slots at the first synthesis
 flip-flops                 about 5,500, all scan
-SLVT                       at most 28% of cells (aim 20%); LVT first
+SLVT                       at most 28% of cells (aim 20%); LVT first, RVT
+                           from power recovery and for the spare cells
+spare cells                1% to 2% of the standard-cell area (8.4)
 =========================  ====================================================
 
 10.3 Power
@@ -656,6 +778,23 @@ about 40 mW in standard cells and 32 mW in macros (estimate). With
 ``trig_run`` low and the readout drained, the standard-cell power is at most
 15% of the full-load figure, which is why the root gates sit near the clock
 root.
+
+The measured full-load figure of release 1.1 is 17.861 mW in standard cells
+(idle 7.1% of it), so the 40 mW above was an estimate.
+
+From release 2.0 the layout recovers power after global routing. Cells with
+setup slack to spare take the next higher threshold voltage (SLVT to LVT,
+LVT to RVT), whose internal power and input capacitance are 3 to 10% lower.
+Cells go in batches, those with over 300 ps of slack through them first,
+then 200, 150, 100 and 70 ps. A batch that leaves any path under 30 ps, or
+takes more than 1 ps off a worst path already under it, is put back and
+tried again in halves. No cell is sized, clock-tree cells, clock gates and
+spare cells keep their cells, and so do the cells between each SRAM pin and
+the registers on either side, so that the SRAM margin is not spent. Hold is
+repaired again after it. Apart from the spare cells, RVT is used only here.
+The fewer hold buffers of 10.1 save the rest. Power is measured as in
+release 1.1: the workload's load window, the typical corner, the parasitics
+that the sign-off command extracts at that corner.
 
 11 Verification
 ===============
@@ -678,8 +817,11 @@ a core of 147.74 x 123.12 um (1.2:1) inside a die of 152.06 x 127.44 um. From
 the freeze on, an RTL change needs a reason from a report, a review or a
 failing test, and CI runs coverage with the bench.
 
-Release 1.0 (commit ec0916a) is signed off, and its RTL, testbench and layout
-scripts stay as they are, so that the build reproduces its database exactly.
+Release 1.0 (commit ec0916a) and release 1.1 (commit 25484f9) are signed
+off. Each is rebuilt from its own commit, where the RTL, testbench and layout
+scripts of its build are kept. From release 2.0 the sources hold the RTL,
+model and testbench of release 1.1, the lock detector included, and the RTL
+is frozen again at that content. The outline stays that of the first freeze.
 
 13 Functional ECO of release 1.1
 ================================
@@ -699,3 +841,36 @@ release 1.0 cell are kept, and the abstract LEF is unchanged.
 Release 1.1 changes the register map only: STATUS bits 3 and 4, LOCK_CFG at
 0x002C and the ID value. No port, no east output, capture, table access or
 loop behaviour changes, and the phase loop latency stays 13 cycles.
+
+The ECO stage (the splice of changed register cones, the netlist import and
+the scripted steps on the routed database) stays in the flow. It starts from
+the final database of the current layout, so that the next functional change
+starts from release 2.0. It was last run for release 1.1 (commit 25484f9).
+
+14 Release 2.0
+==============
+
+Release 2.0 lays out the function of release 1.1 again from its RTL, with
+the outline, pins and pin order of release 1.1, so that the chip's four
+instances stay where they are. Its abstract is compared with that of release
+1.1 for pins and outline. The ID register names the function revision, so
+release 2.0 reads 0x55430101, as release 1.1 does.
+
+The goals of the release are set beside the specification's limits, in the
+sign-off configuration or as the project's own checks:
+
+=====================================  ============================================
+Goal                                   Value
+=====================================  ============================================
+hold buffers in the final layout       at most 800, with hold at FF at least +8 ps
+                                       in both modes
+standard-cell power at full load       at most 17.0 mW (release 1.1: 17.861 mW)
+idle power                             at most 15% of full load
+leakage at the typical corner          not above that of release 1.1
+standard-cell area without spares      below release 1.1's 4,439.8 um2
+setup at SS                            at least 0 ps in both modes
+``clk`` chain lengths                  within 1% of each other
+spare cells                            1% to 2% of the standard-cell area, every
+                                       point of the rows within 15 um of a group
+=====================================  ============================================
+
