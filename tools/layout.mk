@@ -25,6 +25,10 @@ ROUTED_IMAGE   := $(abspath runs/routed.png)
 CONGESTION_FULL  := $(abspath $(LAYOUT_WORK))/usedom_cdr.congestion.png
 CONGESTION_IMAGE := $(abspath runs/congestion.png)
 
+# laypnr's hold repair pads ends that already meet the margin, and more so
+# under planned skew; -hold_missed_only keeps it to the ends that miss.
+REPAIR_HOLD_ARGS ?= -hold_missed_only
+
 LAYPNR   := $(shell command -v laypnr)
 OPENROAD := $(shell command -v openroad)
 
@@ -37,6 +41,8 @@ LAYOUT_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	NUM_CORES=$(LAYOUT_THREADS) \
 	SYNTH_NETLIST_FILES=$(abspath $(LAYOUT_NETLIST)) \
 	SDC_FILE=$(abspath $(LAYOUT_SDC)) \
+	REPAIR_HOLD_ARGS="$(REPAIR_HOLD_ARGS)" \
+	POST_DETAIL_ROUTE_TCL=$(CURDIR)/tools/routed_repair.tcl \
 	-o $(LAYOUT_RESULTS)/1_2_yosys.v \
 	-o $(LAYOUT_RESULTS)/1_2_yosys.sdc
 
@@ -112,15 +118,18 @@ $(LAYOUT_RESULTS)/3_place.odb: $(LAYOUT_NETLIST) $(LAYOUT_SDC) flow/config.mk \
 
 # Clock tree: root gates at the center, macros on the register tree, repair
 $(LAYOUT_RESULTS)/4_cts.odb: $(LAYOUT_RESULTS)/3_place.odb flow/cts.tcl \
-		flow/post_cts.tcl flow/scan_stitch.tcl flow/modes.tcl constraints/usedom_cdr_shift.sdc
+		flow/post_cts.tcl flow/scan_stitch.tcl flow/modes.tcl flow/hold_report.tcl \
+		constraints/usedom_cdr_shift.sdc
 	$(LAYOUT_FLOW) do-cts
 	$(STAGE_REPORT) REPORT_STAGE=4_cts REPORT_ODB=4_cts.odb REPORT_SDC=4_cts.sdc \
 		REPORT_DEF=$(CTS_DEF) RUN_LOG_NAME_STEM=4_cts_report
 	$(CHECK_CLOCK) CLOCK_DESIGN=4_cts.odb RUN_LOG_NAME_STEM=4_cts_clock
+	$(LAYOUT_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/hold_report.tcl HOLD_ODB=4_0_tree.odb \
+		RUN_LOG_NAME_STEM=4_cts_hold_plan
 
 # Global route, with repair, and the gate to detailed routing
 $(LAYOUT_RESULTS)/5_1_grt.odb: $(LAYOUT_RESULTS)/4_cts.odb flow/global_route.tcl \
-		flow/stage_report.tcl
+		flow/power_recovery.tcl flow/stage_report.tcl flow/cell_classes.tcl
 	$(LAYOUT_FLOW) do-5_1_grt REPORT_DEF=$(GRT_DEF)
 	QT_QPA_PLATFORM=offscreen $(LAYOUT_FLOW) run OPENROAD_EXE=$(OPENROAD) \
 		RUN_SCRIPT=$(CURDIR)/flow/congestion_image.tcl IMAGE_DEF=$(GRT_DEF) \
@@ -128,7 +137,7 @@ $(LAYOUT_RESULTS)/5_1_grt.odb: $(LAYOUT_RESULTS)/4_cts.odb flow/global_route.tcl
 	$(call shrink_image,$(CONGESTION_FULL),$(CONGESTION_IMAGE))
 
 # Detailed route with antenna repair, then fill cells
-$(LAYOUT_RESULTS)/5_route.odb: $(LAYOUT_RESULTS)/5_1_grt.odb
+$(LAYOUT_RESULTS)/5_route.odb: $(LAYOUT_RESULTS)/5_1_grt.odb tools/routed_repair.tcl
 	$(LAYOUT_FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	$(STAGE_REPORT) REPORT_STAGE=5_route REPORT_ODB=5_route.odb REPORT_SDC=5_route.sdc \
 		REPORT_DEF=$(ROUTED_DEF) RUN_LOG_NAME_STEM=5_route_report
