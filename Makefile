@@ -56,7 +56,7 @@ signoff-layout: final
 SIGNOFF_OUT   := build/signoff/usedom_cdr-aligned
 SHIFTED_OUT   := build/signoff/usedom_cdr-shifted
 SIGNOFF_STEPS := signoff-run signoff-shifted macro-margin check-floorplan check-clock \
-	check-final scan-shift reset-x idle-power crossing-check
+	check-final scan-shift reset-x idle-power crossing-check abstract-check
 
 signoff: all
 	$(MAKE) --no-print-directory -k $(SIGNOFF_STEPS)
@@ -125,10 +125,10 @@ $(IR_SOURCES) &: $(CHECKS_DEF) scripts/ir_sources.tcl
 	ALIGNED_FILE=$(word 1,$(IR_SOURCES)) SHIFTED_FILE=$(word 2,$(IR_SOURCES)) \
 		$(LAYOUT_TCL) scripts/ir_sources.tcl > $(CHECKS_WORK)/ir_sources.log 2>&1
 
-# SLVT share and utilization
-check-final: $(CHECKS_DEF) scripts/check_final.tcl
+# SLVT share, utilization, cells by class, hold buffers and spare cells
+check-final: $(CHECKS_DEF) scripts/check_final.tcl flow/cell_classes.tcl
 	@mkdir -p $(CHECKS_WORK)
-	$(LAYOUT_TCL) scripts/check_final.tcl 2>&1 | tee $(CHECKS_WORK)/check_final.log
+	CHECKS_WORK=$(CHECKS_WORK) $(LAYOUT_TCL) scripts/check_final.tcl 2>&1 | tee $(CHECKS_WORK)/check_final.log
 
 # Idle against full-load power, standard cells alone, at the typical corner.
 # An empty CHECKS_SPEF estimates the parasitics from placement.
@@ -141,6 +141,15 @@ idle-power: $(CHECKS_WORK)/load.vcd $(CHECKS_WORK)/idle.vcd scripts/idle_power.t
 		RC_FILE=$(PLATFORM_DIR)/setRC.tcl LOAD_VCD=$(CHECKS_WORK)/load.vcd \
 		IDLE_VCD=$(CHECKS_WORK)/idle.vcd VCD_SCOPE=power_window/bench/dut \
 		$(LAYOUT_TCL) scripts/idle_power.tcl 2>&1 | tee $(CHECKS_WORK)/idle_power.log
+
+# Outline and pins of the abstract against those of release 1.1, whose
+# abstract is kept in tests/cases; other differences are listed
+RELEASE_ABSTRACT := tests/cases/release_1_1_abstract.lef
+
+abstract-check: build/handoff/usedom_cdr.lef scripts/abstract_compare.py
+	@mkdir -p $(CHECKS_WORK)
+	python3 scripts/abstract_compare.py $(RELEASE_ABSTRACT) build/handoff/usedom_cdr.lef \
+		| tee $(CHECKS_WORK)/abstract_compare.log
 
 checks-clean:
 	rm -rf $(CHECKS_WORK)
@@ -225,4 +234,4 @@ clean: checks-clean
 	rm -rf build/synth build/eq build/signoff
 
 .PHONY: all signoff-early bench signoff-layout signoff release signoff-run signoff-shifted ci clean \
-	ir-sources check-final idle-power checks-clean
+	ir-sources check-final idle-power checks-clean abstract-check

@@ -23,7 +23,9 @@ export CDR_SHIFT_SDC_FILE                 = $(PROJECT_ROOT)/constraints/usedom_c
 # -----------------------------------------------------------------------------
 # Cells, macros and corners
 # -----------------------------------------------------------------------------
-export ASAP7_USE_VT                       = LVT SLVT
+# RVT gives the port drivers of the constraints and the spare cells. The
+# list of barred cells below keeps it out of synthesis and repair.
+export ASAP7_USE_VT                       = LVT SLVT RVT
 export CORNER                             = WC
 export CORNERS                            = slow fast
 
@@ -32,15 +34,12 @@ export ADDITIONAL_LEFS                    = $(foreach m,$(MACRO_NAMES),$(PLATFOR
 export ADDITIONAL_LIBS                    = $(foreach m,$(MACRO_NAMES),$(PLATFORM_DIR)/lib/NLDM/$(m).lib)
 export GDS_ALLOW_EMPTY                    = fakeram.*
 
-# The port drivers of the constraints are RVT buffers, read for timing only.
-export SLOW_DRIVER_LIBS                   = $(LIB_DIR)/asap7sc7p5t_INVBUF_RVT_SS_nldm_220122.lib.gz
-export FAST_DRIVER_LIBS                   = $(LIB_DIR)/asap7sc7p5t_INVBUF_RVT_FF_nldm_220122.lib.gz
-export SLOW_LIB_FILES                     = $(WC_NLDM_LIB_FILES) $(SLOW_DRIVER_LIBS) $(ADDITIONAL_LIBS)
-export FAST_LIB_FILES                     = $(BC_NLDM_LIB_FILES) $(FAST_DRIVER_LIBS) $(ADDITIONAL_LIBS)
+export SLOW_LIB_FILES                     = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES                     = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
 # The kit's list is replaced whole. DFFHQx4 has no scan twin, scan flip-flops
 # and clock gates come only from the scan script and the RTL, and RVT serves
-# only as the port driver.
+# only as the port driver and the spare cells.
 override export DONT_USE_CELLS            = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* *_ASAP7_75t_R
 
 # -----------------------------------------------------------------------------
@@ -54,6 +53,7 @@ export CORE_MARGIN                        = 2.16
 
 export POST_FLOORPLAN_TCL                 = $(FLOW_DIR)/floorplan.tcl
 export POST_MACRO_PLACE_TCL               = $(FLOW_DIR)/scan_swap.tcl
+export POST_TAPCELL_TCL                   = $(FLOW_DIR)/spares.tcl
 export PDN_TCL                            = $(FLOW_DIR)/pdn.tcl
 
 # floorplan.tcl fixes the macros and puts in the taps, so the macro placer
@@ -97,6 +97,10 @@ export TNS_END_PERCENT                    = 100
 export SETUP_SLACK_MARGIN                 = 0
 export HOLD_SLACK_MARGIN                  = 10
 
+# The flow drops the margins after global routing, and the hold repair on
+# the routed layout reads this copy.
+export CDR_HOLD_MARGIN                    = $(HOLD_SLACK_MARGIN)
+
 # -----------------------------------------------------------------------------
 # Clock tree
 # -----------------------------------------------------------------------------
@@ -114,5 +118,7 @@ export CTS_ARGS                           = -max_skew 20 -no_gate_clones
 # -----------------------------------------------------------------------------
 # Routing
 # -----------------------------------------------------------------------------
+# global_route.tcl repairs on the global routes itself, then recovers power.
 export PRE_GLOBAL_ROUTE_TCL               = $(FLOW_DIR)/modes.tcl
 export POST_GLOBAL_ROUTE_TCL              = $(FLOW_DIR)/global_route.tcl
+export SKIP_INCREMENTAL_REPAIR            = 1

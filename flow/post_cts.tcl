@@ -5,12 +5,27 @@
 set block [ord::get_db_block]
 
 # -----------------------------------------------------------------------------
-# Macro clock pins on the register tree
+# Tree without the macros
+# -----------------------------------------------------------------------------
+# The tree is evened out before the macros join it, so that their planned
+# early arrival is not balanced away.
+estimate_parasitics -placement
+repair_clock_tree -max_skew 20 -no_timing
+
+# -----------------------------------------------------------------------------
+# Macro clock pins ahead of the registers
 # -----------------------------------------------------------------------------
 # Each SRAM clock pin gets a buffer of its own beside it, a twin of the leaf
-# buffer closest to the pin below the same root gate, driven from the same
-# net. Hung on the leaf net itself, the 25 fF pin slowed the leaf's registers
-# and the macro alike.
+# buffer closest to the pin below the same root gate. The twin is driven from
+# the tree one level above that leaf's driver, so the macro is clocked about
+# one buffer stage ahead of the registers that launch its inputs. That gives
+# the 50 ps hold of the macro inputs from the clock plan in place of hold
+# buffers, and costs setup into the macros, which has several hundred ps in
+# hand. A deeper tap, at the root gate, loaded the gate so much that its
+# registers came 25 ps late, and with a trunk buffer beside the gate the long
+# wire to the macro took the lead back, so one level is the most.
+set macro_tap_levels 1
+
 proc is_tree_cell {inst} {
   return [regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]
 }
@@ -75,7 +90,19 @@ foreach entry $::macro_clock_nets {
     utl::error FLW 951 "No register leaf below $net_name for $inst_name."
   }
 
-  set input  [[$best findITerm A] getNet]
+  set input [[$best findITerm A] getNet]
+  for {set level 0} {$level < $macro_tap_levels} {incr level} {
+    set driver ""
+    foreach term [$input getITerms] {
+      if {[$term isOutputSignal]} {
+        set driver [$term getInst]
+      }
+    }
+    if {$driver eq "" || ![is_tree_cell $driver]} {
+      break
+    }
+    set input [[$driver findITerm A] getNet]
+  }
   set stem   [regsub -all {[^A-Za-z0-9]+} $inst_name _]
   set buffer [odb::dbInst_create $block [$best getMaster] clkbuf_macro_$stem]
   set output [odb::dbNet_create $block clknet_macro_$stem]
@@ -85,15 +112,17 @@ foreach entry $::macro_clock_nets {
   $pin connect $output
   $buffer setLocation [expr {int($pin_x)}] [expr {int($pin_y)}]
   $buffer setPlacementStatus PLACED
-  puts [format "Macro %-36s on a twin of %-28s %.1f um away" $inst_name [$best getName] \
-    [expr {double($best_distance) / $dbu}]]
+  puts [format "Macro %-36s on a twin of %-28s %.1f um away, tap %s" $inst_name [$best getName] \
+    [expr {double($best_distance) / $dbu}] [$input getName]]
 }
 global_connect
 detailed_placement
 
-# The tree is evened out once more with the macros on it.
-estimate_parasitics -placement
-repair_clock_tree -max_skew 20 -no_timing
+# -----------------------------------------------------------------------------
+# Scan chains by clock leaf
+# -----------------------------------------------------------------------------
+source [file join [file dirname [info script]] scan_stitch.tcl]
+detailed_placement
 
 # -----------------------------------------------------------------------------
 # Constraints on the built tree
@@ -107,6 +136,11 @@ estimate_parasitics -placement
 # -----------------------------------------------------------------------------
 # Repair at both corners
 # -----------------------------------------------------------------------------
-repair_timing_helper
+# The tree before repair is kept, so that the hold of the plan can be read
+# before any hold buffer.
+orfs_write_db $::env(RESULTS_DIR)/4_0_tree.odb
+
+# Hold repair takes its options beyond the margin from the tool include.
+repair_timing_helper {*}[expr {[info exists ::env(REPAIR_HOLD_ARGS)] ? $::env(REPAIR_HOLD_ARGS) : ""}]
 detailed_placement
 check_placement -verbose

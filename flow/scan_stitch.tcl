@@ -7,7 +7,7 @@ set db    [ord::get_db]
 set dbu   [$block getDbUnitsPerMicron]
 
 set clk_chains  7
-set band_height 2.7
+set band_height 10.8
 set leaf_loads  24
 
 # -----------------------------------------------------------------------------
@@ -67,6 +67,9 @@ set flops {}
 set unscanned 0
 foreach inst [$block getInsts] {
   set cell [[$inst getMaster] getName]
+  if {[string match spare_* [$inst getName]]} {
+    continue
+  }
   if {[string match SDF* $cell]} {
     lassign [clock_root $inst] port edge
     lassign [center_of $inst] x y
@@ -82,10 +85,22 @@ if {$unscanned > 0} {
 # -----------------------------------------------------------------------------
 # Order
 # -----------------------------------------------------------------------------
-# A chain runs up the west half of its area and back down the east half, in
-# bands of ten rows that alternate direction, so it starts and ends at the
-# south edge where the scan pins are. Flip-flops on the falling edge go last,
-# after every rising-edge one, so no lockup latch is needed.
+# Flip-flops are taken leaf by leaf: the cell that drives the clock pin, which
+# is a leaf buffer once the tree is built and a root gate or the port before.
+# A hop inside a leaf has no skew, so it needs no hold buffer. The leaves of
+# a chain run up the west half of its area and back down the east half, in
+# bands that alternate direction, so the chain starts and ends at the south
+# edge where the scan pins are. Inside a leaf each step goes to the nearest
+# flip-flop not yet taken. Flip-flops on the falling edge go last, after
+# every rising-edge one, so no lockup latch is needed.
+proc clock_leaf {inst} {
+  lassign [net_driver [[$inst findITerm CLK] getNet]] kind driver
+  if {$kind eq "cell"} {
+    return [[$driver getInst] getName]
+  }
+  return $driver
+}
+
 proc serpentine {flops band_height upward} {
   set banded {}
   foreach flop $flops {
@@ -109,6 +124,55 @@ proc loop_order {flops band_height} {
     set half  [expr {([llength $group] + 1) / 2}]
     lappend ordered {*}[serpentine [lrange $group 0 [expr {$half - 1}]] $band_height 1]
     lappend ordered {*}[serpentine [lrange $group $half end] $band_height 0]
+  }
+  return $ordered
+}
+
+proc nearest_walk {flops x y} {
+  set walk {}
+  while {[llength $flops] > 0} {
+    set best 0
+    set best_distance Inf
+    set index 0
+    foreach flop $flops {
+      set distance [expr {abs([lindex $flop 3] - $x) + abs([lindex $flop 4] - $y)}]
+      if {$distance < $best_distance} {
+        set best $index
+        set best_distance $distance
+      }
+      incr index
+    }
+    set flop [lindex $flops $best]
+    set flops [lreplace $flops $best $best]
+    lappend walk $flop
+    lassign [lrange $flop 3 4] x y
+  }
+  return $walk
+}
+
+proc leaf_order {flops band_height} {
+  set leaves [dict create]
+  foreach flop $flops {
+    dict lappend leaves "[clock_leaf [lindex $flop 0]] [lindex $flop 2]" $flop
+  }
+  set centres {}
+  dict for {key members} $leaves {
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach flop $members {
+      set sum_x [expr {$sum_x + [lindex $flop 3]}]
+      set sum_y [expr {$sum_y + [lindex $flop 4]}]
+    }
+    set count [llength $members]
+    lappend centres [list $key {} [lindex $key 1] [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
+  }
+  set ordered {}
+  set x [lindex [lindex [lsort -real -index 3 $centres] 0] 3]
+  set y 0.0
+  foreach centre [loop_order $centres $band_height] {
+    set walk [nearest_walk [dict get $leaves [lindex $centre 0]] $x $y]
+    lappend ordered {*}$walk
+    lassign [lrange [lindex $walk end] 3 4] x y
   }
   return $ordered
 }
@@ -144,9 +208,9 @@ set core_flops [lsort -real -index 3 $core_flops]
 set strip [expr {int(ceil([llength $core_flops] / double($clk_chains)))}]
 for {set chain 0} {$chain < $clk_chains} {incr chain} {
   set members [lrange $core_flops [expr {$chain * $strip}] [expr {($chain + 1) * $strip - 1}]]
-  lappend chains [keep_end_off_synchronizer [loop_order $members $band_height]]
+  lappend chains [keep_end_off_synchronizer [leaf_order $members $band_height]]
 }
-lappend chains [keep_end_off_synchronizer [loop_order $apb_flops $band_height]]
+lappend chains [keep_end_off_synchronizer [leaf_order $apb_flops $band_height]]
 
 # -----------------------------------------------------------------------------
 # Stitch
@@ -212,11 +276,52 @@ foreach chain $chains {
   incr index
 }
 
+# Stitched again after the tree, a scan net may keep a buffer of the first
+# stitch that now drives nothing: such buffers go, and nets left empty too.
+set removed 0
+set found 1
+while {$found} {
+  set found 0
+  foreach inst [$block getInsts] {
+    if {![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]] || [$inst isDoNotTouch]
+        || [string match spare_* [$inst getName]]} {
+      continue
+    }
+    set output [$inst findITerm Y]
+    set net [$output getNet]
+    if {$net ne "NULL" && ([llength [$net getITerms]] > 1 || [llength [$net getBTerms]] > 0)} {
+      continue
+    }
+    odb::dbInst_destroy $inst
+    if {$net ne "NULL"} {
+      odb::dbNet_destroy $net
+    }
+    incr removed
+    set found 1
+  }
+}
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+    continue
+  }
+  if {[string match *_scan_q [$net getName]]} {
+    odb::dbNet_destroy $net
+  }
+}
+if {$removed > 0} {
+  puts "Scan stitch: $removed buffers without loads removed."
+}
+
 # -----------------------------------------------------------------------------
 # Scan enable tree
 # -----------------------------------------------------------------------------
 # scan_en drives one buffer per chain, each of which drives leaf buffers of
-# 24 neighbouring flip-flops in chain order.
+# 24 neighbouring flip-flops in chain order. It is built at the first stitch
+# and kept when the chains are ordered again after the tree.
+if {[$block findInst scan_en_chain0_buffer] ne "NULL"} {
+  global_connect
+  return
+}
 set scan_enable [port_net scan_en]
 set vt          [lindex [split [[[lindex $flops 0 0] getMaster] getName] _] end]
 set trunk_cell  [$db findMaster BUFx6f_ASAP7_75t_$vt]

@@ -40,6 +40,11 @@ set chain_count        8
 set scan_enable_fanout 32
 set top_signal_layer   M7
 set supply_pin_layer   M7
+set frozen_core        {2.160 2.160 149.904 125.280}
+set frozen_die         {0.000 0.000 152.064 127.440}
+set spare_share        {1.0 2.0}
+set spare_reach        15.0
+set spare_kinds        {SDFH* NAND2* NOR2* INV* BUF* {AOI* OAI*}}
 
 # -----------------------------------------------------------------------------
 # Outline and utilization
@@ -52,6 +57,23 @@ set core_ury [um [$core yMax]]
 set core_width  [expr {$core_urx - $core_llx}]
 set core_height [expr {$core_ury - $core_lly}]
 
+# The outline of release 1.1 is kept, so that the chip's instances stay.
+set die [$block getDieArea]
+set core_box [list $core_llx $core_lly $core_urx $core_ury]
+set die_box  [list [um [$die xMin]] [um [$die yMin]] [um [$die xMax]] [um [$die yMax]]]
+set same 1
+foreach have [concat $core_box $die_box] want [concat $frozen_core $frozen_die] {
+  if {abs($have - $want) > $edge_tolerance} {
+    set same 0
+  }
+}
+if {$same} {
+  pass "core and die equal the frozen outline"
+} else {
+  fail [format "core {%s} and die {%s} differ from the frozen {%s} and {%s}" \
+    [lmap v $core_box {format %.3f $v}] [lmap v $die_box {format %.3f $v}] $frozen_core $frozen_die]
+}
+
 set aspect [expr {$core_width / $core_height}]
 if {abs($aspect - $aspect_target) <= $aspect_band} {
   pass [format "core %.2f x %.2f um, aspect %.3f:1, long side west to east" $core_width $core_height $aspect]
@@ -63,9 +85,16 @@ set cell_area  0.0
 set macro_area 0.0
 set flops {}
 set plain_flops {}
+set spares {}
+set spare_area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+  if {[string match spare_* [$inst getName]]} {
+    lappend spares $inst
+    set spare_area [expr {$spare_area + $area}]
+    continue
+  }
   if {[$master isBlock]} {
     set macro_area [expr {$macro_area + $area}]
   } elseif {[$master getType] ni {CORE_WELLTAP ENDCAP CORE_SPACER}} {
@@ -77,7 +106,7 @@ foreach inst [$block getInsts] {
     lappend plain_flops $inst
   }
 }
-set utilization [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]
+set utilization [expr {100.0 * ($cell_area + $spare_area + $macro_area) / ($core_width * $core_height)}]
 set message [format "utilization %.2f%% (cells %.1f um2, macros %.1f um2)" $utilization $cell_area $macro_area]
 if {$stage ne "floorplan"} {
   pass "$message after placement, not bounded"
@@ -388,7 +417,7 @@ proc scan_loads {net pin_name} {
       set cell [[$inst getMaster] getName]
       if {[string match SDF* $cell] && [[$iterm getMTerm] getName] eq $pin_name} {
         lappend found [list flop $inst]
-      } elseif {[regexp {^(BUF|INV|HB)} $cell]} {
+      } elseif {[regexp {^(BUF|INV|HB|CKINV)} $cell]} {
         set out [[$inst findITerm Y] getNet]
         if {$out ne "NULL"} {
           lappend nets $out
@@ -489,6 +518,134 @@ if {$stage ne "floorplan"} {
   } else {
     fail "scan_en reaches [llength $enable_loads] of [llength $flops] SE pins, up to $worst_fanout pins a net"
   }
+}
+
+# -----------------------------------------------------------------------------
+# Spare cells
+# -----------------------------------------------------------------------------
+# Groups are named spare_c<column>_r<row>_<cell>. Each holds every kind of
+# cell listed, in RVT, with its inputs on its own tie cell and its outputs
+# open, and is fixed in place.
+set groups [dict create]
+foreach inst $spares {
+  if {![regexp {^(spare_c[0-9]+_r[0-9]+)_[a-z]+[0-9]*$} [$inst getName] -> group]} {
+    fail "spare cell [$inst getName] does not follow the naming pattern"
+    continue
+  }
+  dict lappend groups $group $inst
+}
+set bad_groups {}
+dict for {group members} $groups {
+  set cells [lmap inst $members {[$inst getMaster] getName}]
+  set faults {}
+  foreach kind $spare_kinds {
+    set found 0
+    foreach pattern $kind {
+      if {[lsearch -glob $cells $pattern] >= 0} {
+        set found 1
+      }
+    }
+    if {!$found} {
+      lappend faults "no [join $kind { or }]"
+    }
+  }
+  foreach inst $members {
+    set cell [[$inst getMaster] getName]
+    if {![string match *_ASAP7_75t_R $cell]} {
+      lappend faults "$cell is not RVT"
+    }
+    if {[$inst getPlacementStatus] ni {FIRM FIXED LOCKED COVER}} {
+      lappend faults "[$inst getName] is not fixed"
+    }
+    foreach pin [$inst getITerms] {
+      set mterm [$pin getMTerm]
+      if {[$mterm getSigType] in {POWER GROUND}} {
+        continue
+      }
+      set net [$pin getNet]
+      if {[string match TIE* $cell]} {
+        continue
+      }
+      if {[$mterm getIoType] eq "INPUT"} {
+        set tied 0
+        if {$net ne "NULL"} {
+          foreach driver [$net getITerms] {
+            if {[$driver isOutputSignal] && [string match TIE* [[[$driver getInst] getMaster] getName]] \
+                && [lsearch -exact $members [$driver getInst]] >= 0} {
+              set tied 1
+            }
+          }
+        }
+        if {!$tied} {
+          lappend faults "[$inst getName]/[$mterm getName] is not on the group's tie cell"
+        }
+      } elseif {$net ne "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+        lappend faults "[$inst getName]/[$mterm getName] drives a load"
+      }
+    }
+  }
+  if {[llength $faults] > 0} {
+    lappend bad_groups "$group: [join $faults {, }]"
+  }
+}
+if {[dict size $groups] == 0} {
+  fail "no spare-cell groups"
+} elseif {[llength $bad_groups] == 0} {
+  pass "[dict size $groups] spare groups of [llength $spares] cells, each complete, RVT, tied and open"
+} else {
+  fail "[llength $bad_groups] spare groups are not right, such as [lindex $bad_groups 0]"
+}
+
+set share [expr {100.0 * $spare_area / $cell_area}]
+lassign $spare_share share_low share_high
+if {$share >= $share_low && $share <= $share_high} {
+  pass [format "spare cells %.1f um2, %.2f%% of the other cells' %.1f um2" $spare_area $share $cell_area]
+} else {
+  fail [format "spare cells %.1f um2 are %.2f%% of the other cells' %.1f um2, outside %s%% to %s%%" \
+    $spare_area $share $cell_area $share_low $share_high]
+}
+
+# Every point of the logic area, which is the rows, lies within reach of a
+# group. Points are taken every micron along the middle of each row.
+set boxes {}
+dict for {group members} $groups {
+  set x1 Inf
+  set y1 Inf
+  set x2 -Inf
+  set y2 -Inf
+  foreach inst $members {
+    set box [$inst getBBox]
+    set x1 [expr {min($x1, [um [$box xMin]])}]
+    set y1 [expr {min($y1, [um [$box yMin]])}]
+    set x2 [expr {max($x2, [um [$box xMax]])}]
+    set y2 [expr {max($y2, [um [$box yMax]])}]
+  }
+  lappend boxes [list $x1 $y1 $x2 $y2]
+}
+set farthest 0.0
+set farthest_at {}
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  set y [expr {([um [$box yMin]] + [um [$box yMax]]) / 2.0}]
+  for {set x [um [$box xMin]]} {$x <= [um [$box xMax]]} {set x [expr {$x + 1.0}]} {
+    set nearest Inf
+    foreach group_box $boxes {
+      lassign $group_box x1 y1 x2 y2
+      set dx [expr {max(0.0, max($x1 - $x, $x - $x2))}]
+      set dy [expr {max(0.0, max($y1 - $y, $y - $y2))}]
+      set nearest [expr {min($nearest, hypot($dx, $dy))}]
+    }
+    if {$nearest > $farthest} {
+      set farthest $nearest
+      set farthest_at [list $x $y]
+    }
+  }
+}
+if {$farthest <= $spare_reach} {
+  pass [format "every row point within %.1f um of a spare group (at most %.1f um)" $spare_reach $farthest]
+} else {
+  fail [format "row point %.1f %.1f um lies %.1f um from the nearest spare group, over %.1f um" \
+    {*}$farthest_at $farthest $spare_reach]
 }
 
 # -----------------------------------------------------------------------------

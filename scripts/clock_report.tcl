@@ -7,6 +7,8 @@
 # -----------------------------------------------------------------------------
 set insertion_target 300.0
 set skew_target      30.0
+set macro_ahead_min  15.0
+set macro_ahead_max  60.0
 if {[info exists ::env(CLOCK_INSERTION_TARGET)]} {
   set insertion_target $::env(CLOCK_INSERTION_TARGET)
 }
@@ -115,12 +117,16 @@ proc judge {label insertion skew count} {
     $verdict $label $count $insertion $skew]
 }
 
-puts "Clock $clock_port at SS, wires $parasitics, targets: insertion $insertion_target ps, skew $skew_target ps"
+puts "Clock $clock_port at SS, wires $parasitics, targets: insertion $insertion_target ps, skew $skew_target ps,"
+puts "macros $macro_ahead_min to $macro_ahead_max ps ahead of their branch"
 foreach gate $root_gates {
   puts [format "      root gate %-32s clock pin at %6.1f ps" [$gate getName] \
     [get_property [get_pins "[$gate getName]/CLK"] arrival_max_rise]]
 }
 
+# Registers are judged for insertion and skew. The SRAM clock pins are
+# clocked ahead of the registers of their branch on purpose, and are judged
+# against that window instead.
 set all_arrivals {}
 foreach branch $branches {
   lassign $branch label sinks
@@ -131,23 +137,36 @@ foreach branch $branches {
   set macro_arrivals {}
   foreach pin $sinks {
     set arrival [sink_arrival $pin]
-    lappend arrivals $arrival
     if {[[[$pin getInst] getMaster] isBlock]} {
-      lappend macro_arrivals $arrival
+      lappend macro_arrivals [list [[$pin getInst] getName] $arrival]
+    } else {
+      lappend arrivals $arrival
     }
   }
   set low  [tcl::mathfunc::min {*}$arrivals]
   set high [tcl::mathfunc::max {*}$arrivals]
   judge $label $high [expr {$high - $low}] [llength $arrivals]
-  if {[llength $macro_arrivals] > 0} {
-    puts [format "      %-38s %5d macros %6.1f to %6.1f ps" "" [llength $macro_arrivals] \
-      [tcl::mathfunc::min {*}$macro_arrivals] [tcl::mathfunc::max {*}$macro_arrivals]]
+  set total 0.0
+  foreach arrival $arrivals {
+    set total [expr {$total + $arrival}]
+  }
+  set mean [expr {$total / [llength $arrivals]}]
+  foreach entry $macro_arrivals {
+    lassign $entry name arrival
+    set ahead [expr {$mean - $arrival}]
+    set verdict "pass"
+    if {$ahead < $macro_ahead_min || $ahead > $macro_ahead_max} {
+      set verdict "FAIL"
+      incr failures
+    }
+    puts [format "%-4s    macro %-34s clock pin at %6.1f ps, %5.1f ps ahead of the branch mean" \
+      $verdict $name $arrival $ahead]
   }
   lappend all_arrivals {*}$arrivals
 }
 set low  [tcl::mathfunc::min {*}$all_arrivals]
 set high [tcl::mathfunc::max {*}$all_arrivals]
-judge "all sinks" $high [expr {$high - $low}] [llength $all_arrivals]
+judge "all registers" $high [expr {$high - $low}] [llength $all_arrivals]
 
 if {$failures > 0} {
   puts "clock_report: $failures over target"

@@ -5,6 +5,10 @@
 set ratio_limit_pct  15.0
 set coverage_min_pct 95.0
 
+# Release 2.0 goals against release 1.1, measured the same way
+set load_goal_mw     17.0
+set leakage_goal_mw  0.05446
+
 foreach lef $::env(LEF_FILES) {
   read_lef $lef
 }
@@ -47,6 +51,10 @@ foreach window {load idle} vcd [list $::env(LOAD_VCD) $::env(IDLE_VCD)] {
   set macro  [lindex $groups 19]
   set pad    [lindex $groups 23]
   set cells($window) [expr {($total - $macro - $pad) * 1e3}]
+  foreach group {sequential combinational clock} offset {4 8 12} {
+    set power($window,$group) [expr {[lindex $groups [expr {$offset + 3}]] * 1e3}]
+  }
+  set power($window,leakage) [expr {([lindex $groups 2] - [lindex $groups 18] - [lindex $groups 22]) * 1e3}]
   puts [format "%s: standard cells %.3f mW, macros %.3f mW, %.1f%% of %d pins annotated" \
     $window $cells($window) [expr {$macro * 1e3}] $coverage $pins]
   if {$coverage < $coverage_min_pct} {
@@ -61,11 +69,23 @@ foreach window {load idle} vcd [list $::env(LOAD_VCD) $::env(IDLE_VCD)] {
 set ratio [expr {100.0 * $cells(idle) / $cells(load)}]
 puts ""
 puts "parasitics             $parasitics"
-puts [format "full load              %8.3f mW" $cells(load)]
+puts [format "%-22s %10s %10s" "standard cells (mW)" "full load" "idle"]
+foreach group {sequential combinational clock leakage} {
+  puts [format "%-22s %10.3f %10.3f" $group $power(load,$group) $power(idle,$group)]
+}
+puts [format "full load              %8.3f mW  (goal at most %.1f mW)" $cells(load) $load_goal_mw]
 puts [format "idle                   %8.3f mW" $cells(idle)]
+puts [format "leakage at full load   %8.4f mW  (goal at most %.4f mW)" $power(load,leakage) $leakage_goal_mw]
 puts [format "idle_power_ratio       %8.1f %%  (limit %.0f%%)" $ratio $ratio_limit_pct]
 
-if {$failures > 0 || $ratio > $ratio_limit_pct} {
+if {$ratio > $ratio_limit_pct} {
+  incr failures
+}
+if {$cells(load) > $load_goal_mw || $power(load,leakage) > $leakage_goal_mw} {
+  puts "release 2.0 power goal missed"
+  incr failures
+}
+if {$failures > 0} {
   puts "IDLE POWER FAIL"
   exit 1
 }

@@ -47,7 +47,7 @@ proc trace_chain {index} {
       set net [[$inst findITerm SI] getNet]
     } elseif {[regexp {^(BUF|HB)} $cell]} {
       set net [[$inst findITerm A] getNet]
-    } elseif {[string match INV* $cell]} {
+    } elseif {[regexp {^(INV|CKINV)} $cell]} {
       incr inverters
       set net [[$inst findITerm A] getNet]
     } else {
@@ -58,8 +58,9 @@ proc trace_chain {index} {
 }
 
 set scan_flops 0
+# Spare flip-flops are on no chain.
 foreach inst [$block getInsts] {
-  if {[string match SDF* [[$inst getMaster] getName]]} {
+  if {[string match SDF* [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]]} {
     incr scan_flops
   }
 }

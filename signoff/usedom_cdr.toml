@@ -105,6 +105,28 @@ patch   = "tb/faults/table_low_unqualified.patch"
 command = "make crossing-check"
 says    = "CROSSING CHECK FAIL"
 
+# Release 2.0 goals beside the specification's limits: hold at FF no worse
+# than release 1.1 with at most 800 hold buffers (own check), and setup met at
+# SS in both modes after power recovery
+[[goal]]
+figure = "hold_slack_ns"
+min    = 0.008
+
+[[goal]]
+figure = "setup_slack_func_SS_ns"
+min    = 0.0
+
+[[goal]]
+figure = "setup_slack_shift_SS_ns"
+min    = 0.0
+
+# Standard-cell power at full load, the workload's load window at the typical
+# corner: at most 17.0 mW (release 1.1: 17.861 mW)
+[[goal]]
+figure = "standard_cell_power_mw"
+value  = "sequential_power_mw + combinational_power_mw + clock_power_mw"
+max    = 17.0
+
 # Power
 [power]
 mode     = "func"
