@@ -68,8 +68,11 @@ foreach inst [$block getInsts] {
 # -----------------------------------------------------------------------------
 # Report
 # -----------------------------------------------------------------------------
-set failures 0
-set chained  0
+set failures    0
+set chained     0
+set clk_chains  7
+set clk_lengths {}
+set balance_pct 1.0
 set plusargs {}
 puts "chain  flip-flops  inverters  scan_out"
 for {set index 0} {$index < $chains} {incr index} {
@@ -84,11 +87,23 @@ for {set index 0} {$index < $chains} {incr index} {
   }
   incr chained $flops
   lappend plusargs "+chain${index}_length=$flops" "+chain${index}_invert=$invert"
+  if {$index < $clk_chains} {
+    lappend clk_lengths $flops
+  }
 }
 
 if {$chained != $scan_flops} {
   incr failures
   puts "$chained of $scan_flops scan flip-flops are on a chain"
+}
+
+# The clk chains differ in length by at most 1%.
+set shortest [tcl::mathfunc::min {*}$clk_lengths]
+set longest  [tcl::mathfunc::max {*}$clk_lengths]
+set spread   [expr {100.0 * ($longest - $shortest) / $shortest}]
+puts [format "clk chains: %d to %d flip-flops, %.2f%% apart (at most %.0f%%)" $shortest $longest $spread $balance_pct]
+if {$spread > $balance_pct} {
+  incr failures
 }
 
 set file [open $::env(CHAINS_FILE) w]
