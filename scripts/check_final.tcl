@@ -4,7 +4,7 @@
 
 set slvt_limit_pct   28.0
 set hold_buffer_max  800
-set area_reference   4439.8
+set area_reference   4439.76
 set spare_share      {1.0 2.0}
 
 foreach lef $::env(LEF_FILES) {
@@ -70,7 +70,7 @@ puts [format "core area              %8.1f um2" $core_area]
 puts [format "final_utilization      %8.1f %%" $utilization]
 
 puts [format "hold buffers           %8d     (goal at most %d)" $hold_total $hold_buffer_max]
-puts [format "area without spares    %8.1f um2 (goal below %.1f um2)" $logic_area $area_reference]
+puts [format "area without spares    %8.2f um2 (goal below %.2f um2)" $logic_area $area_reference]
 puts [format "spare cells            %8d     %.1f um2, %.2f%% (goal %s%% to %s%%)" \
   $class_count(spare) $class_area(spare) $spare_pct {*}$spare_share]
 
