@@ -81,7 +81,7 @@ if {$slvt_share > $slvt_limit_pct} {
 if {$hold_total > $hold_buffer_max} {
   lappend failures "hold buffers"
 }
-if {$logic_area >= $area_reference} {
+if {round($logic_area * 100) >= round($area_reference * 100)} {
   lappend failures "area"
 }
 if {$spare_pct < [lindex $spare_share 0] || $spare_pct > [lindex $spare_share 1]} {
