@@ -11,12 +11,14 @@ HANDOFF_GDS_IN  ?= $(FINAL_GDS)
 HANDOFF_LIBS     = $(PLATFORM_DIR)/lib/NLDM
 MACRO_LIBS       = $(HANDOFF_LIBS)/fakeram7_128x64.lib $(HANDOFF_LIBS)/fakeram_256x64.lib
 
-# Cells of one corner, LVT and SLVT, with the SRAMs' typical views
-corner_libs = $(foreach group,AO INVBUF OA SEQ SIMPLE,$(foreach vt,LVT SLVT, \
-	$(wildcard $(HANDOFF_LIBS)/asap7sc7p5t_$(group)_$(vt)_$(1)_nldm_2*.lib*))) $(MACRO_LIBS)
+# Cells of one corner, LVT, SLVT and RVT (power recovery and spare cells),
+# with the SRAMs' typical views. The kit's second, later RVT SIMPLE view at FF
+# is left out, since it repeats the cells of the first.
+corner_libs = $(filter-out %_250407.lib.gz,$(foreach group,AO INVBUF OA SEQ SIMPLE,$(foreach vt,LVT SLVT RVT, \
+	$(wildcard $(HANDOFF_LIBS)/asap7sc7p5t_$(group)_$(vt)_$(1)_nldm_2*.lib*)))) $(MACRO_LIBS)
 
-# The constraints' port driver is an RVT buffer
-driver_lib  = $(HANDOFF_LIBS)/asap7sc7p5t_INVBUF_RVT_$(1)_nldm_220122.lib.gz
+# The constraints' port driver is an RVT buffer, which corner_libs holds
+driver_lib  =
 
 HANDOFF_LEF     := $(HANDOFF_DIR)/usedom_cdr.lef
 HANDOFF_GDS     := $(HANDOFF_DIR)/usedom_cdr.gds
