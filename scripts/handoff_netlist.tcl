@@ -55,9 +55,32 @@ if {$unannotated > 0} {
 # -----------------------------------------------------------------------------
 # The functional mode launches nothing into the scan inputs and the reset
 # synchronizers, so their endpoints are counted but not failed.
+# The spare flip-flops have their clock pins on a tie cell, so they are the
+# only unclocked registers allowed.
 sta::redirect_string_begin
-check_setup -multiple_clock -no_clock -loops -generated_clocks
+check_setup -verbose -multiple_clock -no_clock -loops -generated_clocks
 set setup_report [sta::redirect_string_end]
+set kept {}
+set spare_clocks 0
+set in_unclocked 0
+foreach line [split $setup_report "\n"] {
+  if {[regexp {unclocked register/latch pins} $line]} {
+    set in_unclocked 1
+    continue
+  }
+  if {$in_unclocked && [regexp {^\s+(\S+)$} $line -> pin_name]} {
+    if {[string match spare_*/CLK $pin_name]} {
+      incr spare_clocks
+      continue
+    }
+    lappend kept "unclocked: $pin_name"
+    continue
+  }
+  set in_unclocked 0
+  lappend kept $line
+}
+puts "unclocked spare flip-flops: $spare_clocks"
+set setup_report [join $kept "\n"]
 if {[string trim $setup_report] ne ""} {
   puts $setup_report
   puts "ERROR: check_setup reports constraint faults"
