@@ -257,6 +257,34 @@ proc free_output_port {name} {
   }
 }
 
+# Stitched again after the tree, a scan output already has its port buffer:
+# the buffer's input moves to the chain's new last flip-flop.
+proc connect_output_port {name net} {
+  set term [[ord::get_db_block] findBTerm $name]
+  set port_net [$term getNet]
+  if {$port_net ne "NULL"} {
+    foreach pin [$port_net getITerms] {
+      set driver [$pin getInst]
+      if {[$pin isOutputSignal] && [regexp {^BUF} [[$driver getMaster] getName]]} {
+        set input [$driver findITerm A]
+        set old_net [$input getNet]
+        $input disconnect
+        $input connect $net
+        if {$old_net ne "NULL" && [llength [$old_net getBTerms]] == 0 && [llength [$old_net getITerms]] == 1} {
+          set tie [[lindex [$old_net getITerms] 0] getInst]
+          if {[string match TIE* [[$tie getMaster] getName]]} {
+            odb::dbInst_destroy $tie
+            odb::dbNet_destroy $old_net
+          }
+        }
+        return
+      }
+    }
+  }
+  free_output_port $name
+  $term connect $net
+}
+
 set index 0
 foreach chain $chains {
   set previous [port_net "scan_in\[$index\]"]
@@ -269,8 +297,7 @@ foreach chain $chains {
     $pin connect $previous
     set previous [output_net $inst]
   }
-  free_output_port "scan_out\[$index\]"
-  [$block findBTerm "scan_out\[$index\]"] connect $previous
+  connect_output_port "scan_out\[$index\]" $previous
   puts [format "Scan chain %d: %4d flip-flops, from %s to %s" $index [llength $chain] \
     [[lindex $chain 0 0] getName] [[lindex $chain end 0] getName]]
   incr index
