@@ -146,6 +146,10 @@ idle-power: $(CHECKS_WORK)/load.vcd $(CHECKS_WORK)/idle.vcd scripts/idle_power.t
 # abstract is kept in tests/cases; other differences are listed
 RELEASE_ABSTRACT := tests/cases/release_1_1_abstract.lef
 
+# The pin positions of release 1.1, which the layout keeps
+pin-positions: $(RELEASE_ABSTRACT) scripts/pin_positions.py
+	python3 scripts/pin_positions.py $(RELEASE_ABSTRACT) > flow/pin_positions.tcl
+
 abstract-check: build/handoff/usedom_cdr.lef scripts/abstract_compare.py
 	@mkdir -p $(CHECKS_WORK)
 	python3 scripts/abstract_compare.py $(RELEASE_ABSTRACT) build/handoff/usedom_cdr.lef \
@@ -234,4 +238,4 @@ clean: checks-clean
 	rm -rf build/synth build/eq build/signoff
 
 .PHONY: all signoff-early bench signoff-layout signoff release signoff-run signoff-shifted ci clean \
-	ir-sources check-final idle-power checks-clean abstract-check
+	ir-sources check-final idle-power checks-clean abstract-check pin-positions

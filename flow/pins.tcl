@@ -59,3 +59,10 @@ foreach term [$block getBTerms] {
     utl::error FLW 922 "Port [$term getName] has no side in the floorplan."
   }
 }
+
+# -----------------------------------------------------------------------------
+# Positions of release 1.1
+# -----------------------------------------------------------------------------
+# The chip's four instances stand on the pins of release 1.1, so every signal
+# pin is fixed where that release has it, and the pin placer moves none.
+source [file join [file dirname [info script]] pin_positions.tcl]
