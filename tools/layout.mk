@@ -112,7 +112,8 @@ check-place:
 # or its own scripts change. A change of the flow settings or the placement
 # scripts takes the run back to the floorplan.
 $(LAYOUT_RESULTS)/3_place.odb: $(LAYOUT_NETLIST) $(LAYOUT_SDC) flow/config.mk \
-		flow/floorplan.tcl flow/spares.tcl flow/pdn.tcl flow/pins.tcl flow/scan_swap.tcl \
+		flow/floorplan.tcl flow/spares.tcl flow/pdn.tcl flow/pins.tcl flow/pin_positions.tcl \
+		flow/scan_swap.tcl \
 		flow/scan_stitch.tcl
 	$(MAKE) --no-print-directory place
 
