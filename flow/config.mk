@@ -97,9 +97,12 @@ export TNS_END_PERCENT                    = 100
 export SETUP_SLACK_MARGIN                 = 0
 export HOLD_SLACK_MARGIN                  = 10
 
-# The flow drops the margins after global routing, and the hold repair on
-# the routed layout reads this copy.
-export CDR_HOLD_MARGIN                    = $(HOLD_SLACK_MARGIN)
+# The flow drops the margins after global routing, so the hold repair on the
+# routed layout reads a margin of its own. It aims 3 ps higher, because the
+# router's extraction reads more wire capacitance than sign-off's and so
+# makes hold look 2 to 3 ps better: the first 2.0 layout had +10.3 ps at FF
+# by the router and +7.8 ps at sign-off.
+export CDR_ROUTED_HOLD_MARGIN             = 13
 
 # -----------------------------------------------------------------------------
 # Clock tree
