@@ -9,6 +9,6 @@
 # both modes, only at the ends that miss the margin, and the touched nets are
 # routed again.
 source [file join [file dirname $::env(DESIGN_CONFIG)] modes.tcl]
-repair_routed_timing -hold_margin $::env(CDR_HOLD_MARGIN) \
+repair_routed_timing -hold_margin $::env(CDR_ROUTED_HOLD_MARGIN) \
   -hold_args {-hold_missed_only} \
   -extract_args [list -ext_model_file $::env(RCX_RULES)]
