@@ -205,8 +205,8 @@ S1    Power recovery trimmed every path with slack to the    high      Recovery 
       1.06, against 1.43 at SS.
 S2    The lead was set against the branch's mean arrival at  high      Hold of every SRAM input is judged at FF against     Hold report of the tree before repair
       SS, while hold is checked at FF against the launching            its own launching register on the tree before        (``4_cts_hold_plan``): no table input and
-      register. The capture banks' data comes from the                 repair, and repair covers what the lead leaves       50 bank write-data ends below the 10 ps
-      ungated east output registers, for which the lead                (spec 8.3). A last hold repair on extracted wires    margin, worst +5.4 ps; hold buffers by
+      register. The capture banks' data comes from the                 repair, and repair covers what the lead leaves       83 bank write-data ends below the 10 ps
+      ungated east output registers, for which the lead                (spec 8.3). A last hold repair on extracted wires    margin, worst -4.4 ps; hold buffers by
       may be nothing, and the hold figures of the plan were            after routing covers the estimate's error. The       class in the final layout; sign-off
       measured with release 1.1's hold buffers in place.               800 goal is judged by class on the final layout.     hold at FF in both modes.
 S3    A recovery floor judged on global-route estimates      medium    Recovery keeps 30 ps, goes in batches from 300 ps    Sign-off setup at SS and FF in both modes

@@ -16,23 +16,32 @@ are given in the *Usedom-CDR engine specification* and the *Usedom-CDR
 interface* documents. Figures that rest on the SRAM macros are estimates,
 because the kit's views of those macros are typical-only.
 
-These notes describe release 1.1, which adds the lock detector (STATUS bits
-3 and 4, LOCK_CFG) to release 1.0 as an ECO of its layout. Its outline,
-pins, abstract, clocks, resets, port budgets, power grid and restrictions
-are those of release 1.0. Where a figure of 1.1 differs from 1.0, both are
-given.
+These notes describe release 2.0. It has the function of release 1.1,
+which added the lock detector (STATUS bits 3 and 4, LOCK_CFG) to release 1.0,
+and lays it out again with the outline, pins and pin order of release 1.1,
+so the chip's four instances stay where they are. What changes for the chip
+is listed below, and each section gives the figures of 2.0, with those of
+1.1 where they differ.
+
+- New views of every kind (section 2), with the same outline and pins.
+- Clock insertion and port timing of the new layout (section 4), within the
+  same budgets.
+- Lower standard-cell power at full load and idle (section 7).
+- Scan chains of equal length in a new order (section 8).
+- The SRAM timing requirement of the new layout (section 9).
+- 48 groups of spare cells for metal-only changes (section 10).
 
 2 Views
 =======
 
-``make handoff`` builds the views of release 1.0 from its final layout into
-``build/handoff``, and ``make eco-handoff`` those of release 1.1 from the
-ECO layout into ``build/eco/handoff``. Each view is read back (*Run:
-hand-off views*). The views of release 1.0 come from ``make release`` on a
-clean checkout of commit ec0916a (*Run: release 1.0*), those of release 1.1
-from ``make release`` on a clean checkout of commit 25484f9 (*Run:
-release 1.1*). The abstract LEF of 1.1 equals that of 1.0 line for line.
-The views are listed below.
+``make handoff`` builds the views of release 2.0 from its final layout into
+``build/handoff``, and reads each of them back. The views of release 2.0 come
+from ``make release`` on a clean checkout of commit @REL20@ (*Run: release
+2.0*). Those of releases 1.0 and 1.1 are rebuilt from their own commits,
+ec0916a and 25484f9. The outline and every pin of the 2.0 abstract equal
+those of 1.1 in order, layer and shape (``make abstract-check``), and the
+only other difference is that the obstructions also name the RVT implant
+layers. The views are listed below.
 
 ===========================  ==============================================
 File                         Content
@@ -107,15 +116,17 @@ Clock      Functional      Scan shift      Ports timed against it
 
 The clock insertion from each clock pin to the block's registers is given by
 the timing models, and the chip's tree must balance against it. At the
-sharpest clock edge the models of release 1.1 give the figures below (*Run:
-release 1.1*). Those of release 1.0 (*Run: hand-off views*) differ only for
-``clk``, 164.8 to 198.1 ps at SS and 101.4 to 119.0 ps at FF.
+sharpest clock edge the models of release 2.0 give the figures below (*Run:
+release 2.0*), from the earliest to the latest clock pin inside the block.
+Those of release 1.1 were 164.8 to 201.5 ps at SS and 101.6 to
+119.0 ps at FF for ``clk``, and 68.5 to 73.8 ps and 40.3 to 43.8 ps for
+``pclk``.
 
 =========  ==================  ==================
 Clock      SS (ps)             FF (ps)
 =========  ==================  ==================
-``clk``    164.8 to 201.5      101.6 to 119.0
-``pclk``   68.5 to 73.8        40.3 to 43.8
+``clk``    159.0 to 209.3      95.1 to 130.8
+``pclk``   55.9 to 62.5        34.6 to 38.2
 =========  ==================  ==================
 
 ``rst_n`` (core) and ``presetn`` (APB) are active low and asynchronous, and
@@ -170,8 +181,8 @@ and south die edges (*Usedom-CDR engine specification*, section 9). The
 static drop inside the block was computed from the points where the M8
 straps cross the M7 pins (*Run: IR-drop feed points*), with 3 mW for each
 table and 4 mW for each capture bank, as listed below (*Run: make signoff
-from a clean checkout*). The ECO of release 1.1 leaves the grid as it is,
-and its own runs gave the same drops (*Run: release 1.1*).
+from a clean checkout*). Releases 1.1 and 2.0 keep the grid, and their own
+runs gave the same drops (*Run: release 1.1*, *Run: re-implementation*).
 
 ==========================================  ======  ===================  ============
 M8 straps                                   Pairs   Drop                 Limit
@@ -199,41 +210,40 @@ bank on top of the macros' own views.
 
 =====================  ===========  ===========  ===========  ===========
 Item                   Full load    Idle         Full load    Idle
-                       (1.1)        (1.1)        (1.0)        (1.0)
+                       (2.0)        (2.0)        (1.1)        (1.1)
 =====================  ===========  ===========  ===========  ===========
-standard cells         17.85 mW     1.27 mW      17.73 mW     1.20 mW
+standard cells         16.68 mW     1.20 mW      17.85 mW     1.27 mW
 macros                 60.21 mW     1.29 mW      60.21 mW     1.29 mW
-total, one engine      78.06 mW     2.56 mW      77.94 mW     2.49 mW
+total, one engine      76.89 mW     2.49 mW      78.06 mW     2.56 mW
 =====================  ===========  ===========  ===========  ===========
 
-The full-load figures come from the power check of the whole sign-off run of
-each release (*Run: release 1.1*, *Run: make signoff from a clean
-checkout*), the idle ones from the idle power check (*Run: release 1.1*,
-*Run: idle power*). For release 1.1 that check measured 1.266 mW idle against
-17.861 mW at full load in the standard cells, 7.1% where the specification
-allows 15% (6.8% in release 1.0). The idle macro figure is that of the macros'
-own views, without the specification's allowance, and the idle total adds
-the two. The standby budget counts all four engines, about 10 mW idle.
+The full-load figures come from the power check of the whole sign-off run
+(*Run: re-implementation*, *Run: release 1.1*), the idle ones from the idle
+power check. For release 2.0 that check measured 1.199 mW idle against
+16.813 mW at full load in the standard cells, 7.1% where the specification
+allows 15%. The idle macro figure is that of the macros' own views, without
+the specification's allowance. The standby budget counts all four engines,
+about 10 mW idle.
 
 8 Scan
 ======
 
 The block holds full scan in 8 chains of one clock each, 5,288 flip-flops in
-all in release 1.1 and 5,247 in release 1.0 (*Run: scan shift*, *Run: lock
-detector ECO*). ``scan_en`` high selects shift and also opens every
+all (*Run: release 2.0*). ``scan_en`` high selects shift and also opens every
 clock gate through its test enable, and it must be held low in functional
-operation. Both clocks run at 100 MHz in shift.
+operation. Both clocks run at 100 MHz in shift. The 96 spare flip-flops are
+on no chain.
 
-The chains are listed below.
+The chains are listed below. In release 2.0 they are ordered leaf by leaf
+after the clock tree, and the ``clk`` chains are of equal length. Release
+1.1 had 733 flip-flops in chains 0 to 3 and 5, 774 in chain 4 and 727 in
+chain 6, all but chain 4 inverted.
 
 =====  =========  ====================  ==========================
-Chain  Clock      Flip-flops (1.1)      ``scan_out`` (1.1)
+Chain  Clock      Flip-flops            ``scan_out``
 =====  =========  ====================  ==========================
-0-3    ``clk``    733 each              inverted from ``scan_in``
-4      ``clk``    774 (733 in 1.0)      true (inverted in 1.0)
-5      ``clk``    733                   inverted from ``scan_in``
-6      ``clk``    727                   inverted from ``scan_in``
-7      ``pclk``   122                   true
+0-6    ``clk``    738 each              true to ``scan_in``
+7      ``pclk``   122                   true to ``scan_in``
 =====  =========  ====================  ==========================
 
 Each chain runs from ``scan_in[k]`` to ``scan_out[k]``. No chain crosses
@@ -245,36 +255,43 @@ the shift SDC time the scan ports at 4.0 ns of the 10 ns period.
 
 Every path into or out of the ten SRAM macros is timed with the kit's
 typical-only views of ``fakeram7_128x64`` (tables) and ``fakeram_256x64``
-(capture banks), whose delays the constraints derate by 10%. Production
-views of these macros must stay within the limits below, which are the
-figures at which the first path of the final layout would fail (*Run: SRAM
-timing margin*, and its run on the release 1.1 layout in *Run: release
-1.1*). Each limit is the typical view's figure times the margin factor of
-the group, taken over the functional and shift modes. The limits are those
-of release 1.1. Release 1.0 left 9 to 10 ps more for the setup checks (472
-and 447 ps) and 0.2 ps less for the tables' hold at FF.
+(capture banks), whose delays the constraints derate by 10%. The SRAM margin
+run of release 2.0 (*Run: re-implementation*, section 4) scales every delay
+and check of one group's view at once until the first path of the final
+layout fails. A production view must stay within its typical figures times
+the factors below, in both modes.
 
-==========================================  =======  ============  ==============  ==============
-Macro figure                                Corner   Typical view  Tables, limit   Banks, limit
-==========================================  =======  ============  ==============  ==============
-setup check, address, data, enables         SS       50 ps         463 ps          437 ps
-hold check, address, data, enables          SS       50 ps         133 ps          124 ps
-hold check, address, data, enables          FF       50 ps         67.0 ps         65.8 ps
-clock to read data, as derated (late)       SS       239.8 ps      858 ps          770 ps
-clock to read data, as derated (early)      FF       196.2 ps      at least 16 ps  at least 5 ps
-minimum clock period                        any      157 ps        1,000 ps        1,000 ps
-==========================================  =======  ============  ==============  ==============
+=======  =========================  =====================  =====================
+Corner   Need (kit's cells)         Tables                 Capture banks
+=======  =========================  =====================  =====================
+SS       1.43                       2.43 (2.44 in shift)   2.44
+FF       1.00                       1.24 (1.25 in shift)   1.27
+=======  =========================  =====================  =====================
 
-The kit's standard cells are 1.43 times slower at SS than at TT, and every
-SS limit above is at least 2.48 times the typical view, so a slow macro
-leaves every path met. The binding limit is hold at FF. The write data of
-the capture banks hold by 15.8 ps at FF, so a production FF view that asks
-for more than 65.8 ps of hold on any SRAM input would need the block's SRAM
-inputs repaired. The kit's flip-flops hold for 3 to 6% less time at FF
-than at TT, which suggests that the FF views will not ask for more than the
-typical one, but this is an estimate until those views exist.
+The binding figure is hold into the macros at FF. With the typical 50 ps
+hold check, a production FF view may ask for at most 62 ps of hold on a
+table input and 63 ps on a bank input (65.8 ps in release 1.1). The kit's
+flip-flops hold for 3 to 6% less time at FF than at TT, which suggests that
+the FF views will not ask for more than the typical one, but this is an
+estimate until those views exist. Setup into the macros keeps at least
+355 ps at SS, and the read data at least 585 ps.
 
-10 Restrictions
+10 Spare cells
+==============
+
+The block holds 48 groups of spare cells for metal-only changes after
+tape-out (*Usedom-CDR engine specification*, section 8.4). Every point of the
+logic area lies within 15 um of a group, in a straight line. Each group
+holds two scan flip-flops (``SDFHx1``), two ``NAND2x1``, two ``NOR2x1``, two
+``INVx1``, a ``BUFx2``, an ``AOI21x1`` and an ``OAI21x1``, all RVT, with every
+input on the group's own ``TIELOx1`` and every output open. They are named
+``spare_c<column>_r<row>_<cell><n>``, take 72.8 um2, and are not part of any
+function, scan chain or clock. A spare flip-flop is unclocked, so timing
+reports list its clock pin as unclocked. Their leakage is part of the power
+figures of section 7, and they are counted apart from the function's cells
+in every table of the run records.
+
+11 Restrictions
 ===============
 
 The chip must not:
@@ -288,7 +305,11 @@ The chip must not:
 - use production SRAM views outside the limits of section 9 without timing
   the block again.
 
-11 Estimates
+A scan test clocks the tables with their enables shifting, so it leaves the
+table contents undefined. Software must load the tables again after a scan
+test.
+
+12 Estimates
 ============
 
 The figures below rest on views or models that are not final, and are

@@ -36,7 +36,9 @@ functional ECO (section 13), so every other function, port and the outline
 are those of release 1.0.
 
 Release 2.0 has the function of release 1.1 and lays it out again from the
-RTL, with the same outline, pins and pin order (section 14). Hold is met
+RTL, with the same outline, pins and pin order (section 14). It has 24,620
+standard cells after synthesis, 27,227 placed and 576 spare cells (run
+record ``reimplementation``). Hold is met
 mostly by the clock and scan plans (8.3, 7.3) in place of hold buffers,
 setup slack is spent for power (10.3), and spare-cell groups are spread over
 the logic area for metal-only changes (8.4).
@@ -636,10 +638,14 @@ The inputs of every macro need 50 ps of hold. With the clock ahead, the
 launching flip-flop's clock-to-output and wire cover it at FF for nearly
 every input, where release 1.1 needed about 450 hold buffers in front of the
 macros. Hold at FF is judged against the launching registers themselves, on
-the tree before any repair: every table input then meets the repair margin,
-and only the capture banks' write data misses it by a few ps, because it
-comes from the ungated east output registers, whose clock at FF is as early
-as the banks'. Repair covers those ends. The SRAM timing margin of the
+the tree before any repair: every table input then meets the repair margin
+of 10 ps, and only the capture banks' write data misses it, by up to 14 ps,
+because it comes mostly from the ungated east output registers, whose clock
+at FF is about as early as the banks'. Repair covers those ends. On routed
+wires the lead is smaller at FF than at SS, because the macro's own buffer
+drives the wire to its pin and takes about as long at FF as the two levels
+that it skips. There the worst table input holds by repair, and the repair
+on the routed layout aims at 13 ps by the router's extraction for it. The SRAM timing margin of the
 integration notes is kept: every factor at least 1.43 at SS and 1.00 at FF,
 which power recovery does not spend (10.3).
 

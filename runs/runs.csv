@@ -15,3 +15,11 @@ eco-1,d756da8,eco-final,64.9,0,8.7,0,0,4439.8,28472
 eco-1,d756da8,signoff,86.9,0,8.2,0,0,4439.8,28472
 release-1.1,25484f9,signoff,86.9,0,8.2,0,0,4439.8,28472
 release-1.1-repeat,63a1fe2,signoff,86.9,0,8.2,0,0,4439.8,28472
+trial-v1,8d91a0b,final,28.7,0,9.6,0,0,4331.1,27475
+trial-v3,8d91a0b,final,25.1,0,5.5,0,0,4307.1,27187
+trial-v5,8d91a0b,final,18.4,0,5.7,0,0,4307.9,27200
+trial-v7,8d91a0b,final,18.4,0,10.5,0,0,4308.6,27213
+trial-v8,7ae93c2,final,35.2,0,10.5,0,0,4309.6,27179
+trial-v9,4772c64,final,30.3,0,10.3,0,0,4311.3,27213
+trial-v11,675e5ff,final,30.3,0,13.4,0,0,4312.1,27227
+signoff-2.0,675e5ff,signoff,36.6,0,12.0,0,0,4312.1,27227
