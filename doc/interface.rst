@@ -166,7 +166,8 @@ Notes on the fields:
   are derived in spec section 2.8. Bits 15:12 and 31:20 read 0.
 - Release 1.1 adds LOCKED, LOCK_LOST and LOCK_CFG and reads ID 0x55430101.
   In release 1.0 these bits read 0, 0x002C is unmapped (``apb_slverr``) and ID
-  reads 0x55430100.
+  reads 0x55430100. ID names the function revision, not the layout, so
+  release 2.0, which lays out the function of 1.1 again, reads 0x55430101.
 - WC registers are cleared by any write, whatever its data. An event in the cycle of the clearing
   write is counted after the clear, so the register then reads 1.
 - PHASE and UI_LENGTH read the registers of stage N0. While the engine is

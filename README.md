@@ -81,8 +81,9 @@ S11, each have a fix and a covering run (`doc/design_review.rst`, section
 script of the flow:
 
 - SRAM clock pins are driven from the tree one level above their register
-  leaf, 24 to 36 ps ahead of the registers at SS, which covers the macros'
-  50 ps input hold for every table input.
+  leaf, 27 to 38 ps ahead of the registers at SS. On the tree before
+  repair this covers the macros' 50 ps input hold at every table input. On
+  routed wires the lead is smaller at FF, and repair covers the rest.
 - Scan chains are ordered again after the tree, leaf by leaf, so a hop
   inside a leaf has no skew. The seven `clk` chains hold 738 flip-flops each.
 - Hold repair keeps to the ends that miss the margin, and runs once more on
