@@ -36,7 +36,7 @@ is listed below, and each section gives the figures of 2.0, with those of
 
 ``make handoff`` builds the views of release 2.0 from its final layout into
 ``build/handoff``, and reads each of them back. The views of release 2.0 come
-from ``make release`` on a clean checkout of commit @REL20@ (*Run: release
+from ``make release`` on a clean checkout of commit 9489651 (*Run: release
 2.0*). Those of releases 1.0 and 1.1 are rebuilt from their own commits,
 ec0916a and 25484f9. The outline and every pin of the 2.0 abstract equal
 those of 1.1 in order, layer and shape (``make abstract-check``), and the

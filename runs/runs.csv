@@ -23,3 +23,4 @@ trial-v8,7ae93c2,final,35.2,0,10.5,0,0,4309.6,27179
 trial-v9,4772c64,final,30.3,0,10.3,0,0,4311.3,27213
 trial-v11,675e5ff,final,30.3,0,13.4,0,0,4312.1,27227
 signoff-2.0,675e5ff,signoff,36.6,0,12.0,0,0,4312.1,27227
+release-2.0,9489651,signoff,36.6,0,12.0,0,0,4312.1,27227

@@ -26,7 +26,7 @@ checkout. The repository holds no tags.
 |---|---|---|---|
 | 1.0 | ec0916a | the engine, from RTL to GDS | `runs/release_1_0.rst` |
 | 1.1 | 25484f9 | 1.0 with the lock detector, as an ECO of its layout | `runs/release_1_1.rst` |
-| 2.0 | see `runs/release_2_0.rst` | the function of 1.1, laid out again for power and area, with spare cells | `runs/release_2_0.rst` |
+| 2.0 | 9489651 | the function of 1.1, laid out again for power and area, with spare cells | `runs/release_2_0.rst` |
 
 Releases 1.0 and 1.1 are rebuilt from their own commits: `git checkout
 ec0916a && make release` builds and signs off 1.0, and `git checkout 25484f9
@@ -38,9 +38,9 @@ both. From 2.0 on, `rtl/`, `model/` and `tb/` hold the sources of 1.1, and
 
 The table gives each target of the specification and each goal of release
 2.0 against the results of releases 1.1 and 2.0. The figures of 1.1 come
-from its release run (`runs/release_1_1.rst`), those of 2.0 from
-the whole sign-off of the final layout (`runs/reimplementation.rst`,
-SIGNOFF PASS with `--record`), unless another record in `runs/` is named. Every figure that
+from its release run (`runs/release_1_1.rst`), those of 2.0 from the release
+run of 9489651 (`runs/release_2_0.rst`), which equal those of the recording
+run (`runs/reimplementation.rst`), unless another record is named. Every figure that
 depends on the SRAM macros is an estimate, because their Liberty views are
 typical-only.
 
@@ -60,8 +60,8 @@ typical-only.
 | Sustained line rate, workload | >= 8.0 Gb/s | 8.000 Gb/s | 8.000 Gb/s | bench |
 | Phase loop latency | <= 20 cycles | 13 cycles | 13 cycles | bench |
 | Lock on the workload | <= 800 cycles | cycle s + 269 | cycle s + 269 | bench |
-| Clock insertion, skew at SS (registers) | <= 300 ps, <= 30 ps | 224.0 ps, 24.4 ps | 229.4 ps, 19.6 ps | clock report |
-| SRAM clock ahead of its branch at SS (2.0 plan) | 15 to 60 ps | not planned | 27.5 to 37.6 ps | clock report |
+| Clock insertion, skew at SS (registers) | <= 300 ps, <= 30 ps | 224.0 ps, 24.4 ps | 231.9 ps, 24.2 ps | clock report |
+| SRAM clock ahead of its branch at SS (2.0 plan) | 15 to 60 ps | not planned | 22.0 to 35.6 ps | clock report |
 | Static IR drop, aligned / shifted M8 straps | <= 2% per rail | 0.81% / 1.30% | 0.81% / 1.30% | `release_2_0` |
 | SLVT share | <= 28% of cells | 5.7% | 1.9% (535 of 27,803) | `release_2_0` |
 | Die area, aspect ratio | <= 19,400 um2, 1.18 to 1.22 | 19,379 um2, 1.193 | 19,379 um2, 1.193 | `release_2_0` |
@@ -81,7 +81,7 @@ S11, each have a fix and a covering run (`doc/design_review.rst`, section
 script of the flow:
 
 - SRAM clock pins are driven from the tree one level above their register
-  leaf, 27 to 38 ps ahead of the registers at SS. On the tree before
+  leaf, 22 to 36 ps ahead of the registers at SS. On the tree before
   repair this covers the macros' 50 ps input hold at every table input. On
   routed wires the lead is smaller at FF, and repair covers the rest.
 - Scan chains are ordered again after the tree, leaf by leaf, so a hop
@@ -100,16 +100,24 @@ and 2.0 and the attempts that failed on the way, is
 `runs/reimplementation.rst`.
 
 The whole sign-off of the final layout, `make signoff-run
-SIGNOFF_FLAGS=--record`, gave
+SIGNOFF_FLAGS=--record`, gave SIGNOFF PASS (29 passed), and every own check
+passed beside it.
 
-    SIGNOFF PASS usedom_cdr-aligned: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
+Release 2.0 is commit 9489651. `make release` on a clean checkout of it,
+with an empty build folder and an empty HOME, built the same layout byte for
+byte and gave
 
-and every own check of `make signoff` passed beside it: the IR drop with
-shifted straps (1.30%), the SRAM timing margin, the floorplan and clock
-reports, cells by class, scan shift through all 8 chains, the four-state
-reset check on RTL and netlist, idle and full-load power, the crossing check
-and the abstract against release 1.1. The release run on a clean checkout
-is recorded in `runs/release_2_0.rst`.
+    SIGNOFF PASS usedom_cdr-aligned: 29 passed; not applicable: lock, frozen, antenna, rebuilt, levels
+
+with the record check equal to `runs/signoff.csv` (25 of 25). The lock check
+has nothing to compare in a clone and passed in the project's folder. The IR
+drop with shifted straps (1.30%), the SRAM timing margin, the floorplan and
+clock reports, cells by class, scan shift through all 8 chains, the
+four-state reset check on RTL and netlist, idle and full-load power, the
+crossing check, the abstract against release 1.1 and every hand-off view
+passed. It took 74 minutes and ended with exit status 0
+(`runs/release_2_0.rst`). CI (`bash .ci/run`, empty HOME) passed on a clean
+clone of the same commit in 21.5 minutes.
 
 ## Closed, open and unchecked
 
