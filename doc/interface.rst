@@ -126,8 +126,8 @@ OKAY.
 =======  ================  ======  ============  ===========================================
 Offset   Name              Access  Reset         Function
 =======  ================  ======  ============  ===========================================
-0x0000   ID                RO      0x55430101    block identifier (0x55430100 in
-                                                 release 1.0)
+0x0000   ID                RO      0x55430102    block identifier, the function
+                                                 revision (see the notes)
 0x0004   CTRL              RW      0x00000000    bit 0 ENABLE
 0x0008   UI_PERIOD         RW      0x10000000    UI length loaded into T at a start, u5.27
 0x000C   LOOP_GAIN         RW      0x0000160E    bits 4:0 KP, bits 12:8 KI
@@ -135,7 +135,8 @@ Offset   Name              Access  Reset         Function
 0x0014   CAPTURE_CFG       RW      0x00000080    bits 7:0 PRE_DEPTH
 0x0018   STATUS            mixed   0x00000000    bit 0 RUNNING (RO), bit 1 SLIP (W1C),
                                                  bit 2 CAPTURE_PENDING (RO), bit 3 LOCKED
-                                                 (RO), bit 4 LOCK_LOST (W1C)
+                                                 (RO), bit 4 LOCK_LOST (W1C), bit 5
+                                                 TRIGGER_MISSED (W1C)
 0x001C   SLIP_COUNT        WC      0x00000000    bits 15:0, dropped UIs, saturates at 65535
 0x0020   MISSED_TRIGGERS   WC      0x00000000    bits 15:0, missed triggers, saturates
 0x0024   PHASE             RO      0x00000000    the phase register p (s4.27)
@@ -161,13 +162,21 @@ Notes on the fields:
   transition), and cleared by writing 1 to bit 4. A stop or a core reset
   does not set it. A loss in the cycle of the clearing write leaves it set,
   as for SLIP.
+- TRIGGER_MISSED is set in every cycle in which MISSED_TRIGGERS counts a
+  missed trigger (spec section 5.2), also while the count is saturated at
+  65535, and cleared by writing 1 to bit 5. A miss in the cycle of the
+  clearing write leaves it set, as for SLIP. A core reset clears it. An APB
+  reset and a stop leave it as it is.
 - LOCK_THRESHOLD (0 to 4,095) is compared with abs(err_j), and LOCK_WINDOW (0
   to 15) gives the window of 2^LOCK_WINDOW spans. The reset values, 256 and 8,
   are derived in spec section 2.8. Bits 15:12 and 31:20 read 0.
-- Release 1.1 adds LOCKED, LOCK_LOST and LOCK_CFG and reads ID 0x55430101.
-  In release 1.0 these bits read 0, 0x002C is unmapped (``apb_slverr``) and ID
-  reads 0x55430100. ID names the function revision, not the layout, so
-  release 2.0, which lays out the function of 1.1 again, reads 0x55430101.
+- ID names the function revision, not the layout. It reads 0x55430100 in
+  release 1.0, 0x55430101 in releases 1.1 and 2.0 and 0x55430102 from
+  release 2.1 on.
+- Release 1.1 adds LOCKED, LOCK_LOST and LOCK_CFG. In release 1.0 these bits
+  read 0 and 0x002C is unmapped (``apb_slverr``). Release 2.1 adds
+  TRIGGER_MISSED, which reads 0 in earlier releases, so software that writes
+  1 to bit 5 of STATUS today sees no change of behaviour.
 - WC registers are cleared by any write, whatever its data. An event in the cycle of the clearing
   write is counted after the clear, so the register then reads 1.
 - PHASE and UI_LENGTH read the registers of stage N0. While the engine is
@@ -231,8 +240,8 @@ keeps running:
 
 An APB reset (``presetn`` low) clears the ``pclk`` side of the bridge and the
 table staging register. The engine and all registers of section 3 are not
-affected, and the engine keeps running. LOCKED, LOCK_LOST and the count of the
-lock detector go on as if no reset had come. ``apb_ready`` is 0 during the reset.
+affected, and the engine keeps running. LOCKED, LOCK_LOST, TRIGGER_MISSED and
+the count of the lock detector go on as if no reset had come. ``apb_ready`` is 0 during the reset.
 A transfer cut by the APB reset may or may not have been executed. After the
 reset the bridge waits for the acknowledge of any cut request to fall before
 it raises the next request.
@@ -249,6 +258,13 @@ table access while CTRL.ENABLE is 1              ``apb_slverr``, no change, read
 counter event during its clearing write          counted after the clear (reads 1)
 SLIP set and cleared in one cycle                set wins
 LOCK_LOST set and cleared in one cycle           set wins
+TRIGGER_MISSED set and cleared in one cycle      set wins
+missed trigger with MISSED_TRIGGERS at 65535     count stays 65535, TRIGGER_MISSED set
+stop while TRIGGER_MISSED is set                 TRIGGER_MISSED kept
+core reset while TRIGGER_MISSED is set           TRIGGER_MISSED 0
+APB reset while TRIGGER_MISSED is set            TRIGGER_MISSED kept, unless the reset cut a STATUS
+                                                 write with bit 5 set, which may have been executed
+                                                 (5.2) and then cleared it
 LOCK_CFG written while running                   takes effect in a cycle of the transfer; the count is
                                                  kept (spec 3.4)
 stop in the cycle that LOCKED would rise         LOCKED stays 0, LOCK_LOST unchanged

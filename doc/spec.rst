@@ -429,7 +429,9 @@ is armed again at every start.
   after it, 256 in all.
 - A trigger pulse in an active cycle that is not accepted (no write bank, too
   few words since arming, or a segment already triggered) increments
-  MISSED_TRIGGERS. Pulses in other cycles are ignored.
+  MISSED_TRIGGERS, which saturates at 65535, and sets STATUS.TRIGGER_MISSED
+  in the same cycle, also when the count is saturated (release 2.1 on).
+  Pulses in other cycles are ignored.
 - When the engine stops with a triggered segment still open, the segment is
   closed in the first cycle without run and marked incomplete. That cycle
   still carries a span on the east outputs, and its word is the last of the
@@ -688,9 +690,17 @@ lists it as a flip-flop without scan. Such a change must then pass timing in
 both modes at both corners, the scan shift check with the new chain length,
 the four-state reset check and the equivalence check against its patched
 RTL. It splices into the shortest chain, and the 1% balance of the chains is
-a goal of the release layout, not of later metal-only changes. The ID
-register is a constant in the logic, so a metal-only change leaves it as it
-is. The spare cells are counted apart from the function's cells in every
+a goal of the release layout, not of later metal-only changes.
+
+ID names the function revision, so every functional change must change it,
+in metal too. Synthesis folds the ID constant into the read multiplexer, so
+no tie cell carries an ID bit. A metal-only change sets a bit that reads 0
+by an OR of the ID read decode into that response bit, and clears a bit that
+reads 1 by an AND with the decode's complement, both on spare gates, as
+release 2.1 does (section 15). The ID read decode with the core reset
+(``access_valid``, ``access_register``, not ``access_write``, index 0, not
+``rst``) is carried by a net of the 2.0 layout, which the ECO stage finds by
+its function. The spare cells are counted apart from the function's cells in every
 table of cells, area and power.
 
 The spare group in the 2.9 um channel between the capture banks stands in
@@ -848,10 +858,10 @@ Release 1.1 changes the register map only: STATUS bits 3 and 4, LOCK_CFG at
 0x002C and the ID value. No port, no east output, capture, table access or
 loop behaviour changes, and the phase loop latency stays 13 cycles.
 
-The ECO stage (the splice of changed register cones, the netlist import and
-the scripted steps on the routed database) stays in the flow. It starts from
-the final database of the current layout, so that the next functional change
-starts from release 2.0. It was last run for release 1.1 (commit 25484f9).
+That ECO stage (the splice of changed register cones, the netlist import and
+placement of new cells) is kept at commit 25484f9, from which release 1.1 is
+rebuilt. From release 2.1 on, the ECO stage of the flow is the metal-only
+change of section 15.
 
 14 Release 2.0
 ==============
@@ -880,3 +890,170 @@ spare cells                            1% to 2% of the standard-cell area, every
                                        point of the rows within 15 um of a group
 =====================================  ============================================
 
+
+15 Release 2.1: metal-only ECO
+==============================
+
+Release 2.1 adds STATUS bit 5 TRIGGER_MISSED and reads ID 0x55430102
+(interface, sections 3 and 5.3) as a metal-only change of the routed release
+2.0 database. Every cell of 2.0, fill, taps and tie cells included, keeps its
+master and its place. Only signal wires and vias change, and the new logic
+is built from the spare cells of 8.4.
+
+15.1 Logic
+----------
+
+The patched RTL adds one register and changes three response bits. The
+patch is written in terms of signals that the 2.0 netlist already carries:
+
+========================  ==========================================================
+Signal                    Function of the 2.0 registers
+========================  ==========================================================
+``missed``                ``missed_trigger`` of the capture (5.2)
+``write``                 ``access_valid & access_register & access_write``
+``index_high``            ``!access_index[3] & access_index[2]``
+``index_low``             ``access_index[1] & !access_index[0]``
+``wdata5``                ``req_wdata[5]``, the bridge's data multiplexer (``request_low[5]``
+                          for a table high-half address, else ``request_wdata[5]``)
+``read_status``           STATUS read decode and not ``rst``
+``read_id``               ID read decode and not ``rst``
+``rst``                   the synchronized core reset
+========================  ==========================================================
+
+The ECO stage finds a net for each signal, in either polarity, by its
+function. The 2.0 netlist is simulated on 16,384 random register states, and
+again on three sets of 16,384 in which the decodes that the patch relies on
+are held true (a STATUS read, an ID read, a STATUS write), so that a net
+which differs from a signal only in such rare states is refused. A net whose
+values equal the signal's (or their complement) in all four carries it, and
+where several do, the one nearest the response register is taken. The
+equivalence checks of the final netlist against the patched RTL then prove
+the choice. In the 2.0 layout ``index_high`` and ``index_low`` have no
+complement and ``read_status`` and ``read_id`` exist only inverted, so the
+patch uses them so.
+
+The new flip-flop and the changed bits are:
+
+==================  ===============================================================
+Register            Next state
+==================  ===============================================================
+``trigger_missed``  ``!rst & (missed | (trigger_missed & !(write & index 6 & wdata5)))``
+response bit 5      old value ``| (read_status & trigger_missed)``
+response bit 0      old value ``& !read_id`` (ID bit 0 becomes 0)
+response bit 1      old value ``| read_id`` (ID bit 1 becomes 1)
+==================  ===============================================================
+
+A set and a clear in one cycle leave the flag set, since ``missed`` wins.
+A core reset clears it through ``rst``. The APB reset does not reach it, and
+a stop does not change ``missed`` or the write decode, so both keep it. Each
+read decode implies the register branch of the response and not ``rst``, so
+the OR and the AND are exact.
+
+15.2 Cut points
+---------------
+
+A response bit is changed at its flip-flop's ``D`` pin when that pin has
+120 ps of setup slack at SS for each spare gate that the old signal then
+passes. 120 ps covers a spare gate and about 45 um of wire there and back
+between the logic and the nearest spare group: the first trial of the stage,
+with bit 5 cut at ``D``, lost 105 ps there and missed setup by 1 ps. Where
+``D`` has less, the cut moves down the ``D`` cone, at most three cells deep
+through nets with one load, to the input pin with the most slack to spare at
+which ``n & !term`` (AND and NAND gates) or ``n | term`` (OR and NOR gates)
+gives ``D | term`` (bits 5 and 1) or ``D & !term`` (bit 0). A candidate is
+taken only when the simulations of 15.1 show it, including those with the
+term's decode held true. The old signal's complement is taken only from a
+net outside the cut cell's own fanout, which would otherwise close a loop.
+The slack comes from the router's extraction of the 2.0 database at SS.
+
+In the 2.0 layout bit 1 is cut at ``D`` (193 ps), bit 5 at input E of the
+AND5 behind its ``D`` inverter (311 ps), and bit 0 at the reset input of its
+``D`` NOR2 (445 ps), where the ID decode is ORed in.
+
+15.3 Spare cells
+----------------
+
+Gates are taken in order, each from the group nearest the mean place of its
+inputs and load that has a free cell of its type. A signal that no net
+carries in the polarity asked for costs a spare inverter near its driver.
+In the 2.0 layout the stage takes these cells, all from groups c4_r2, c4_r3
+and c5_r2, within about 25 um of the register file:
+
+=======  ====  ==========================================================
+Type     Used  Use
+=======  ====  ==========================================================
+SDFHx1   1     ``trigger_missed``
+NOR2x1   6     clear decode and next state (4), bit 5 (2)
+NAND2x1  4     write data and index decode (2), bits 0 and 1 (2)
+INVx1    1     the complement of bit 5's cut signal
+=======  ====  ==========================================================
+
+The unused spare cells keep their inputs on their group's tie cell and their
+outputs open, which the floorplan check confirms on the ECO layout with the
+stage's list of used cells. Where a needed type is not free within reach,
+the stage builds the gate from the other types (an AND from a NAND2 and an
+INV, an OR from a NOR2 and an INV, an AOI21 or OAI21 from two gates). Where
+a needed signal is carried by no net and would take more than a few gates to
+build, the stage stops with the missing signal, and the change is listed as
+open with the gate types that the next layout's groups should carry.
+
+15.4 Clock and scan
+-------------------
+
+The flip-flop is clocked from the nearest leaf of the ungated ``clk``
+branch, which clocks the register file (``clknet_leaf_19_clk`` in 2.0,
+about 8 um from the flip-flop). It is the one new sink of the tree, and the
+sign-off configuration excepts it from the frozen clock tree. The seven
+``clk`` chains all hold 738 flip-flops, so the flip-flop is spliced into the
+hop of a ``clk`` chain whose two flip-flops are both on that leaf and which
+adds the least wire, between ``u_regs.resp_rdata[6]`` and
+``u_regs.ui_period[26]`` of the chain from ``scan_in[4]`` (5.4 um more hop).
+That chain then holds 739 flip-flops and, since every SDFH has only QN,
+gives the complement of 2.0's stream, which the scan shift check takes from
+the count of inverting stages. Its ``SE`` is the ``scan_en`` buffer of the
+next flip-flop. A hop inside one leaf has no skew, so the two new hops need
+no hold buffer.
+
+15.5 Timing
+-----------
+
+The paths through the patch have the worst slack below, in ps, by the
+router's extraction of the routed ECO database in the functional mode.
+
+=================================  =========  ========  =========  ========
+Path                               Setup SS   Hold SS   Setup FF   Hold FF
+=================================  =========  ========  =========  ========
+into ``trigger_missed`` (``D``)    +156.2     +230.1    +561.4     +105.2
+into ``trigger_missed`` (``SI``)   +780.1     +115.4    +886.1     +47.7
+from ``trigger_missed`` (``QN``)   +588.9     +100.9    +792.0     +40.4
+bit 5 set term                     +254.6     +281.9    +624.3     +124.6
+response bit 5 (old signal)        +166.6     +281.9    +571.5     +124.6
+response bit 0                     +287.3     +374.7    +633.4     +169.2
+response bit 1                     +135.5     +228.9    +567.9     +97.6
+=================================  =========  ========  =========  ========
+
+Shift mode has a 10 ns period and the same hold paths. Every hold path of
+the patch has more than 40 ps at FF, so no spare buffer or inverter pair is
+needed for hold. The stage reroutes the clock leaf and the nets that gain a
+load, which moves the timing of their other sinks a little, so the whole
+ECO layout is timed again by sign-off against the goals below, and the
+clock report compares the leaf's arrival with that of 2.0.
+
+15.6 Routing and goals
+----------------------
+
+The stage routes only the nets whose pins change: the nets of the signals
+above that gain a load, the patch's own nets, the tie nets of the three
+used groups, the cut nets, the clock leaf, the ``SE`` net and the scan hop,
+31 in the 2.0 layout. Each loses its wires and is routed again, globally and
+in detail, while every other net keeps its wires and vias. The detailed
+router may move the wires of neighbours where the new wires need the tracks,
+which for wires of 5 to 25 um in a routed block is a few nets for each new
+net at most. The ceiling on rerouted nets is three times the touched nets,
+93.
+
+The sign-off configuration of release 2.1 freezes the ports, pins, pin
+order, outline and base layers of release 2.0, and the clock tree but for
+the new sink. Its goals are no cell added, removed, resized or moved, at
+most 93 nets rerouted, hold at FF at least +8 ps and setup at SS at least
+0 ps in both modes.
