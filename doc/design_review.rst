@@ -251,3 +251,53 @@ across the specification and the interface. It also noted that in the shift
 mode the open root gates clock the tables while their enables shift, so a
 scan test leaves the table contents undefined. The integration notes say
 that the tables must be loaded again after a scan test.
+
+7 Review of release 2.1
+=======================
+
+The plan of release 2.1 (spec 8.4 and 15), a metal-only change of the 2.0
+layout on spare cells, was reviewed before its layout was taken against the
+requirements, the specification and the change alone, by reading: set and
+clear in one cycle, each reset alone with the flag set and an access in the
+first cycle after it, the new flip-flop's hold at FF from its leaf in both
+modes, a shift through the changed chain, the four-state reset check with
+the new flip-flop, ID after each reset, the unused spares and the cells the
+patch bypasses, the equations against the patched RTL, the cut-point rule,
+and the routing ceiling. The table gives each fault found, its fix and the
+run that covers it. The runs are recorded in ``runs/eco_trigger_missed.rst``.
+
+======  ===================================================  ========  ===================================================  ==========================================
+ID      Failing case                                         Severity  Fix                                                  Covered by
+======  ===================================================  ========  ===================================================  ==========================================
+S21-1   The clear took ``request_wdata[5]`` of the bridge,   medium    The clear takes ``req_wdata[5]``, the bridge's data  Equivalence of the final ECO netlist with
+        while the RTL clears on ``req_wdata[5]``, which is             multiplexer output (spec 15.1). Every tap and cut     the patched RTL (sign-off ``equiv`` and
+        ``request_low[5]`` for a table high-half address.              is also simulated with the register decodes that     ``rtl``, ``make eco-equiv-final``), and of
+        In a state with ``access_register`` 1 and a table              the patch relies on held true (reads of STATUS and   the patch on the placed layout in CI
+        address the netlist clears the flag and the RTL                ID, write of STATUS), so that a net which differs    (``make eco-placed``).
+        keeps it. The random screen meets that state about             only in such rare states is refused (spec 15.2).
+        once in 22,000 draws.
+S21-2   Rerouting the clock leaf and the signal nets with    medium    The specification no longer claims that paths        Sign-off setup and hold of the whole ECO
+        new loads shifts timing at their other sinks, so               outside the patch keep their 2.0 timing. The whole   layout in both modes at SS and FF, with
+        paths outside the patch do not keep their 2.0                  ECO layout is timed by sign-off against the goals,   the goals of 15.6; clock report of the ECO
+        figures, and the frozen clock tree counts only                 and the clock report compares the leaf's arrival     layout against release 2.0.
+        cells, places and sinks.                                       with that of 2.0 (spec 15.5).
+S21-3   The chain from ``scan_in[4]`` holds 739 QN-only      low       The scan chain check counts a spare flip-flop        Scan shift through all 8 chains on the ECO
+        flip-flops, so it inverts where 2.0's did not, and             whose clock is not on its tie cell, and the shift    layout, chain 4 with 739 flip-flops,
+        a check that leaves every ``spare_*`` flip-flop out            check takes each chain's polarity from its count of  inverted.
+        counts 738.                                                    inverting stages (spec 15.4).
+S21-4   An APB reset that cuts a STATUS write with bit 5     low       The conflict table of the interface document says    Reading of the interface document, 5.3.
+        set may leave that write executed, so the flag can             that the flag is kept unless the reset cut such a
+        read 0 after the reset, against the table's "kept".            write.
+S21-5   "The four groups c4 and c5 of rows 2 to 4" are six   low       The specification names the groups that the stage's  The patch plan in the ECO record.
+        groups, and the touched-net count depends on how               list of used cells gives, and derives the touched
+        many tie nets change.                                          nets from that list (spec 15.3, 15.6).
+======  ===================================================  ========  ===================================================  ==========================================
+
+The same review found these sound: set and clear in one cycle (set wins),
+a clear without a miss, a core reset and an APB reset alone with the flag
+set and the first reads after each, hold into the new flip-flop's ``D`` and
+``SI`` at FF, the four-state reset of the flag and the response bits, the
+unused spares and the bypassed cells, the equations of 15.1 against the
+patched RTL, the spare cell counts by type, and the two ways of changing an
+ID bit in metal.
+
