@@ -49,11 +49,18 @@ $(HANDOFF_GDS): $(HANDOFF_GDS_IN)
 	@mkdir -p $(@D)
 	cp $< $@
 
+# laypnr opens the abstract with a comment line of its own, which gives way
+# to one that names the make target and the source commit.
+HANDOFF_COMMIT    = $(shell git rev-parse --short HEAD 2>/dev/null || echo unknown)
+HANDOFF_LEF_TITLE = \# Abstract of usedom_cdr, written by make $(HANDOFF_LEF) at commit $(HANDOFF_COMMIT)
+
 $(HANDOFF_LEF) $(HANDOFF_NETLIST) &: $(HANDOFF_DEF) $(HANDOFF_GDS_IN) scripts/handoff_layout.tcl
 	@mkdir -p $(HANDOFF_WORK)
 	LEF_FILES="$(CHECK_LEFS)" DEF_FILE=$(HANDOFF_DEF) LEF_OUT=$(HANDOFF_LEF) \
 		NETLIST_OUT=$(HANDOFF_NETLIST) \
 		$(LAYPNR_RUN) scripts/handoff_layout.tcl > $(HANDOFF_WORK)/layout.log 2>&1
+	{ echo "$(HANDOFF_LEF_TITLE)"; sed '1{/^#/d}' $(HANDOFF_LEF); } > $(HANDOFF_LEF).new
+	mv $(HANDOFF_LEF).new $(HANDOFF_LEF)
 
 # The router's extraction read 9% more capacitance than sign-off's, which
 # would make the FF views optimistic for hold, so OpenROAD's extractor runs
