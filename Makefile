@@ -58,21 +58,22 @@ SHIFTED_OUT   := build/signoff/usedom_cdr-shifted
 SIGNOFF_STEPS := signoff-run signoff-shifted macro-margin check-floorplan check-clock \
 	check-final scan-shift reset-x idle-power crossing-check abstract-check
 
-signoff: all
-	$(MAKE) --no-print-directory -k $(SIGNOFF_STEPS)
+signoff: all eco-layout
+	$(MAKE) --no-print-directory -k $(SIGNOFF_STEPS) $(ECO_SIGNOFF_STEPS)
 
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv from a whole run
 SIGNOFF_FLAGS ?=
 
-# Release: the same steps under the release bars, and then the hand-off
-# views of that layout, each read back. A release compares its figures with
+# Release: the same steps under the release bars for release 2.0 and for
+# the metal-only change of release 2.1 on it, and then the hand-off views of
+# both layouts, each read back. A release compares its figures with
 # runs/signoff.csv and cannot write it, so the record comes from a whole
 # make signoff with --record beforehand.
 RELEASE_FLAGS ?= --release
 
-release: all
-	$(MAKE) --no-print-directory -k SIGNOFF_FLAGS="$(RELEASE_FLAGS)" $(SIGNOFF_STEPS)
-	$(MAKE) --no-print-directory handoff
+release: all eco-layout
+	$(MAKE) --no-print-directory -k SIGNOFF_FLAGS="$(RELEASE_FLAGS)" $(SIGNOFF_STEPS) $(ECO_SIGNOFF_STEPS)
+	$(MAKE) --no-print-directory handoff eco-handoff
 
 signoff-run: $(IR_SOURCES)
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)
@@ -172,13 +173,12 @@ clean: handoff-clean
 endif
 
 # ==========================================================================
-# Functional ECO on the current layout
+# Release 2.1: metal-only ECO on the release 2.0 layout
 # ==========================================================================
 
 # A functional change is made as patches in eco/, which are applied to a copy
 # of the sources, and as a scripted stage on the final database of the
-# current layout, with a sign-off configuration of its own. No change is
-# pending, so none of these targets is part of all, release or ci.
+# current layout, with a sign-off configuration of its own.
 ECO_DIR     ?= build/eco
 ECO_SOURCE  := $(ECO_DIR)/src
 ECO_PATCHES := $(sort $(wildcard eco/*.patch))
@@ -203,7 +203,12 @@ include tools/eco.mk
 endif
 
 eco-bench: $(ECO_DESIGN)
-	signoff run $(ECO_CONFIG) $(ECO_VARS) --only $(BENCH_CHECKS) --out build/signoff/eco-bench
+	signoff run $(ECO_CONFIG) $(ECO_VARS) --only $(BENCH_CHECKS) --out $(ECO_DIR)/signoff-bench
+
+# The crossing check on the patched RTL, which the configuration's seeded
+# faults of the bridge must fail
+crossing-check-eco: $(ECO_DESIGN)
+	$(MAKE) --no-print-directory CHECKS_DESIGN=$(ECO_DESIGN) CHECKS_WORK=$(ECO_DIR)/checks crossing-check
 
 # Sign-off of an ECO: its configuration, the IR drop with shifted straps, and
 # the own checks on the ECO layout
@@ -211,7 +216,8 @@ ECO_SIGNOFF_OUT := build/signoff/usedom_cdr-eco-aligned
 ECO_SHIFTED_OUT := build/signoff/usedom_cdr-eco-shifted
 ECO_CHECKS_VARS  = CHECKS_DESIGN=$(ECO_DESIGN) CHECKS_WORK=$(ECO_DIR)/checks \
 	CHECKS_DEF=$(ECO_FINAL_DEF) SIGNOFF_OUT=$(ECO_SIGNOFF_OUT)
-ECO_SIGNOFF_STEPS := eco-signoff-run eco-signoff-shifted eco-checks eco-check-layout eco-lef-check
+ECO_SIGNOFF_STEPS := eco-signoff-run eco-signoff-shifted eco-checks eco-check-layout eco-lef-check \
+	eco-abstract-check eco-equiv-final
 
 eco-signoff: eco-layout
 	$(MAKE) --no-print-directory -k $(ECO_SIGNOFF_STEPS)
@@ -226,16 +232,30 @@ eco-checks: $(ECO_DESIGN)
 	$(MAKE) --no-print-directory -k $(ECO_CHECKS_VARS) macro-margin check-final scan-shift \
 		reset-x idle-power crossing-check
 
-.PHONY: eco-source eco-bench eco-signoff eco-signoff-run eco-signoff-shifted eco-checks
+# The ECO abstract against that of release 1.1, as for release 2.0
+eco-abstract-check: eco-lef-check
+	python3 scripts/abstract_compare.py $(RELEASE_ABSTRACT) $(ECO_DIR)/handoff/usedom_cdr.lef \
+		| tee $(ECO_DIR)/abstract_compare.log
+
+.PHONY: eco-source eco-bench crossing-check-eco eco-abstract-check eco-signoff eco-signoff-run eco-signoff-shifted eco-checks
 
 # ==========================================================================
 # Continuous integration
 # ==========================================================================
 
-ci: bench crossing-check place equiv-placed signoff-early
+ci: ci-benches crossing-check crossing-check-eco place ci-equiv signoff-early
+
+# The bench checks of releases 2.0 and 2.1 are independent and run side by
+# side, as do the equivalence checks of the placed layout and of the 2.1
+# patch on it
+ci-benches:
+	$(MAKE) --no-print-directory -j2 bench eco-bench
+
+ci-equiv: place
+	$(MAKE) --no-print-directory -j2 equiv-placed eco-placed
 
 clean: checks-clean
 	rm -rf build/synth build/eq build/signoff
 
-.PHONY: all signoff-early bench signoff-layout signoff release signoff-run signoff-shifted ci clean \
+.PHONY: all signoff-early bench signoff-layout signoff release signoff-run signoff-shifted ci ci-benches ci-equiv clean \
 	ir-sources check-final idle-power checks-clean abstract-check pin-positions

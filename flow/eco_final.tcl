@@ -1,12 +1,12 @@
 # =============================================================================
-# eco_final.tcl : fill and final views of the ECO layout
+# eco_final.tcl : final views of the metal-only change
 # =============================================================================
 
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design eco_4_route.odb eco_4_route.sdc
+load_design eco_2_route.odb eco_2_route.sdc
 set_propagated_clock [all_clocks]
 
-filler_placement $::env(FILL_CELLS)
+# The fill of release 2.0 stays, and no cell is placed
 check_placement -verbose
 global_connect
 

@@ -525,7 +525,19 @@ if {$stage ne "floorplan"} {
 # -----------------------------------------------------------------------------
 # Groups are named spare_c<column>_r<row>_<cell>. Each holds every kind of
 # cell listed, in RVT, with its inputs on its own tie cell and its outputs
-# open, and is fixed in place.
+# open, and is fixed in place. After a metal-only change, the cells that its
+# plan lists as used must drive a load instead, and all others stay tied and
+# open.
+set used_spares {}
+if {[info exists ::env(SPARES_USED)] && $::env(SPARES_USED) ne ""} {
+  set file [open $::env(SPARES_USED)]
+  foreach line [split [read $file] "\n"] {
+    if {[regexp {\m(spare_c[0-9]+_r[0-9]+_[a-z]+[0-9]*)\M} $line -> name]} {
+      lappend used_spares $name
+    }
+  }
+  close $file
+}
 set groups [dict create]
 foreach inst $spares {
   if {![regexp {^(spare_c[0-9]+_r[0-9]+)_[a-z]+[0-9]*$} [$inst getName] -> group]} {
@@ -556,6 +568,19 @@ dict for {group members} $groups {
     }
     if {[$inst getPlacementStatus] ni {FIRM FIXED LOCKED COVER}} {
       lappend faults "[$inst getName] is not fixed"
+    }
+    if {[$inst getName] in $used_spares} {
+      set drives 0
+      foreach pin [$inst getITerms] {
+        set net [$pin getNet]
+        if {[$pin isOutputSignal] && $net ne "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+          set drives 1
+        }
+      }
+      if {!$drives} {
+        lappend faults "[$inst getName] is listed as used and drives no load"
+      }
+      continue
     }
     foreach pin [$inst getITerms] {
       set mterm [$pin getMTerm]
@@ -591,7 +616,8 @@ dict for {group members} $groups {
 if {[dict size $groups] == 0} {
   fail "no spare-cell groups"
 } elseif {[llength $bad_groups] == 0} {
-  pass "[dict size $groups] spare groups of [llength $spares] cells, each complete, RVT, tied and open"
+  pass "[dict size $groups] spare groups of [llength $spares] cells, each complete and RVT,\
+    [llength $used_spares] used as listed, the others tied and open"
 } else {
   fail "[llength $bad_groups] spare groups are not right, such as [lindex $bad_groups 0]"
 }

@@ -57,10 +57,25 @@ proc trace_chain {index} {
   return [list $flops $inverters "SI pin left open"]
 }
 
+# An unused spare flip-flop, whose clock is on its tie cell, is on no chain.
+# A spare flip-flop that a metal-only change took is on one.
+proc tied_clock {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  if {$net eq "NULL"} {
+    return 1
+  }
+  foreach term [$net getITerms] {
+    if {[$term isOutputSignal] && [string match TIE* [[[$term getInst] getMaster] getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
 set scan_flops 0
-# Spare flip-flops are on no chain.
 foreach inst [$block getInsts] {
-  if {[string match SDF* [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]]} {
+  if {[string match SDF* [[$inst getMaster] getName]] &&
+      !([string match spare_* [$inst getName]] && [tied_clock $inst])} {
     incr scan_flops
   }
 }
