@@ -6,13 +6,13 @@ ECO_SYNTH     := $(ECO_DIR)/synth/usedom_cdr.v
 ECO_WORK      := $(abspath $(ECO_DIR))/flow
 ECO_RESULTS   := $(ECO_WORK)/results/asap7/usedom_cdr/base
 ECO_LOGS      := $(ECO_WORK)/logs/asap7/usedom_cdr/base
-ECO_NETLIST   := $(abspath $(ECO_DIR))/spliced_netlist.v
-ECO_NEW_CELLS := $(abspath $(ECO_DIR))/new_cells.txt
-ECO_REPAIR_CELLS := $(abspath $(ECO_DIR))/repair_cells.txt
+ECO_EDITS     := $(abspath $(ECO_DIR))/patch_edits.tcl
+ECO_PLAN      := $(abspath $(ECO_DIR))/patch_plan.txt
+ECO_SLACK     := $(abspath $(ECO_DIR))/cut_slack.txt
 ECO_FINAL_DIR := $(abspath $(ECO_DIR))/final
 ECO_FINAL_DEF := $(ECO_FINAL_DIR)/usedom_cdr.def
 ECO_FINAL_GDS := $(ECO_FINAL_DIR)/usedom_cdr.gds
-ECO_IMAGE     := $(abspath runs/eco_routed.png)
+ECO_IMAGE     := $(abspath runs/release_2_1_routed.png)
 
 # The ECO runs in a flow folder of its own, from a copy of the final database
 # of the current layout.
@@ -24,10 +24,9 @@ ECO_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	SYNTH_NETLIST_FILES=$(abspath $(ECO_SYNTH)) \
 	SDC_FILE=$(abspath $(LAYOUT_SDC)) \
 	ECO_START_ODB=eco_0_start.odb ECO_START_SDC=eco_0_start.sdc \
-	ECO_NETLIST=$(ECO_NETLIST) ECO_NEW_CELLS=$(ECO_NEW_CELLS) \
-	ECO_REPAIR_CELLS=$(ECO_REPAIR_CELLS)
+	ECO_EDITS=$(ECO_EDITS) ECO_SLACK=$(ECO_SLACK)
 
-.PHONY: eco eco-synth eco-equiv eco-layout eco-clean
+.PHONY: eco eco-synth eco-equiv eco-equiv-final eco-layout eco-placed eco-clean
 
 eco: eco-layout
 clean: eco-clean
@@ -52,46 +51,72 @@ $(ECO_SYNTH): $(ECO_RTL_SUM) tools/synth.tcl constraints/usedom_cdr_func.sdc
 		2>&1 | tee $(@D)/synth.log
 	@cat $(@D)/census.rpt
 
-# The synthesized netlist of the change against the patched RTL
+# The synthesized netlist of the change against the patched RTL, and the
+# final ECO layout with its scan chains against that netlist, register by
+# register, with the spare flip-flop paired to the new register. Against the
+# RTL directly, the search ran out of its 20 minutes without an answer.
+ECO_REGISTER = u_regs.trigger_missed
+eco_flag = $$(awk '$$1 == "flag" {print $$3}' $(1))=$(ECO_REGISTER)
+
 eco-equiv: $(ECO_SYNTH)
 	tools/eqcheck $(ECO_SYNTH) -name eco-synth -rtl $(ECO_SOURCE)/rtl -stages $(ECO_DIR)/synth/stages
 
-# -----------------------------------------------------------------------------
-# Start: the final database of the current layout, and its netlist with the
-# cones of the changed registers from the new synthesis
-# -----------------------------------------------------------------------------
-# Registers of the modules that the patches change are compared; all others
-# keep the layout's cells as they are. The ECO names its modules, as release
-# 1.1 did with u_regs. u_lock_detect. u_phase_detector.
-ECO_MODULES   ?=
+eco-equiv-final: $(ECO_FINAL_GDS) eco-equiv
+	tools/eqcheck $(ECO_FINAL_DEF) -scan -name eco-final -golden $(ECO_SYNTH) -rename "$(call eco_flag,$(ECO_PLAN))"
 
-ECO_START := $(addprefix $(ECO_RESULTS)/eco_0_start.,odb sdc v)
+# -----------------------------------------------------------------------------
+# The same patch on the placed layout, for CI, which builds no routed
+# database: the stage's scripts on 3_place.odb, and its netlist against the
+# patched RTL. Placement estimates, with no clock tree, do not decide a cut,
+# so each cut takes the place with the most slack even where that falls
+# short (ECO_CUT_ANY).
+# -----------------------------------------------------------------------------
+ECO_PLACED_WORK    := $(abspath $(ECO_DIR))/placed
+ECO_PLACED_RESULTS := $(ECO_PLACED_WORK)/results/asap7/usedom_cdr/base
+ECO_PLACED_DEF     := $(ECO_PLACED_WORK)/usedom_cdr.eco.placed.def
+ECO_PLACED_FLOW     = $(subst WORK_HOME=$(ECO_WORK),WORK_HOME=$(ECO_PLACED_WORK),$(ECO_FLOW)) \
+	ECO_EDITS=$(ECO_PLACED_WORK)/patch_edits.tcl ECO_SLACK=$(ECO_PLACED_WORK)/cut_slack.txt
+
+eco-placed: eco-equiv $(LAYOUT_RESULTS)/3_place.odb
+	rm -rf $(ECO_PLACED_WORK)
+	mkdir -p $(ECO_PLACED_RESULTS)
+	for view in odb sdc; do cp $(LAYOUT_RESULTS)/3_place.$$view $(ECO_PLACED_RESULTS)/eco_0_start.$$view; done
+	$(ECO_PLACED_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/eco_slack.tcl RUN_LOG_NAME_STEM=eco_0_slack
+	ECO_CUT_ANY=1 python3 flow/eco_patch.py $(PLACED_DEF) $(ECO_PLACED_WORK)/cut_slack.txt $(ECO_PLACED_WORK)/patch_edits.tcl \
+		$(ECO_PLACED_WORK)/patch_plan.txt $(POWER_LIBS) | tee $(ECO_PLACED_WORK)/patch.log
+	$(ECO_PLACED_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/eco_connect.tcl ECO_CONNECT_DEF=$(ECO_PLACED_DEF) \
+		RUN_LOG_NAME_STEM=eco_1_connect
+	tools/eqcheck $(ECO_PLACED_DEF) -scan -name eco-placed -golden $(ECO_SYNTH) \
+		-rename "$(call eco_flag,$(ECO_PLACED_WORK)/patch_plan.txt)"
+
+# -----------------------------------------------------------------------------
+# Start: the final database of the current layout, and the patch planned on
+# its DEF
+# -----------------------------------------------------------------------------
+ECO_START := $(addprefix $(ECO_RESULTS)/eco_0_start.,odb sdc def)
 
 $(ECO_START) &: $(FINAL_GDS)
 	mkdir -p $(ECO_RESULTS)
-	for view in odb sdc v; do cp $(LAYOUT_RESULTS)/6_final.$$view $(ECO_RESULTS)/eco_0_start.$$view; done
+	for view in odb sdc def; do cp $(LAYOUT_RESULTS)/6_final.$$view $(ECO_RESULTS)/eco_0_start.$$view; done
 
-$(ECO_NETLIST): $(ECO_START) $(SYNTH_NETLIST) $(ECO_SYNTH) flow/eco_splice.py
-	python3 flow/eco_splice.py $(ECO_RESULTS)/eco_0_start.v $(SYNTH_NETLIST) $(ECO_SYNTH) $@ \
-		$(ECO_MODULES) | tee $(ECO_DIR)/splice.log
+$(ECO_SLACK): $(ECO_START) flow/eco_slack.tcl flow/modes.tcl
+	$(ECO_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/eco_slack.tcl RUN_LOG_NAME_STEM=eco_0_slack
+
+$(ECO_EDITS) $(ECO_PLAN) &: $(ECO_START) $(ECO_SLACK) flow/eco_patch.py
+	python3 flow/eco_patch.py $(ECO_RESULTS)/eco_0_start.def $(ECO_SLACK) $(ECO_EDITS) $(ECO_PLAN) \
+		$(POWER_LIBS) | tee $(ECO_DIR)/patch.log
 
 # -----------------------------------------------------------------------------
 # ECO steps on the routed database, one database each
 # -----------------------------------------------------------------------------
-$(ECO_RESULTS)/eco_1_netlist.odb: $(ECO_RESULTS)/eco_0_start.odb $(ECO_NETLIST) tools/eco_import.tcl
-	$(ECO_FLOW) run RUN_SCRIPT=$(CURDIR)/tools/eco_import.tcl RUN_LOG_NAME_STEM=eco_1_netlist
+$(ECO_RESULTS)/eco_1_connect.odb: $(ECO_START) $(ECO_EDITS) flow/eco_connect.tcl
+	$(ECO_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/eco_connect.tcl RUN_LOG_NAME_STEM=eco_1_connect
 
-$(ECO_RESULTS)/eco_2_place.odb: $(ECO_RESULTS)/eco_1_netlist.odb flow/eco_place.tcl
-	$(ECO_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/eco_place.tcl RUN_LOG_NAME_STEM=eco_2_place
+$(ECO_RESULTS)/eco_2_route.odb: $(ECO_RESULTS)/eco_1_connect.odb flow/eco_route.tcl
+	$(ECO_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=eco_2_route
 
-$(ECO_RESULTS)/eco_3_grt.odb: $(ECO_RESULTS)/eco_2_place.odb flow/eco_repair.tcl flow/modes.tcl
-	$(ECO_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/eco_repair.tcl RUN_LOG_NAME_STEM=eco_3_grt
-
-$(ECO_RESULTS)/eco_4_route.odb: $(ECO_RESULTS)/eco_3_grt.odb flow/eco_route.tcl
-	$(ECO_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=eco_4_route
-
-$(ECO_RESULTS)/6_final.odb: $(ECO_RESULTS)/eco_4_route.odb flow/eco_final.tcl
-	$(ECO_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/eco_final.tcl RUN_LOG_NAME_STEM=eco_5_final
+$(ECO_RESULTS)/6_final.odb: $(ECO_RESULTS)/eco_2_route.odb flow/eco_final.tcl
+	$(ECO_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/eco_final.tcl RUN_LOG_NAME_STEM=eco_3_final
 
 # Final DEF and GDS for sign-off, and the picture
 $(ECO_FINAL_GDS): $(ECO_RESULTS)/6_final.odb
@@ -104,6 +129,8 @@ $(ECO_FINAL_GDS): $(ECO_RESULTS)/6_final.odb
 		REPORT_ODB=6_final.odb REPORT_SDC=6_final.sdc REPORT_DEF= RUN_LOG_NAME_STEM=eco_final_report
 	$(ECO_FLOW) run RUN_SCRIPT=$(CURDIR)/scripts/clock_report.tcl CLOCK_DESIGN=6_final.odb \
 		RUN_LOG_NAME_STEM=eco_final_clock
+	$(ECO_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/eco_paths.tcl ECO_PLAN=$(ECO_PLAN) \
+		ECO_PATHS=$(abspath $(ECO_DIR))/patch_paths.txt RUN_LOG_NAME_STEM=eco_final_paths
 	QT_QPA_PLATFORM=offscreen $(ECO_FLOW) run OPENROAD_EXE=$(OPENROAD) \
 		RUN_SCRIPT=$(CURDIR)/flow/save_image.tcl IMAGE_DEF=$(ECO_FINAL_DEF) \
 		IMAGE_FILE=$(ECO_WORK)/eco_routed.png IMAGE_WIDTH=800 RUN_LOG_NAME_STEM=eco_image
@@ -121,7 +148,7 @@ eco-clean:
 
 eco-check-layout: $(ECO_FINAL_GDS)
 	$(ECO_FLOW) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl CHECK_STAGE=place \
-		CHECK_DESIGN=6_final.odb RUN_LOG_NAME_STEM=eco_check_floorplan
+		CHECK_DESIGN=6_final.odb SPARES_USED=$(ECO_PLAN) RUN_LOG_NAME_STEM=eco_check_floorplan
 	$(ECO_FLOW) run RUN_SCRIPT=$(CURDIR)/scripts/clock_report.tcl CLOCK_DESIGN=6_final.odb \
 		RUN_LOG_NAME_STEM=eco_check_clock
 
