@@ -634,8 +634,9 @@ for gate, kind, inputs in GATES:
         if other not in signal_net:
             sys.exit(f"eco_patch: signal {signal} of gate {gate} is not defined")
         inverter = take_spare("INV", signal_place[other])
-        net = NET_PREFIX + ("not_" if not signal.startswith("~") else "") + plain + "_n" * signal.startswith("~")
-        used.append((signal.replace("~", "not_"), "INV", inverter))
+        label = plain.replace(":", "_") + ("_n" if signal.startswith("~") else "")
+        net = NET_PREFIX + label
+        used.append((label, "INV", inverter))
         connections.append((inverter, "A", signal_net[other]))
         connections.append((inverter, "Y", net))
         signal_net[signal] = net
