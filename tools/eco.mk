@@ -131,6 +131,7 @@ $(ECO_FINAL_GDS): $(ECO_RESULTS)/6_final.odb
 		RUN_LOG_NAME_STEM=eco_final_clock
 	$(ECO_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/eco_paths.tcl ECO_PLAN=$(ECO_PLAN) \
 		ECO_PATHS=$(abspath $(ECO_DIR))/patch_paths.txt RUN_LOG_NAME_STEM=eco_final_paths
+	python3 scripts/eco_wire.py $(FINAL_DEF) $(ECO_FINAL_DEF) > $(ECO_DIR)/wire_by_layer.txt
 	QT_QPA_PLATFORM=offscreen $(ECO_FLOW) run OPENROAD_EXE=$(OPENROAD) \
 		RUN_SCRIPT=$(CURDIR)/flow/save_image.tcl IMAGE_DEF=$(ECO_FINAL_DEF) \
 		IMAGE_FILE=$(ECO_WORK)/eco_routed.png IMAGE_WIDTH=800 RUN_LOG_NAME_STEM=eco_image
