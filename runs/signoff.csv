@@ -30,18 +30,17 @@ usedom_cdr-eco-aligned,bench_load_start_ns,32285.1
 usedom_cdr-eco-aligned,bench_lock_rise_cycles,269
 usedom_cdr-eco-aligned,bench_loop_latency_cycles,13
 usedom_cdr-eco-aligned,bench_throughput_gbps,8
-usedom_cdr-eco-aligned,cell_area_um2,4439.76
-usedom_cdr-eco-aligned,cells_added_per_synthesized,0.891688
+usedom_cdr-eco-aligned,cell_area_um2,4384.91
 usedom_cdr-eco-aligned,core_area_um2,18190.2
 usedom_cdr-eco-aligned,die_area_um2,19379
 usedom_cdr-eco-aligned,die_aspect_ratio,1.19322
 usedom_cdr-eco-aligned,excepted_endpoints,1220
 usedom_cdr-eco-aligned,exceptions,22
-usedom_cdr-eco-aligned,hold_slack_ns,0.008197
+usedom_cdr-eco-aligned,hold_slack_ns,0.010917
 usedom_cdr-eco-aligned,max_delays_ns,11
 usedom_cdr-eco-aligned,period_ns,1
-usedom_cdr-eco-aligned,power_mw,78.0559
-usedom_cdr-eco-aligned,setup_slack_ns,0.086937
-usedom_cdr-eco-aligned,synth_cells,24620
-usedom_cdr-eco-aligned,timed_endpoints,22833
-usedom_cdr-eco-aligned,wire_length_um,215845
+usedom_cdr-eco-aligned,power_mw,76.89
+usedom_cdr-eco-aligned,setup_slack_ns,0.036673
+usedom_cdr-eco-aligned,synth_cells,24590
+usedom_cdr-eco-aligned,timed_endpoints,22837
+usedom_cdr-eco-aligned,wire_length_um,204129
