@@ -83,6 +83,21 @@ if {abs($aspect - $aspect_target) <= $aspect_band} {
 
 set cell_area  0.0
 set macro_area 0.0
+# A spare flip-flop that a metal-only change took has a clock and a place
+# on a chain. An unused one has its clock on its group's tie cell.
+proc clock_on_tie {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  if {$net eq "NULL"} {
+    return 1
+  }
+  foreach term [$net getITerms] {
+    if {[$term isOutputSignal] && [string match TIE* [[[$term getInst] getMaster] getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
 set flops {}
 set plain_flops {}
 set spares {}
@@ -93,6 +108,9 @@ foreach inst [$block getInsts] {
   if {[string match spare_* [$inst getName]]} {
     lappend spares $inst
     set spare_area [expr {$spare_area + $area}]
+    if {[string match SDF* [$master getName]] && ![clock_on_tie $inst]} {
+      lappend flops $inst
+    }
     continue
   }
   if {[$master isBlock]} {
@@ -537,6 +555,7 @@ if {[info exists ::env(SPARES_USED)] && $::env(SPARES_USED) ne ""} {
     }
   }
   close $file
+  set used_spares [lsort -unique $used_spares]
 }
 set groups [dict create]
 foreach inst $spares {
