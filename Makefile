@@ -222,10 +222,12 @@ ECO_SIGNOFF_STEPS := eco-signoff-run eco-signoff-shifted eco-checks eco-check-la
 eco-signoff: eco-layout
 	$(MAKE) --no-print-directory -k $(ECO_SIGNOFF_STEPS)
 
-eco-signoff-run: $(ECO_DESIGN)
+# The ECO layout is made from the 2.0 database and does not need the
+# synthesis of the patched RTL, which the configuration names as its netlist
+eco-signoff-run: $(ECO_DESIGN) $(ECO_SYNTH)
 	signoff run $(ECO_CONFIG) $(ECO_VARS) $(SIGNOFF_FLAGS) --out $(ECO_SIGNOFF_OUT)
 
-eco-signoff-shifted: $(ECO_DESIGN)
+eco-signoff-shifted: $(ECO_DESIGN) $(ECO_SYNTH)
 	signoff run $(ECO_CONFIG) $(ECO_VARS) -D straps=shifted --only power,ir --out $(ECO_SHIFTED_OUT)
 
 eco-checks: $(ECO_DESIGN)
