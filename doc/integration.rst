@@ -16,32 +16,44 @@ are given in the *Usedom-CDR engine specification* and the *Usedom-CDR
 interface* documents. Figures that rest on the SRAM macros are estimates,
 because the kit's views of those macros are typical-only.
 
-These notes describe release 2.0. It has the function of release 1.1,
-which added the lock detector (STATUS bits 3 and 4, LOCK_CFG) to release 1.0,
-and lays it out again with the outline, pins and pin order of release 1.1,
-so the chip's four instances stay where they are. What changes for the chip
-is listed below, and each section gives the figures of 2.0, with those of
-1.1 where they differ.
+These notes describe release 2.1, a metal-only change of release 2.0. Release
+2.0 has the function of release 1.1, which added the lock detector (STATUS
+bits 3 and 4, LOCK_CFG) to release 1.0, laid out again with the outline,
+pins and pin order of release 1.1, so the chip's four instances stay where
+they are. Release 2.1 keeps every cell of 2.0 in its place and changes only
+signal wires and vias. What changes for the chip is listed below, and each
+section gives the figures of 2.1, with those of 2.0 where they differ.
 
-- New views of every kind (section 2), with the same outline and pins.
-- Clock insertion and port timing of the new layout (section 4), within the
-  same budgets.
-- Lower standard-cell power at full load and idle (section 7).
-- Scan chains of equal length in a new order (section 8).
-- The SRAM timing requirement of the new layout (section 9).
-- 48 groups of spare cells for metal-only changes (section 10).
+- STATUS bit 5 TRIGGER_MISSED (W1C), set in every cycle in which
+  MISSED_TRIGGERS counts a missed trigger, and ID 0x55430102 (*Usedom-CDR
+  interface*, sections 3 and 5.3). Software that polls STATUS during a
+  capture learns of a missed trigger without reading MISSED_TRIGGERS. Bit 5
+  reads 0 in release 2.0, so software that writes 1 to it today sees no
+  change of behaviour.
+- New views of every kind (section 2), with the same outline, pins and pin
+  order as 2.0 and 1.1.
+- Scan chain 4 holds 739 flip-flops and is inverted (section 8).
+- Twelve spare cells are in use (section 10).
+
+Release 2.0 brought new views, the clock insertion and port timing of its
+layout, lower standard-cell power, scan chains of equal length in a new
+order, its SRAM timing requirement and the 48 spare-cell groups, all of
+which release 2.1 keeps. Where a section gives only figures of release 2.0,
+the sign-off run of 2.1 checked the same limits again on the ECO layout, and
+they pass.
 
 2 Views
 =======
 
-``make handoff`` builds the views of release 2.0 from its final layout into
-``build/handoff``, and reads each of them back. The views of release 2.0 come
-from ``make release`` on a clean checkout of commit 9489651 (*Run: release
-2.0*). Those of releases 1.0 and 1.1 are rebuilt from their own commits,
-ec0916a and 25484f9. The outline and every pin of the 2.0 abstract equal
-those of 1.1 in order, layer and shape (``make abstract-check``), and the
-only other difference is that the obstructions also name the RVT implant
-layers. The views are listed below.
+``make release`` builds the views of release 2.0 into ``build/handoff`` and
+those of release 2.1, from the ECO layout, into ``build/eco/handoff``, and
+reads each of them back. The views of release 2.1 come from the release
+steps of commit 5e6929a (*Run: release 2.1*), those of release 2.0 from
+commit 9489651. Those of releases 1.0 and 1.1 are
+rebuilt from their own commits, ec0916a and 25484f9. The outline and every
+pin of the 2.1 abstract equal those of 2.0 and 1.1 in order, layer and shape
+(``make eco-lef-check``, ``make eco-abstract-check``). The views are listed
+below.
 
 ===========================  ==============================================
 File                         Content
@@ -116,17 +128,18 @@ Clock      Functional      Scan shift      Ports timed against it
 
 The clock insertion from each clock pin to the block's registers is given by
 the timing models, and the chip's tree must balance against it. At the
-sharpest clock edge the models of release 2.0 give the figures below (*Run:
-release 2.0*), from the earliest to the latest clock pin inside the block.
-Those of release 1.1 were 164.8 to 201.5 ps at SS and 101.6 to
-119.0 ps at FF for ``clk``, and 68.5 to 73.8 ps and 40.3 to 43.8 ps for
-``pclk``.
+sharpest clock edge the models of release 2.1 give the figures below (*Run:
+release 2.1*), from the earliest to the latest clock pin inside the block.
+Release 2.0 gave 159.0 to 209.3 ps at SS and 95.1 to 130.8 ps at FF for
+``clk``, and 55.9 to 62.5 ps and 34.6 to 38.2 ps for ``pclk``. Those of
+release 1.1 were 164.8 to 201.5 ps at SS and 101.6 to 119.0 ps at FF for
+``clk``, and 68.5 to 73.8 ps and 40.3 to 43.8 ps for ``pclk``.
 
 =========  ==================  ==================
 Clock      SS (ps)             FF (ps)
 =========  ==================  ==================
-``clk``    159.0 to 209.3      95.1 to 130.8
-``pclk``   55.9 to 62.5        34.6 to 38.2
+``clk``    159.8 to 209.3      95.2 to 130.7
+``pclk``   56.0 to 62.5        34.6 to 38.2
 =========  ==================  ==================
 
 ``rst_n`` (core) and ``presetn`` (APB) are active low and asynchronous, and
@@ -210,7 +223,7 @@ bank on top of the macros' own views.
 
 =====================  ===========  ===========  ===========  ===========
 Item                   Full load    Idle         Full load    Idle
-                       (2.0)        (2.0)        (1.1)        (1.1)
+                       (2.1)        (2.1)        (1.1)        (1.1)
 =====================  ===========  ===========  ===========  ===========
 standard cells         16.68 mW     1.20 mW      17.85 mW     1.27 mW
 macros                 60.21 mW     1.29 mW      60.21 mW     1.29 mW
@@ -218,31 +231,36 @@ total, one engine      76.89 mW     2.49 mW      78.06 mW     2.56 mW
 =====================  ===========  ===========  ===========  ===========
 
 The full-load figures come from the power check of the whole sign-off run
-(*Run: re-implementation*, *Run: release 1.1*), the idle ones from the idle
-power check. For release 2.0 that check measured 1.199 mW idle against
-16.813 mW at full load in the standard cells, 7.1% where the specification
-allows 15%. The idle macro figure is that of the macros' own views, without
+(*Run: TRIGGER_MISSED metal-only ECO*, *Run: release 1.1*), the idle ones
+from the idle power check. Release 2.0 gave the same figures to 0.01 mW. For
+release 2.1 the idle check measured 1.201 mW idle against 16.816 mW at full
+load in the standard cells (2.0: 1.199 and 16.813 mW), 7.1% where the
+specification allows 15%. The idle macro figure is that of the macros' own views, without
 the specification's allowance. The standby budget counts all four engines,
 about 10 mW idle.
 
 8 Scan
 ======
 
-The block holds full scan in 8 chains of one clock each, 5,288 flip-flops in
-all (*Run: release 2.0*). ``scan_en`` high selects shift and also opens every
-clock gate through its test enable, and it must be held low in functional
-operation. Both clocks run at 100 MHz in shift. The 96 spare flip-flops are
-on no chain.
+The block holds full scan in 8 chains of one clock each, 5,289 flip-flops in
+all (*Run: TRIGGER_MISSED metal-only ECO*). ``scan_en`` high selects shift
+and also opens every clock gate through its test enable, and it must be held
+low in functional operation. Both clocks run at 100 MHz in shift. The 95
+unused spare flip-flops are on no chain.
 
-The chains are listed below. In release 2.0 they are ordered leaf by leaf
-after the clock tree, and the ``clk`` chains are of equal length. Release
-1.1 had 733 flip-flops in chains 0 to 3 and 5, 774 in chain 4 and 727 in
-chain 6, all but chain 4 inverted.
+The chains are listed below. In release 2.0 they were ordered leaf by leaf
+after the clock tree, and the ``clk`` chains were of equal length, 738 each
+and all true. Release 2.1 splices the flip-flop of TRIGGER_MISSED into chain
+4, between ``u_regs.resp_rdata[6]`` and ``u_regs.ui_period[26]``, so that
+chain holds 739 flip-flops, and since every scan flip-flop has only QN, its
+``scan_out`` gives the complement of ``scan_in``.
 
 =====  =========  ====================  ==========================
 Chain  Clock      Flip-flops            ``scan_out``
 =====  =========  ====================  ==========================
-0-6    ``clk``    738 each              true to ``scan_in``
+0-3    ``clk``    738 each              true to ``scan_in``
+4      ``clk``    739                   inverted
+5-6    ``clk``    738 each              true to ``scan_in``
 7      ``pclk``   122                   true to ``scan_in``
 =====  =========  ====================  ==========================
 
@@ -256,15 +274,17 @@ the shift SDC time the scan ports at 4.0 ns of the 10 ns period.
 Every path into or out of the ten SRAM macros is timed with the kit's
 typical-only views of ``fakeram7_128x64`` (tables) and ``fakeram_256x64``
 (capture banks), whose delays the constraints derate by 10%. The SRAM margin
-run of release 2.0 (*Run: re-implementation*, section 4) scales every delay
-and check of one group's view at once until the first path of the final
-layout fails. A production view must stay within its typical figures times
-the factors below, in both modes.
+run scales every delay and check of one group's view at once until the first
+path of the final layout fails. The factors below are those of release 2.1
+(*Run: TRIGGER_MISSED metal-only ECO*), which equal those of 2.0 (*Run:
+re-implementation*, section 4) but for the tables at SS in the functional
+mode (2.43 in 2.0). A production view must stay within its typical figures
+times the factors below, in both modes.
 
 =======  =========================  =====================  =====================
 Corner   Need (kit's cells)         Tables                 Capture banks
 =======  =========================  =====================  =====================
-SS       1.43                       2.43 (2.44 in shift)   2.44
+SS       1.43                       2.44 (2.45 in shift)   2.44
 FF       1.00                       1.24 (1.25 in shift)   1.27
 =======  =========================  =====================  =====================
 
@@ -285,11 +305,18 @@ logic area lies within 15 um of a group, in a straight line. Each group
 holds two scan flip-flops (``SDFHx1``), two ``NAND2x1``, two ``NOR2x1``, two
 ``INVx1``, a ``BUFx2``, an ``AOI21x1`` and an ``OAI21x1``, all RVT, with every
 input on the group's own ``TIELOx1`` and every output open. They are named
-``spare_c<column>_r<row>_<cell><n>``, take 72.8 um2, and are not part of any
-function, scan chain or clock. A spare flip-flop is unclocked, so timing
-reports list its clock pin as unclocked. Their leakage is part of the power
-figures of section 7, and they are counted apart from the function's cells
-in every table of the run records.
+``spare_c<column>_r<row>_<cell><n>`` and take 72.8 um2. A spare flip-flop
+is unclocked, so timing reports list its clock pin as unclocked. Their
+leakage is part of the power figures of section 7, and they are counted
+apart from the function's cells in every table of the run records.
+
+Release 2.1 uses twelve of them, in groups c4_r2, c4_r3 and c5_r2 next to
+the register file: one ``SDFHx1`` (TRIGGER_MISSED, on a leaf of the ungated
+``clk`` and on scan chain 4), four ``NAND2x1``, six ``NOR2x1`` and one
+``INVx1`` (*Usedom-CDR engine specification*, section 15). The other 564
+keep their inputs tied and their outputs open. ID is changed in metal by
+gating the response bits with its read decode, and later changes are made
+the same way.
 
 11 Restrictions
 ===============

@@ -24,3 +24,10 @@ trial-v9,4772c64,final,30.3,0,10.3,0,0,4311.3,27213
 trial-v11,675e5ff,final,30.3,0,13.4,0,0,4312.1,27227
 signoff-2.0,675e5ff,signoff,36.6,0,12.0,0,0,4312.1,27227
 release-2.0,9489651,signoff,36.6,0,12.0,0,0,4312.1,27227
+eco-trial-1,uncommitted,eco_final,-31.9,-31.9,12.7,0,0,4312.1,27227
+eco-trial-2,uncommitted,eco_final,-1.0,-1.0,13.1,0,0,4312.1,27227
+eco-trial-3,uncommitted,eco_final,30.3,0,13.2,0,0,4312.1,27227
+eco-trial-4,uncommitted,eco_final,30.3,0,12.7,0,0,4312.1,27227
+eco-trial-5,uncommitted,eco_final,30.3,0,12.5,0,0,4312.1,27227
+eco-2.1,1275713,eco_final,30.3,0,12.5,0,0,4312.1,27227
+signoff-eco-2.1,1275713,signoff,36.7,0,10.9,0,0,4312.1,27227
