@@ -10,12 +10,15 @@ detector reports when the loop has settled. Two capture banks record phase
 and decisions around each trigger. It holds eight slots (8 Gb/s NRZ at the
 top rate) and ten SRAM macros.
 
-Release 2.0 lays out the function of release 1.1 again, with the same
-outline, pins and pin order: hold is met by the clock and scan plans in place
-of most hold buffers, setup slack is spent for power, and 48 groups of spare
-cells are spread over the logic area for metal-only changes.
+Release 2.1 adds STATUS bit 5 TRIGGER_MISSED and reads ID 0x55430102. It is
+a metal-only change of the release 2.0 layout: every cell of 2.0 keeps its
+master and its place, and the new logic is built from twelve of 2.0's spare
+cells, with only 31 nets routed again. Release 2.0 laid out the function of
+release 1.1 again, with the same outline, pins and pin order, hold designed
+into the clock and scan plans, setup slack spent for power, and 48 groups of
+spare cells spread over the logic area.
 
-![Routed block, release 2.0](runs/routed.png)
+![Routed block, release 2.1](runs/release_2_1_routed.png)
 
 ## Releases
 
@@ -27,107 +30,147 @@ checkout. The repository holds no tags.
 | 1.0 | ec0916a | the engine, from RTL to GDS | `runs/release_1_0.rst` |
 | 1.1 | 25484f9 | 1.0 with the lock detector, as an ECO of its layout | `runs/release_1_1.rst` |
 | 2.0 | 9489651 | the function of 1.1, laid out again for power and area, with spare cells | `runs/release_2_0.rst` |
+| 2.1 | 5e6929a | 2.0 with STATUS.TRIGGER_MISSED and ID 0x55430102, as a metal-only ECO of its layout (release steps in two parts, see below) | `runs/release_2_1.rst` |
 
 Releases 1.0 and 1.1 are rebuilt from their own commits: `git checkout
 ec0916a && make release` builds and signs off 1.0, and `git checkout 25484f9
 && make release` builds 1.0, applies the 1.1 ECO to its layout and signs off
-both. From 2.0 on, `rtl/`, `model/` and `tb/` hold the sources of 1.1, and
-`make release` builds 2.0 alone.
+both. `rtl/`, `model/` and `tb/` hold the sources of 1.1 and 2.0, and the
+2.1 change stands as patches in `eco/`. `make release` builds 2.0, applies
+the 2.1 ECO to its layout and signs off both; `git checkout 9489651 && make
+release` rebuilds 2.0 alone.
 
 ## Targets and results
 
-The table gives each target of the specification and each goal of release
-2.0 against the results of releases 1.1 and 2.0. The figures of 1.1 come
-from its release run (`runs/release_1_1.rst`), those of 2.0 from the release
-run of 9489651 (`runs/release_2_0.rst`), which equal those of the recording
-run (`runs/reimplementation.rst`), unless another record is named. Every figure that
-depends on the SRAM macros is an estimate, because their Liberty views are
-typical-only.
+The table gives each target of the specification and each goal of releases
+2.0 and 2.1 against the results of releases 1.1, 2.0 and 2.1. The figures of
+1.1 come from its release run (`runs/release_1_1.rst`), those of 2.0 from
+the release run of 9489651 (`runs/release_2_0.rst`, with
+`runs/reimplementation.rst`), and those of 2.1 from the recording run of the ECO
+(`runs/eco_trigger_missed.rst`), which the release steps of 5e6929a repeated
+(`runs/release_2_1.rst`), unless another record is named.
+Every figure that depends on the SRAM macros is an estimate, because their
+Liberty views are typical-only.
 
-| Target | Limit or goal | 1.1 | 2.0 | Run (2.0) |
+| Target | Limit or goal | 1.1 | 2.0 | 2.1 |
 |---|---|---|---|---|
-| Setup slack, func, SS / TT / FF | >= 0 | +86.9 / +184.6 / +232.2 ps | +36.6 / +154.4 / +213.1 ps | `release_2_0` |
-| Setup slack, shift, SS | >= 0 | +763.7 ps | +591.4 ps | `release_2_0` |
-| Hold slack, func and shift, worst (FF) | >= 0; 2.0 goal >= +8 ps | +8.2 ps | +12.0 ps | `release_2_0` |
-| Hold buffers (2.0 goal) | at most 800 | 1,730 | 539 (scan hop 64, SRAM input 126, port 284, register 65) | `reimplementation` |
-| Standard-cell power, full load (2.0 goal) | at most 17.0 mW | 17.861 mW | 16.813 mW | `reimplementation` |
-| Idle power, standard cells | <= 15% of full load | 7.1% (1.266 mW) | 7.1% (1.199 mW) | `reimplementation` |
-| Leakage at the typical corner (2.0 goal) | not above 1.1 | 0.054 mW | 0.018 mW | `reimplementation` |
-| Standard-cell area without spares (2.0 goal) | below 4,439.76 um2 | 4,439.8 um2 | 4,312.1 um2 | `reimplementation` |
-| Spare cells (2.0 goal) | 1% to 2% of the area, every row point within 15 um | none | 48 groups, 576 cells, 72.8 um2 (1.69%), 12.8 um at most | `reimplementation` |
-| clk chain lengths (2.0 goal) | within 1% | 727 to 774 | 738 each | `reimplementation` |
-| Outline, pins and pin order (2.0 goal) | equal to 1.1 | reference | equal (433 pins) | `reimplementation` |
-| Sustained line rate, workload | >= 8.0 Gb/s | 8.000 Gb/s | 8.000 Gb/s | bench |
-| Phase loop latency | <= 20 cycles | 13 cycles | 13 cycles | bench |
-| Lock on the workload | <= 800 cycles | cycle s + 269 | cycle s + 269 | bench |
-| Clock insertion, skew at SS (registers) | <= 300 ps, <= 30 ps | 224.0 ps, 24.4 ps | 231.9 ps, 24.2 ps | clock report |
-| SRAM clock ahead of its branch at SS (2.0 plan) | 15 to 60 ps | not planned | 22.0 to 35.6 ps | clock report |
-| Static IR drop, aligned / shifted M8 straps | <= 2% per rail | 0.81% / 1.30% | 0.81% / 1.30% | `release_2_0` |
-| SLVT share | <= 28% of cells | 5.7% | 1.9% (535 of 27,803) | `release_2_0` |
-| Die area, aspect ratio | <= 19,400 um2, 1.18 to 1.22 | 19,379 um2, 1.193 | 19,379 um2, 1.193 | `release_2_0` |
-| Standard cells | ceiling 56,000 | 24,620 synthesized, 28,472 placed | 24,620 synthesized, 27,227 placed and 576 spare | `release_2_0` |
-| Coverage, lines and branches | >= 90% | 100%, 100% | 100%, 100% | `release_2_0` |
-| Mutants caught | 85% of 30, 70% of 20 in control | 30 of 30, 19 of 20 | 30 of 30, 19 of 20 | `release_2_0` |
-| APB bridge crossings (own check) | assertions hold in every run, fail on each seeded fault | 12 of 12 runs, 3 of 3 faults | 12 of 12 runs, 3 of 3 faults | `release_2_0` |
-| SRAM timing margin (own check) | every factor at least 1.43 at SS, 1.00 at FF | 2.48 at SS, 1.32 at FF | 2.44 at SS, 1.24 at FF | `release_2_0` |
-| DRC, LVS, routing | clean | 0 judged markers, clean, 0 violations | 0 judged markers, clean, 0 violations | `release_2_0` |
+| Setup slack, func, SS / TT / FF | >= 0 | +86.9 / +184.6 / +232.2 ps | +36.6 / +154.4 / +213.1 ps | +36.7 / +154.3 / +213.2 ps |
+| Setup slack, shift, SS | >= 0 | +763.7 ps | +591.4 ps | +591.4 ps |
+| Hold slack, func and shift, worst (FF) | >= 0; 2.0 and 2.1 goal >= +8 ps | +8.2 ps | +12.0 ps | +10.9 ps |
+| Cells added, removed, resized, moved (2.1 goal) | 0 each | 354 added | laid out again | 0, 0, 0, 0 |
+| Nets rerouted (2.1 goal) | at most 93 | 579 | laid out again | 31 |
+| Spare cells used (2.1) | | none | none | 12 of 576 (SDFH 1, NAND2 4, NOR2 6, INV 1) in 3 groups |
+| Wire added (2.1) | | | | 379.3 um, 181 vias, M2 to M7 |
+| Hold buffers (2.0 goal) | at most 800 | 1,730 | 539 | 539 |
+| Standard-cell power, full load (2.0 goal) | at most 17.0 mW | 17.861 mW | 16.813 mW | 16.816 mW |
+| Idle power, standard cells | <= 15% of full load | 7.1% (1.266 mW) | 7.1% (1.199 mW) | 7.1% (1.201 mW) |
+| Leakage at the typical corner (2.0 goal) | not above 1.1 | 0.054 mW | 0.018 mW | 0.018 mW |
+| Standard-cell area without spares (2.0 goal) | below 4,439.76 um2 | 4,439.8 um2 | 4,312.1 um2 | 4,312.1 um2 |
+| Spare cells (2.0 goal) | 1% to 2% of the area, every row point within 15 um | none | 48 groups, 576 cells, 72.8 um2 (1.69%), 12.8 um at most | the same groups |
+| clk chain lengths | within 1% (2.0 goal) | 727 to 774 | 738 each | 738, and 739 in chain 4 (0.14%) |
+| Outline, pins and pin order | equal to 1.1 (2.0), to 2.0 (2.1) | reference | equal (433 pins) | equal to 2.0 and 1.1 (433 pins) |
+| Sustained line rate, workload | >= 8.0 Gb/s | 8.000 Gb/s | 8.000 Gb/s | 8.000 Gb/s |
+| Phase loop latency | <= 20 cycles | 13 cycles | 13 cycles | 13 cycles |
+| Lock on the workload | <= 800 cycles | cycle s + 269 | cycle s + 269 | cycle s + 269 |
+| Clock insertion, skew at SS (registers) | <= 300 ps, <= 30 ps | 224.0 ps, 24.4 ps | 231.9 ps, 24.2 ps | 231.9 ps, 24.1 ps |
+| SRAM clock ahead of its branch at SS (2.0 plan) | 15 to 60 ps | not planned | 22.0 to 35.6 ps | 22.0 to 35.6 ps |
+| Static IR drop, aligned / shifted M8 straps | <= 2% per rail | 0.81% / 1.30% | 0.81% / 1.30% | 0.81% / 1.30% |
+| SLVT share | <= 28% of cells | 5.7% | 1.9% (535 of 27,803) | 1.9% (535 of 27,803) |
+| Die area, aspect ratio | <= 19,400 um2, 1.18 to 1.22 | 19,379 um2, 1.193 | 19,379 um2, 1.193 | 19,379 um2, 1.193 |
+| Standard cells | ceiling 56,000 | 24,620 synthesized, 28,472 placed | 24,620 synthesized, 27,227 placed and 576 spare | 24,590 synthesized (patched RTL), the 27,803 cells of 2.0 |
+| Coverage, lines and branches | >= 90% | 100%, 100% | 100%, 100% | 100%, 100% |
+| Mutants caught | 85% of 30, 70% of 20 in control | 30 of 30, 19 of 20 | 30 of 30, 19 of 20 | 30 of 30, 19 of 20 |
+| APB bridge crossings (own check) | assertions hold in every run, fail on each seeded fault | 12 of 12 runs, 3 of 3 faults | 12 of 12 runs, 3 of 3 faults | 12 of 12 runs, 3 of 3 faults |
+| SRAM timing margin (own check) | every factor at least 1.43 at SS, 1.00 at FF | 2.48 at SS, 1.32 at FF | 2.44 at SS, 1.24 at FF | 2.44 at SS, 1.24 at FF |
+| Equivalence with its RTL | proved | proved | proved | proved (sign-off equiv and rtl; eqcheck in two steps) |
+| DRC, LVS, routing | clean | 0 judged markers, clean, 0 violations | 0 judged markers, clean, 0 violations | 0 judged markers, clean, 0 violations |
+
+## Release 2.1
+
+Release 2.1 adds STATUS bit 5 TRIGGER_MISSED, set in every cycle in which
+MISSED_TRIGGERS counts a missed trigger and cleared by writing 1 to it, and
+reads ID 0x55430102. The interface document, the specification (section 15,
+the plan of the change) and the patches of RTL, model and testbench in
+`eco/` came first, and `rtl/`, `model/` and `tb/` stay those of 2.0. The plan
+was reviewed before the layout was taken: its five findings, S21-1 to S21-5,
+each have a fix and a covering run (`doc/design_review.rst`, section 7). The
+testbench gained directed checks of the flag and ID in three runs, and eight
+seeded faults each fail it (`runs/trigger_missed_bench.rst`).
+
+The ECO stage is a set of readable scripts on the final database of 2.0:
+
+- The signals that the change reads are found on nets of 2.0 by their
+  function, in simulations of random register states and of states with the
+  register decodes held true.
+- Each changed response bit is cut where the setup slack pays for the spare
+  gates that the old signal then passes: bit 1 at its `D` pin, bits 5 and 0
+  further down their `D` cones.
+- Twelve spare cells from the three nearest groups take the logic. The
+  flag's flip-flop is clocked from the nearest leaf of the ungated `clk`
+  branch and spliced into a hop of chain 4 on that leaf.
+- The connections are made by query, and only the 31 touched nets are
+  routed again. No cell is added, removed, resized or moved, and the fill
+  stays.
+
+The ECO configuration's whole run, `make eco-signoff SIGNOFF_FLAGS=--record`,
+gave SIGNOFF PASS (30 passed) with the 2.0 layout frozen, and every own
+check passed beside it (`runs/eco_trigger_missed.rst`). The equivalence of
+the ECO netlist with the patched RTL is proved by the sign-off command, and
+by eqcheck in two steps: the synthesized patched RTL against the RTL, and the
+ECO netlist against that netlist register by register.
+
+Release 2.1 is commit 5e6929a. `make release` ran on a clean checkout of
+7ce6f6c, with an empty build folder and an empty HOME: it built the 2.0
+layout byte for byte as recorded, gave `SIGNOFF PASS usedom_cdr-aligned: 29
+passed` with every own check of 2.0, and built the ECO layout byte for byte
+as recorded. The ECO sign-off then stopped because no rule built the
+synthesis of the patched RTL, which its configuration names; 5e6929a adds
+that rule. In the same clone, brought to 5e6929a, the 2.1 steps of `make
+release` gave SIGNOFF PASS for the ECO configuration under the release bars
+(30 passed, record 24 of 24); its shifted-strap IR run, own checks and
+hand-off views, which had passed on the same layout in the working folder,
+were stopped unfinished when the session ended. A one-call `make release` of
+5e6929a on a clean checkout is still to be run (`runs/release_2_1.rst`). CI
+(`bash .ci/run`, empty HOME) passed on a clean clone of 7ce6f6c in 34.3
+minutes, with the release run sharing the machine.
+
+The review of 2.0 asked for two corrections. The abstract of release 1.1 in
+`tests/cases` opens with the project's own line, written by the hand-off
+rule, and the setup loss of 2.0 on the NCO phase recurrence has its cause on
+record (`runs/setup_loss_2_0.rst`): 42 of the 54.6 ps went to threshold
+voltages that the repair after the tree and the power recovery changed in
+the phase register's fan-in cone. Wires and the clock tree were not the
+cause. The worst path of 1.1 was another one, kp to the loop filter at
++86.9 ps, with the recurrence at +91.2 ps.
 
 ## Release 2.0
 
-The specification's plan (sections 7.3, 8.3, 8.4, 10 and 14) was reviewed
-against the requirements before the layout work. Its eleven findings, S1 to
-S11, each have a fix and a covering run (`doc/design_review.rst`, section
-6). The layout differs from that of 1.1 in five steps, each a readable
-script of the flow:
-
-- SRAM clock pins are driven from the tree one level above their register
-  leaf, 22 to 36 ps ahead of the registers at SS. On the tree before
-  repair this covers the macros' 50 ps input hold at every table input. On
-  routed wires the lead is smaller at FF, and repair covers the rest.
-- Scan chains are ordered again after the tree, leaf by leaf, so a hop
-  inside a leaf has no skew. The seven `clk` chains hold 738 flip-flops each.
-- Hold repair keeps to the ends that miss the margin, and runs once more on
-  extracted wires after routing.
-- Power recovery gives cells with setup slack to spare the next higher
-  threshold voltage, in batches that keep every path at 30 ps, and leaves
-  the SRAM paths, the clock tree and the spare cells alone.
-- 48 spare groups (two scan flip-flops, two NAND2, two NOR2, two inverters,
-  a buffer, an AOI21 and an OAI21 in RVT, inputs on their own tie cell) are
-  placed by query at the floorplan.
-
-The record of the re-implementation, with a before-and-after table of 1.1
-and 2.0 and the attempts that failed on the way, is
-`runs/reimplementation.rst`.
-
-The whole sign-off of the final layout, `make signoff-run
-SIGNOFF_FLAGS=--record`, gave SIGNOFF PASS (29 passed), and every own check
-passed beside it.
-
-Release 2.0 is commit 9489651. `make release` on a clean checkout of it,
-with an empty build folder and an empty HOME, built the same layout byte for
-byte and gave
-
-    SIGNOFF PASS usedom_cdr-aligned: 29 passed; not applicable: lock, frozen, antenna, rebuilt, levels
-
-with the record check equal to `runs/signoff.csv` (25 of 25). The lock check
-has nothing to compare in a clone and passed in the project's folder. The IR
-drop with shifted straps (1.30%), the SRAM timing margin, the floorplan and
-clock reports, cells by class, scan shift through all 8 chains, the
-four-state reset check on RTL and netlist, idle and full-load power, the
-crossing check, the abstract against release 1.1 and every hand-off view
-passed. It took 74 minutes and ended with exit status 0
-(`runs/release_2_0.rst`). CI (`bash .ci/run`, empty HOME) passed on a clean
-clone of the same commit in 21.5 minutes.
+Release 2.0 (9489651) laid out the function of 1.1 again with the outline,
+pins and pin order of 1.1: SRAM clock pins one tree level ahead of their
+registers, scan chains ordered leaf by leaf after the tree, hold repair kept
+to the ends that miss, power recovery by threshold voltage, and 48 spare
+groups placed by query at the floorplan. Its plan review (S1 to S11) is in
+`doc/design_review.rst`, section 6, the record of the re-implementation in
+`runs/reimplementation.rst`, and its release run, which gave SIGNOFF PASS
+(29 passed) on a clean checkout in 74 minutes, in `runs/release_2_0.rst`.
 
 ## Closed, open and unchecked
 
-Closed: the plan of release 2.0 and its review; the layout with the same
-outline and pins as 1.1; every goal of release 2.0 (hold buffers, power,
-idle, leakage, area, spare cells, chain lengths, setup and hold) and every
-limit of the specification; the hand-off views of 2.0 and the integration
-notes (`doc/integration.rst`).
+Closed: the change of release 2.1 in the interface document, the
+specification and the patches of RTL, model and testbench, with its plan and
+review; the metal-only ECO on the 2.0 layout with every goal of 2.1 (no cell
+added, removed, resized or moved, 31 nets rerouted against a ceiling of 93,
+hold and setup) and every limit of the specification; the equivalence of the
+ECO netlist with the patched RTL; the hand-off views of 2.1 and the
+integration notes (`doc/integration.rst`); the two corrections asked by the
+review of 2.0. Release 2.0 and its goals stay as closed before.
 
-Open: nothing. `signoff/pending` has no rows.
+Open: a one-call `make release` of 5e6929a on a clean checkout. The 2.0
+part passed in the clean release run of 7ce6f6c, and the ECO configuration's
+sign-off in the same clone at 5e6929a, which differs from 7ce6f6c only in
+the rule that builds the ECO's netlist; the 2.1 own checks and hand-off views
+of that clone were stopped unfinished, having passed in the working folder
+on the same layout (`runs/release_2_1.rst`). `signoff/pending` has no rows.
 
 Unchecked, or checked only in part:
 
@@ -137,8 +180,20 @@ Unchecked, or checked only in part:
   integration notes.
 - The SRAM clock lead is planned and checked at SS. At FF on routed wires it
   is near 0 for some tables, whose 50 ps hold then rests on repair (worst
-  +12.0 ps at sign-off).
-- The spare cells have not been used in a trial metal-only change.
+  +10.9 ps at sign-off in 2.1).
+- The ECO stage finds the signals it reads by simulation and proves its
+  choice only through the equivalence checks of the result. A signal that no
+  net carries would stop it, and the change would need gates built from
+  spares or a new layout (specification, section 15.3).
+- The equivalence of an ECO netlist is proved by eqcheck in two steps,
+  through the synthesized netlist of the patched RTL, since eqcheck gave no
+  answer against the RTL directly in 20 minutes. CI makes the patch on the
+  placed layout, where cuts are chosen on placement estimates, so its netlist
+  is not the released one. The sign-off command proves the released one.
+- The sign-off mutant draw on the patched RTL put no mutant into the new
+  flag or the ID constant; eight seeded faults stand in for them
+  (`runs/trigger_missed_bench.rst`). An APB reset that cuts a STATUS write
+  with bit 5 set is not run.
 - The sign-off command's DRC judges 42 of the die's 208 windows in a run.
 - Control mutant 108 survives the sign-off command's mutant check, whose
   bench sees only the ports, and is caught only by the own crossing check.
@@ -158,18 +213,17 @@ The test command, which CI runs:
     make ci
 
 It runs the sign-off command's lock, design, bench, mutants and coverage
-checks, the crossing check of the APB bridge, the flow through placement
-with the floorplan checks (spare cells among them), the equivalence check of
-the placed netlist against the RTL, and the early sign-off checks of the
-placed design. `make` builds every result from the committed files, the
-hand-off views included. `make signoff` rebuilds the layout to GDS and runs
-the whole sign-off and every own check, and `make release` runs the same
-steps under the release bars, which compare the figures with
-`runs/signoff.csv`, and then builds and reads back the hand-off views
-(`build/handoff`). The ECO stage of release 1.1 (`make eco-layout` and the
-`eco-*` targets) stays in the flow and starts from the final database of the
-current layout. It was last run for release 1.1 (25484f9), and no change is
-pending in `eco/`.
+checks on the sources of 2.0 and on the patched sources of 2.1, the crossing
+check of the APB bridge on both, the flow through placement with the
+floorplan checks (spare cells among them), the equivalence check of the
+placed netlist against the RTL, the 2.1 patch on the placed layout with its
+equivalence check, and the early sign-off checks of the placed design.
+`make` builds every result of release 2.0 from the committed files, the
+hand-off views included, and `make eco-layout` the 2.1 layout on it. `make
+signoff` rebuilds both layouts to GDS and runs the whole sign-off of each and
+every own check, and `make release` runs the same steps under the release
+bars, which compare the figures with `runs/signoff.csv`, and then builds and
+reads back the hand-off views of both (`build/handoff`, `build/eco/handoff`).
 
 ## Tools
 
@@ -186,9 +240,9 @@ platform, OpenROAD, Verilator and KLayout.
 | `rtl/` | the RTL, one module per file |
 | `model/` | the reference model |
 | `tb/` | the testbench and the macro and cell models |
-| `eco/` | patches of a functional ECO (none pending) |
+| `eco/` | patches of release 2.1, a functional ECO of the 2.0 layout |
 | `constraints/` | constraints by mode, and those of the unit checks |
-| `flow/` | floorplan, spare cells, pins, power grid, scan, clock, repair, power recovery and routing scripts, the flow settings, and the ECO stage |
+| `flow/` | floorplan, spare cells, pins, power grid, scan, clock, repair, power recovery and routing scripts, the flow settings, and the metal-only ECO stage |
 | `scripts/` | the project's own checks |
 | `signoff/` | sign-off configuration, locked limits and pending items |
 | `tests/cases/` | the abstract of release 1.1, against which the abstract is compared |
