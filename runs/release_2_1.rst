@@ -38,12 +38,11 @@ eco-signoff`` (the ECO configuration's whole run under the release bars, the
 IR drop with shifted straps and every own check on the ECO layout) and
 ``make eco-handoff``. The layouts were not built again. The ECO configuration's whole
 run under the release bars gave SIGNOFF PASS (30 passed, record 24 of 24)
-in 57 minutes. The IR run with shifted straps, the own checks on the ECO
-layout and ``make eco-handoff`` of these steps were still running when the
-session had to end, and were stopped. They had passed on the same layout,
-byte for byte, in the ECO's recording run and in ``make eco-handoff`` of the
-working folder (*Run: TRIGGER_MISSED metal-only ECO*), but not in this
-clone.
+in 57 minutes. To finish within the session, the own checks on the ECO layout
+and ``make eco-handoff`` were then run in the same clone beside the IR run
+with shifted straps, each as its own make call with the release flags
+(``make -k SIGNOFF_FLAGS=--release eco-checks eco-check-layout eco-lef-check
+eco-abstract-check eco-equiv-final``), and all passed. The IR run with shifted straps then passed as well (power and ir, 1.30%). The rest of the sequential make, which would have run the same own checks again, was stopped.
 
 A ``make release`` of 5e6929a from a clean checkout, which runs both parts
 in one call, was not run, for want of time in the session (about 3 hours).
@@ -121,17 +120,34 @@ times left out:
    PASS  faults       3 of 3 items passed
    PASS  record       24 of 24 items passed
 
-The own checks of release 2.1 (IR with shifted straps 1.30%, SRAM margin,
-cells by class, scan shift through 8 chains with chain 4 of 739 inverted,
-four-state reset, idle power 7.1%, crossing check, floorplan and spares,
-clock report, abstract against 2.0 and 1.1, equivalence by eqcheck) and the
-2.1 hand-off views passed in the working folder on the same layout (*Run:
-TRIGGER_MISSED metal-only ECO*), not in this clone.
+The own checks of release 2.1 and its hand-off views in the same clone:
+
+::
+
+   MACRO MARGIN PASS
+   FINAL CELLS PASS
+   SCAN CHAINS PASS: 5289 flip-flops on 8 chains
+   SCAN SHIFT PASS: 8 chains, 5289 flip-flops
+   RESET X PASS
+   RESET X PASS
+   full load                16.816 mW  (goal at most 17.0 mW)
+   idle_power_ratio            7.1 %  (limit 15%)
+   IDLE POWER PASS
+   CROSSING CHECK PASS: 12 runs, assertions bound in the APB bridge
+   check_floorplan: all passed at stage place
+   clock_report: all within target
+   ABSTRACT UNCHANGED PASS: 3587 lines, 433 pins
+   ABSTRACT PINS PASS: outline equal, 433 pins equal in order, shape and layer
+   EQUIVALENT build/eco/synth/usedom_cdr.v
+   EQUIVALENT /var/cache/rel21/build/eco/final/usedom_cdr.def
+   HANDOFF VIEWS PASS
+   HANDOFF CORNERS PASS
+   HANDOFF NETLIST PASS (four sessions)
+   HANDOFF GDS PASS
 
 4 Not checked
 =============
 
 The items that the README lists as unchecked apply to this run as well.
 Still to be run: a one-call ``make release`` of 5e6929a from a clean
-checkout, and with it the 2.1 own checks and hand-off views in a clean
-clone.
+checkout.

@@ -126,13 +126,12 @@ passed` with every own check of 2.0, and built the ECO layout byte for byte
 as recorded. The ECO sign-off then stopped because no rule built the
 synthesis of the patched RTL, which its configuration names; 5e6929a adds
 that rule. In the same clone, brought to 5e6929a, the 2.1 steps of `make
-release` gave SIGNOFF PASS for the ECO configuration under the release bars
-(30 passed, record 24 of 24); its shifted-strap IR run, own checks and
-hand-off views, which had passed on the same layout in the working folder,
-were stopped unfinished when the session ended. A one-call `make release` of
-5e6929a on a clean checkout is still to be run (`runs/release_2_1.rst`). CI
-(`bash .ci/run`, empty HOME) passed on a clean clone of 7ce6f6c in 34.3
-minutes, with the release run sharing the machine.
+release` gave `SIGNOFF PASS usedom_cdr-eco-aligned: 30 passed` under the
+release bars (record 24 of 24), and every own check and hand-off view of 2.1
+passed there. The IR drop with shifted straps read 1.30%. A one-call `make
+release` of 5e6929a on a clean checkout is still to be run
+(`runs/release_2_1.rst`). CI (`bash .ci/run`, empty HOME) passed on a clean
+clone of 7ce6f6c in 34.3 minutes, with the release run sharing the machine.
 
 The review of 2.0 asked for two corrections. The abstract of release 1.1 in
 `tests/cases` opens with the project's own line, written by the hand-off
@@ -166,11 +165,9 @@ integration notes (`doc/integration.rst`); the two corrections asked by the
 review of 2.0. Release 2.0 and its goals stay as closed before.
 
 Open: a one-call `make release` of 5e6929a on a clean checkout. The 2.0
-part passed in the clean release run of 7ce6f6c, and the ECO configuration's
-sign-off in the same clone at 5e6929a, which differs from 7ce6f6c only in
-the rule that builds the ECO's netlist; the 2.1 own checks and hand-off views
-of that clone were stopped unfinished, having passed in the working folder
-on the same layout (`runs/release_2_1.rst`). `signoff/pending` has no rows.
+part passed in the clean release run of 7ce6f6c, and the 2.1 part in the
+same clone at 5e6929a, which differs from 7ce6f6c only in the rule that
+builds the ECO's netlist (`runs/release_2_1.rst`). `signoff/pending` has no rows.
 
 Unchecked, or checked only in part:
 
