@@ -41,8 +41,10 @@ EARLY_INPUT := $(or $(PLACED_DEF),$(SYNTH_NETLIST))
 signoff-early:
 	signoff run $(SIGNOFF_CONFIG) --early $(EARLY_INPUT)
 
+BENCH_OUT      := build/signoff/usedom_cdr-bench
+
 bench:
-	signoff run $(SIGNOFF_CONFIG) --only $(BENCH_CHECKS)
+	signoff run $(SIGNOFF_CONFIG) --only $(BENCH_CHECKS) --out $(BENCH_OUT)
 
 # Layout checks of the routed design, in a folder of their own
 LAYOUT_CHECKS  ?= slack,electrical,clocks,placement,routing,antenna
@@ -245,19 +247,22 @@ eco-abstract-check: eco-lef-check
 # Continuous integration
 # ==========================================================================
 
-ci: ci-benches crossing-check crossing-check-eco place ci-equiv signoff-early
+# The two benches take most of the time and share nothing with the layout
+# steps, so the three strands run side by side; each writes a folder of its
+# own. The patched sources are made once beforehand.
+ci: $(ECO_DESIGN)
+	$(MAKE) --no-print-directory -j3 bench eco-bench ci-layout
 
-# The bench checks of releases 2.0 and 2.1 are independent and run side by
-# side, as do the equivalence checks of the placed layout and of the 2.1
-# patch on it
-ci-benches:
-	$(MAKE) --no-print-directory -j2 bench eco-bench
+ci-layout:
+	$(MAKE) --no-print-directory -j1 crossing-check crossing-check-eco place ci-equiv signoff-early
 
+# The equivalence checks of the placed layout and of the 2.1 patch on it are
+# independent and run side by side
 ci-equiv: place
 	$(MAKE) --no-print-directory -j2 equiv-placed eco-placed
 
 clean: checks-clean
 	rm -rf build/synth build/eq build/signoff
 
-.PHONY: all signoff-early bench signoff-layout signoff release signoff-run signoff-shifted ci ci-benches ci-equiv clean \
+.PHONY: all signoff-early bench signoff-layout signoff release signoff-run signoff-shifted ci ci-layout ci-equiv clean \
 	ir-sources check-final idle-power checks-clean abstract-check pin-positions
