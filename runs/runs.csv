@@ -31,4 +31,5 @@ eco-trial-4,uncommitted,eco_final,30.3,0,12.7,0,0,4312.1,27227
 eco-trial-5,uncommitted,eco_final,30.3,0,12.5,0,0,4312.1,27227
 eco-2.1,1275713,eco_final,30.3,0,12.5,0,0,4312.1,27227
 signoff-eco-2.1,1275713,signoff,36.7,0,10.9,0,0,4312.1,27227
-release-2.1,5e6929a,signoff,36.7,0,10.9,0,0,4312.1,27227
+release-2.1-steps,5e6929a,signoff,36.7,0,10.9,0,0,4312.1,27227
+release-2.1,6aa6aa7,signoff,36.7,0,10.9,0,0,4312.1,27227

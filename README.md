@@ -30,7 +30,7 @@ checkout. The repository holds no tags.
 | 1.0 | ec0916a | the engine, from RTL to GDS | `runs/release_1_0.rst` |
 | 1.1 | 25484f9 | 1.0 with the lock detector, as an ECO of its layout | `runs/release_1_1.rst` |
 | 2.0 | 9489651 | the function of 1.1, laid out again for power and area, with spare cells | `runs/release_2_0.rst` |
-| 2.1 | 5e6929a | 2.0 with STATUS.TRIGGER_MISSED and ID 0x55430102, as a metal-only ECO of its layout (release steps in two parts, see below) | `runs/release_2_1.rst` |
+| 2.1 | 6aa6aa7 | 2.0 with STATUS.TRIGGER_MISSED and ID 0x55430102, as a metal-only ECO of its layout | `runs/release_2_1.rst` |
 
 Releases 1.0 and 1.1 are rebuilt from their own commits: `git checkout
 ec0916a && make release` builds and signs off 1.0, and `git checkout 25484f9
@@ -47,7 +47,7 @@ The table gives each target of the specification and each goal of releases
 1.1 come from its release run (`runs/release_1_1.rst`), those of 2.0 from
 the release run of 9489651 (`runs/release_2_0.rst`, with
 `runs/reimplementation.rst`), and those of 2.1 from the recording run of the ECO
-(`runs/eco_trigger_missed.rst`), which the release steps of 5e6929a repeated
+(`runs/eco_trigger_missed.rst`), which the release run of 6aa6aa7 repeated
 (`runs/release_2_1.rst`), unless another record is named.
 Every figure that depends on the SRAM macros is an estimate, because their
 Liberty views are typical-only.
@@ -119,19 +119,20 @@ the ECO netlist with the patched RTL is proved by the sign-off command, and
 by eqcheck in two steps: the synthesized patched RTL against the RTL, and the
 ECO netlist against that netlist register by register.
 
-Release 2.1 is commit 5e6929a. `make release` ran on a clean checkout of
-7ce6f6c, with an empty build folder and an empty HOME: it built the 2.0
-layout byte for byte as recorded, gave `SIGNOFF PASS usedom_cdr-aligned: 29
-passed` with every own check of 2.0, and built the ECO layout byte for byte
-as recorded. The ECO sign-off then stopped because no rule built the
-synthesis of the patched RTL, which its configuration names; 5e6929a adds
-that rule. In the same clone, brought to 5e6929a, the 2.1 steps of `make
-release` gave `SIGNOFF PASS usedom_cdr-eco-aligned: 30 passed` under the
-release bars (record 24 of 24), and every own check and hand-off view of 2.1
-passed there. The IR drop with shifted straps read 1.30%. A one-call `make
-release` of 5e6929a on a clean checkout is still to be run
-(`runs/release_2_1.rst`). CI (`bash .ci/run`, empty HOME) passed on a clean
-clone of 7ce6f6c in 34.3 minutes, with the release run sharing the machine.
+Release 2.1 is commit 6aa6aa7. `make release` ran on it in one call from a
+clean checkout, with an empty build folder and an empty HOME, in 2 hours 45
+minutes: it built the 2.0 layout and the ECO layout byte for byte as
+recorded, and gave `SIGNOFF PASS usedom_cdr-aligned: 29 passed` (record 25
+of 25) and `SIGNOFF PASS usedom_cdr-eco-aligned: 30 passed` (record 24 of
+24) under the release bars, with every own check and the hand-off views of
+both layouts read back. The IR drop with shifted straps read 1.30% on both.
+An earlier clean run of 7ce6f6c stopped at the ECO sign-off for want of the
+patched RTL's synthesis, which 5e6929a builds (`runs/release_2_1.rst`).
+
+CI (`bash .ci/run`, empty HOME) passed on a clean clone of 7ce6f6c in 34.3
+minutes with the release run sharing the machine, and in 30.0 minutes at the
+last stop. Since 796e428 it runs the two bench checks beside the layout
+strand.
 
 The review of 2.0 asked for two corrections. The abstract of release 1.1 in
 `tests/cases` opens with the project's own line, written by the hand-off
@@ -164,10 +165,7 @@ ECO netlist with the patched RTL; the hand-off views of 2.1 and the
 integration notes (`doc/integration.rst`); the two corrections asked by the
 review of 2.0. Release 2.0 and its goals stay as closed before.
 
-Open: a one-call `make release` of 5e6929a on a clean checkout. The 2.0
-part passed in the clean release run of 7ce6f6c, and the 2.1 part in the
-same clone at 5e6929a, which differs from 7ce6f6c only in the rule that
-builds the ECO's netlist (`runs/release_2_1.rst`). `signoff/pending` has no rows.
+Open: nothing of release 2.1. `signoff/pending` has no rows.
 
 Unchecked, or checked only in part:
 
