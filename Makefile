@@ -41,6 +41,8 @@ EARLY_INPUT := $(or $(PLACED_DEF),$(SYNTH_NETLIST))
 signoff-early:
 	signoff run $(SIGNOFF_CONFIG) --early $(EARLY_INPUT)
 
+# The bench checks write a folder of their own, so that they leave the whole
+# sign-off's folder, which a run empties, as it is
 BENCH_OUT      := build/signoff/usedom_cdr-bench
 
 bench:
