@@ -129,10 +129,11 @@ both layouts read back. The IR drop with shifted straps read 1.30% on both.
 An earlier clean run of 7ce6f6c stopped at the ECO sign-off for want of the
 patched RTL's synthesis, which 5e6929a builds (`runs/release_2_1.rst`).
 
-CI (`bash .ci/run`, empty HOME) passed on a clean clone of 7ce6f6c in 34.3
-minutes with the release run sharing the machine, and in 30.0 minutes at the
-last stop. Since 796e428 it runs the two bench checks beside the layout
-strand.
+CI (`bash .ci/run`, empty HOME) passed on a clean clone of 796e428 in 25.3
+minutes, with no other run on the machine. It took 30.0 minutes before
+796e428, which runs the two bench checks beside the layout strand; the
+layout strand then ends after 11 minutes, and the bench check of 2.1 sets
+the time (see Open).
 
 The review of 2.0 asked for two corrections. The abstract of release 1.1 in
 `tests/cases` opens with the project's own line, written by the hand-off
@@ -165,7 +166,15 @@ ECO netlist with the patched RTL; the hand-off views of 2.1 and the
 integration notes (`doc/integration.rst`); the two corrections asked by the
 review of 2.0. Release 2.0 and its goals stay as closed before.
 
-Open: nothing of release 2.1. `signoff/pending` has no rows.
+Open: CI takes 25.3 minutes against the aim of about 20 (clean clone of
+796e428). The cause is the bench check's compile of the testbench: the
+simulator puts the bench's top module into one C++ file, 7.8 MB for 2.0 and
+9.3 MB for the patched bench of 2.1, which took 14 and 22 minutes to compile
+in that run, while the layout strand beside them (crossing checks,
+placement, equivalence and early sign-off) took 11. Running the strands side
+by side took CI from 30.0 to 25.3 minutes. Splitting the 2.1 directed checks
+into a module of their own would change the bench that release 2.1 signed
+off with, and was not tried. `signoff/pending` has no rows.
 
 Unchecked, or checked only in part:
 
