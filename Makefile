@@ -48,6 +48,21 @@ BENCH_OUT      := build/signoff/usedom_cdr-bench
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only $(BENCH_CHECKS) --out $(BENCH_OUT)
 
+# The bench at other clk periods, pclk staying at 10 ns: the design
+# description with clk's period changed, its bench checks, and the crossing
+# check at that period
+BENCH_PERIODS ?= 0.909 0.8
+PERIOD_WORK   := build/period
+
+bench-periods: $(addprefix bench-period-,$(BENCH_PERIODS))
+
+bench-period-%: design.json scripts/design_period.py
+	@mkdir -p $(PERIOD_WORK)/$*
+	python3 scripts/design_period.py design.json clk $* > $(PERIOD_WORK)/$*/design.json
+	signoff run $(SIGNOFF_CONFIG) -D design=$(PERIOD_WORK)/$*/design.json --only lock,design,bench \
+		--out $(PERIOD_WORK)/$*/signoff
+	$(MAKE) --no-print-directory CHECKS_WORK=$(PERIOD_WORK)/$*/checks BENCH_PERIOD=$* crossing-check
+
 # Layout checks of the routed design, in a folder of their own
 LAYOUT_CHECKS  ?= slack,electrical,clocks,placement,routing,antenna
 
@@ -62,22 +77,21 @@ SHIFTED_OUT   := build/signoff/usedom_cdr-shifted
 SIGNOFF_STEPS := signoff-run signoff-shifted macro-margin check-floorplan check-clock \
 	check-final scan-shift reset-x idle-power crossing-check abstract-check
 
-signoff: all eco-layout
-	$(MAKE) --no-print-directory -k $(SIGNOFF_STEPS) $(ECO_SIGNOFF_STEPS)
+signoff: all
+	$(MAKE) --no-print-directory -k $(SIGNOFF_STEPS)
 
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv from a whole run
 SIGNOFF_FLAGS ?=
 
-# Release: the same steps under the release bars for release 2.0 and for
-# the metal-only change of release 2.1 on it, and then the hand-off views of
-# both layouts, each read back. A release compares its figures with
-# runs/signoff.csv and cannot write it, so the record comes from a whole
-# make signoff with --record beforehand.
+# Release: the same steps under the release bars, then the hand-off views,
+# each read back. A release compares its figures with runs/signoff.csv and
+# cannot write it, so the record comes from a whole make signoff with
+# --record beforehand.
 RELEASE_FLAGS ?= --release
 
-release: all eco-layout
-	$(MAKE) --no-print-directory -k SIGNOFF_FLAGS="$(RELEASE_FLAGS)" $(SIGNOFF_STEPS) $(ECO_SIGNOFF_STEPS)
-	$(MAKE) --no-print-directory handoff eco-handoff
+release: all
+	$(MAKE) --no-print-directory -k SIGNOFF_FLAGS="$(RELEASE_FLAGS)" $(SIGNOFF_STEPS)
+	$(MAKE) --no-print-directory handoff
 
 signoff-run: $(IR_SOURCES)
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)
@@ -177,94 +191,19 @@ clean: handoff-clean
 endif
 
 # ==========================================================================
-# Release 2.1: metal-only ECO on the release 2.0 layout
-# ==========================================================================
-
-# A functional change is made as patches in eco/, which are applied to a copy
-# of the sources, and as a scripted stage on the final database of the
-# current layout, with a sign-off configuration of its own.
-ECO_DIR     ?= build/eco
-ECO_SOURCE  := $(ECO_DIR)/src
-ECO_PATCHES := $(sort $(wildcard eco/*.patch))
-ECO_DESIGN  := $(ECO_DIR)/design.json
-ECO_CONFIG  ?= signoff/usedom_cdr_eco.toml
-ECO_VARS     = -D eco=$(ECO_DIR)
-
-eco-source: $(ECO_DESIGN)
-
-$(ECO_DESIGN): design.json $(ECO_PATCHES) scripts/eco_design.py $(wildcard rtl/*.v tb/*.sv tb/*.svh model/*.sv)
-	rm -rf $(ECO_SOURCE)
-	mkdir -p $(ECO_SOURCE)
-	cp -r rtl tb model design.json $(ECO_SOURCE)/
-	for patch in $(ECO_PATCHES); do \
-		patch -p1 -s -d $(ECO_SOURCE) < $$patch || exit 1; \
-	done
-	python3 scripts/eco_design.py $(ECO_SOURCE) > $@.new
-	mv $@.new $@
-
-ifneq ($(wildcard tools/layout.mk),)
-include tools/eco.mk
-endif
-
-eco-bench: $(ECO_DESIGN)
-	signoff run $(ECO_CONFIG) $(ECO_VARS) --only $(BENCH_CHECKS) --out $(ECO_DIR)/signoff-bench
-
-# The crossing check on the patched RTL, which the configuration's seeded
-# faults of the bridge must fail
-crossing-check-eco: $(ECO_DESIGN)
-	$(MAKE) --no-print-directory CHECKS_DESIGN=$(ECO_DESIGN) CHECKS_WORK=$(ECO_DIR)/checks crossing-check
-
-# Sign-off of an ECO: its configuration, the IR drop with shifted straps, and
-# the own checks on the ECO layout
-ECO_SIGNOFF_OUT := build/signoff/usedom_cdr-eco-aligned
-ECO_SHIFTED_OUT := build/signoff/usedom_cdr-eco-shifted
-ECO_CHECKS_VARS  = CHECKS_DESIGN=$(ECO_DESIGN) CHECKS_WORK=$(ECO_DIR)/checks \
-	CHECKS_DEF=$(ECO_FINAL_DEF) SIGNOFF_OUT=$(ECO_SIGNOFF_OUT)
-ECO_SIGNOFF_STEPS := eco-signoff-run eco-signoff-shifted eco-checks eco-check-layout eco-lef-check \
-	eco-abstract-check eco-equiv-final
-
-eco-signoff: eco-layout
-	$(MAKE) --no-print-directory -k $(ECO_SIGNOFF_STEPS)
-
-# The ECO layout is made from the 2.0 database and does not need the
-# synthesis of the patched RTL, which the configuration names as its netlist
-eco-signoff-run: $(ECO_DESIGN) $(ECO_SYNTH)
-	signoff run $(ECO_CONFIG) $(ECO_VARS) $(SIGNOFF_FLAGS) --out $(ECO_SIGNOFF_OUT)
-
-eco-signoff-shifted: $(ECO_DESIGN) $(ECO_SYNTH)
-	signoff run $(ECO_CONFIG) $(ECO_VARS) -D straps=shifted --only power,ir --out $(ECO_SHIFTED_OUT)
-
-eco-checks: $(ECO_DESIGN)
-	$(MAKE) --no-print-directory -k $(ECO_CHECKS_VARS) macro-margin check-final scan-shift \
-		reset-x idle-power crossing-check
-
-# The ECO abstract against that of release 1.1, as for release 2.0
-eco-abstract-check: eco-lef-check
-	python3 scripts/abstract_compare.py $(RELEASE_ABSTRACT) $(ECO_DIR)/handoff/usedom_cdr.lef \
-		| tee $(ECO_DIR)/abstract_compare.log
-
-.PHONY: eco-source eco-bench crossing-check-eco eco-abstract-check eco-signoff eco-signoff-run eco-signoff-shifted eco-checks
-
-# ==========================================================================
 # Continuous integration
 # ==========================================================================
 
-# The two benches take most of the time and share nothing with the layout
-# steps, so the three strands run side by side; each writes a folder of its
-# own. The patched sources are made once beforehand.
-ci: $(ECO_DESIGN)
-	$(MAKE) --no-print-directory -j3 bench eco-bench ci-layout
+# The bench takes most of the time and shares nothing with the layout steps,
+# so the two strands run side by side, each in a folder of its own
+ci:
+	$(MAKE) --no-print-directory -j2 bench ci-layout
 
 ci-layout:
-	$(MAKE) --no-print-directory -j1 crossing-check crossing-check-eco place ci-equiv signoff-early
-
-# The equivalence checks of the placed layout and of the 2.1 patch on it are
-# independent and run side by side
-ci-equiv: place
-	$(MAKE) --no-print-directory -j2 equiv-placed eco-placed
+	$(MAKE) --no-print-directory -j1 crossing-check place equiv-placed signoff-early
 
 clean: checks-clean
 	rm -rf build/synth build/eq build/signoff
 
-.PHONY: all signoff-early bench signoff-layout signoff release signoff-run signoff-shifted ci ci-layout ci-equiv clean \
+.PHONY: all signoff-early bench bench-periods signoff-layout signoff release signoff-run signoff-shifted ci ci-layout clean \
 	ir-sources check-final idle-power checks-clean abstract-check pin-positions

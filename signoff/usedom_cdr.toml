@@ -3,13 +3,16 @@
 # ==========================================================================
 include = ["signoff/usedom_cdr.limits.toml", "signoff/usedom_cdr.ir_$straps.toml"]
 name = "usedom_cdr-$straps"
-design = "design.json"
+design = "$design"
 patience = 3
 
 # IR feed points where the chip's M8 straps cross the M7 supply pins, aligned
-# with the block (default) or shifted by half their pitch (-D straps=shifted)
+# with the block (default) or shifted by half their pitch (-D straps=shifted).
+# The bench runs at another clk period from a design description with that
+# period (-D design=FILE).
 [vars]
 straps = "aligned"
+design = "design.json"
 
 # Build results
 [files]

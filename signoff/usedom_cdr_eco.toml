@@ -1,161 +1,0 @@
-# ==========================================================================
-# usedom_cdr_eco.toml : sign-off configuration of release 2.1
-# ==========================================================================
-include = ["signoff/usedom_cdr.limits.toml", "signoff/usedom_cdr.ir_$straps.toml"]
-name = "usedom_cdr-eco-$straps"
-design = "$eco/design.json"
-patience = 3
-
-# IR feed points of release 2.0, whose grid the metal-only change keeps,
-# aligned with the block (default) or shifted by half their pitch
-# (-D straps=shifted). The ECO build folder is build/eco unless -D eco names
-# another.
-[vars]
-straps = "aligned"
-eco    = "build/eco"
-
-# Build results of the ECO on the release 2.0 layout
-[files]
-synth = "$eco/synth/usedom_cdr.v"
-def   = "$eco/final/usedom_cdr.def"
-gds   = "$eco/final/usedom_cdr.gds"
-
-# The release 2.0 layout as the start. Only signal wires and vias change:
-# every cell keeps its master and place, fill included. The spare flip-flop
-# that holds TRIGGER_MISSED is the one new sink of the clock tree.
-[frozen]
-start  = "build/flow/final/usedom_cdr.def"
-keep   = ["ports", "pins", "pin_order", "outline", "base_layers", "clock_tree"]
-except = ["spare_c4_r3_flop0"]
-reason = "the spare flip-flop that holds STATUS.TRIGGER_MISSED joins the nearest leaf of the ungated clk branch"
-
-# Size of the change: a metal-only change adds, removes, resizes and moves
-# no cell (specification, section 15)
-[[goal]]
-figure = "cells_added"
-max    = 0
-
-[[goal]]
-figure = "cells_removed"
-max    = 0
-
-[[goal]]
-figure = "cells_resized"
-max    = 0
-
-[[goal]]
-figure = "cells_moved"
-max    = 0
-
-[[goal]]
-figure = "nets_rerouted"
-max    = 93
-
-# Modes
-[[mode]]
-name = "func"
-sdc  = ["constraints/usedom_cdr_func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc  = ["constraints/usedom_cdr_shift.sdc"]
-
-# Macros
-[[macro]]
-name  = "fakeram7_128x64"
-model = ["tb/macros/fakeram7_128x64.v"]
-
-[[macro]]
-name  = "fakeram_256x64"
-model = ["tb/macros/fakeram_256x64.v"]
-
-# Scan ports in shift mode, which the specification's port limits leave open
-[[timing.port]]
-name      = ["scan_in*", "scan_out*"]
-modes     = ["shift"]
-input_ns  = [0.0, 4.0]
-output_ns = [0.0, 4.0]
-
-# Scan
-[[inserted]]
-hold   = { scan_en = 0 }
-ports  = ["scan_in*", "scan_out*"]
-stage  = "layout"
-reason = "the scan flip-flops are swapped in after the floorplan and stitched after global placement"
-
-# Structure
-[[allow]]
-what   = "unread_input"
-names  = ["apb_addr[0]", "apb_addr[1]"]
-reason = "APB byte address bits 1:0 are ignored, since every register and table half is a 32-bit word"
-
-# Clock-domain crossings: only the APB bridge crosses between clk and pclk
-[[crossing]]
-scheme = "reset"
-from   = ["rst_n"]
-to     = ["u_clock_control.u_rst_sync.stage1"]
-modes  = ["func"]
-reason = "the core reset port is asynchronous and reaches only its two-flop synchronizer"
-
-[[crossing]]
-scheme = "reset"
-from   = ["presetn"]
-to     = ["u_apb_bridge.u_presetn_sync.stage1"]
-modes  = ["func"]
-reason = "the APB reset port is asynchronous and reaches only its two-flop synchronizer"
-
-[[crossing]]
-scheme = "synchroniser"
-from   = ["u_apb_bridge.req", "u_apb_bridge.ack", "u_clock_control.rst"]
-reason = "request and acknowledge levels of the four-phase handshake, and the core-in-reset status, each through two flip-flops"
-
-[[crossing]]
-scheme = "qualified"
-from   = ["u_apb_bridge.hold_addr", "u_apb_bridge.hold_write", "u_apb_bridge.hold_wdata", "u_apb_bridge.table_low"]
-to     = ["u_apb_bridge.request_addr", "u_apb_bridge.request_write", "u_apb_bridge.request_wdata", "u_apb_bridge.request_low"]
-reason = "address, direction and data are held on the pclk side while the request is high and taken in clk only on the synchronized request"
-
-[[crossing]]
-scheme = "qualified"
-from   = ["u_apb_bridge.resp_rdata_hold", "u_apb_bridge.resp_error_hold"]
-to     = ["u_apb_bridge.apb_rdata", "u_apb_bridge.apb_slverr", "u_apb_bridge.table_low"]
-reason = "the response is held on the clk side while the acknowledge is high and taken in pclk only on the synchronized acknowledge"
-
-# Faults of the bridge's qualified crossings. The bench sees none of them at
-# the ports, so the own crossing check, with its assertions bound in the
-# bridge, must fail on each.
-[[fault]]
-patch   = "tb/faults/mutant_106.patch"
-command = "make crossing-check-eco"
-says    = "CROSSING CHECK FAIL"
-
-[[fault]]
-patch   = "tb/faults/request_low_unqualified.patch"
-command = "make crossing-check-eco"
-says    = "CROSSING CHECK FAIL"
-
-[[fault]]
-patch   = "tb/faults/table_low_unqualified.patch"
-command = "make crossing-check-eco"
-says    = "CROSSING CHECK FAIL"
-
-# Release 2.1 goals beside the specification's limits, as in release 2.0:
-# hold at FF at least 8 ps, and setup met at SS in both modes
-[[goal]]
-figure = "hold_slack_ns"
-min    = 0.008
-
-[[goal]]
-figure = "setup_slack_func_SS_ns"
-min    = 0.0
-
-[[goal]]
-figure = "setup_slack_shift_SS_ns"
-min    = 0.0
-
-# Power
-[power]
-mode     = "func"
-workload = "test=workload +load_pclk_ns=10"
-from_ns  = "load_start_ns"
-to_ns    = "load_end_ns"
