@@ -70,6 +70,7 @@ $(CHECKS_WORK)/workload.vcd: $(CELL_MODELS) $(CHECKS_WORK)/usedom_cdr.v $(CHECKS
 # The sign-off bench may not reach inside the design, so the bound check
 # runs here, in the same bench and runs.
 CROSSING_CHECK := tb/cdr_bridge_crossing_check.sv
+BENCH_PERIOD   ?= 1.0
 CROSSING_WORK  := $(CHECKS_WORK)/crossings
 CROSSING_RUNS  := $(shell python3 -c 'import json; print(" ".join(a.removeprefix("+test=") for a in json.load(open("$(CHECKS_DESIGN)"))["bench"]["plusargs"]))')
 
@@ -80,7 +81,7 @@ crossing-check: $(CELL_MODELS) $(CROSSING_CHECK) scripts/crossing_verdict.py
 	@mkdir -p $(CROSSING_WORK)
 	for run in $(CROSSING_RUNS); do \
 		$(RTL_RUN) $(BENCH_INCLUDE) $(BENCH_FILES) $(CROSSING_CHECK) --top usedom_cdr_tb \
-			+test=$$run > $(CROSSING_WORK)/$$run.log 2>&1; \
+			+test=$$run +period_ns=$(BENCH_PERIOD) > $(CROSSING_WORK)/$$run.log 2>&1; \
 		echo $$? > $(CROSSING_WORK)/$$run.status; \
 	done
 	python3 scripts/crossing_verdict.py $(CROSSING_WORK) $(CROSSING_RUNS) | tee $(CROSSING_WORK)/verdict.log
