@@ -45,15 +45,16 @@ they pass.
 2 Views
 =======
 
-``make release`` builds the views of release 2.0 into ``build/handoff`` and
-those of release 2.1, from the ECO layout, into ``build/eco/handoff``, and
-reads each of them back. The views of release 2.1 come from the release
-run of commit 6aa6aa7 (*Run: release 2.1*), and so do those of release 2.0,
-whose final layout there equals that of commit 9489651 byte for byte. Those of releases 1.0 and 1.1 are
-rebuilt from their own commits, ec0916a and 25484f9. The outline and every
-pin of the 2.1 abstract equal those of 2.0 and 1.1 in order, layer and shape
-(``make eco-lef-check``, ``make eco-abstract-check``). The views are listed
-below.
+The views of release 2.1 come from the release run of commit 6aa6aa7
+(*Run: release 2.1*), where ``make release`` builds the views of release 2.0
+into ``build/handoff`` and those of release 2.1, from the ECO layout, into
+``build/eco/handoff``, and reads each of them back. The final layout of
+release 2.0 there equals that of commit 9489651 byte for byte. Those of
+releases 1.0 and 1.1 are rebuilt from their own commits, ec0916a and
+25484f9. The outline and every pin of the 2.1 abstract equal those of 2.0
+and 1.1 in order, layer and shape. Later commits hold the function of
+release 2.1 in their sources, and their ``make`` lays it out again, which is
+no release until its own release run. The views are listed below.
 
 ===========================  ==============================================
 File                         Content

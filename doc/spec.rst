@@ -837,7 +837,9 @@ Release 1.0 (commit ec0916a) and release 1.1 (commit 25484f9) are signed
 off. Each is rebuilt from its own commit, where the RTL, testbench and layout
 scripts of its build are kept. From release 2.0 the sources hold the RTL,
 model and testbench of release 1.1, the lock detector included, and the RTL
-is frozen again at that content. The outline stays that of the first freeze.
+is frozen again at that content. After release 2.1 (commit 6aa6aa7) the
+sources hold its RTL, model and testbench, and the RTL is frozen at that
+content. The outline stays that of the first freeze.
 
 13 Functional ECO of release 1.1
 ================================
@@ -860,8 +862,8 @@ loop behaviour changes, and the phase loop latency stays 13 cycles.
 
 That ECO stage (the splice of changed register cones, the netlist import and
 placement of new cells) is kept at commit 25484f9, from which release 1.1 is
-rebuilt. From release 2.1 on, the ECO stage of the flow is the metal-only
-change of section 15.
+rebuilt. The metal-only ECO stage of section 15 is kept at commit 6aa6aa7,
+from which release 2.1 is rebuilt.
 
 14 Release 2.0
 ==============
@@ -1057,3 +1059,7 @@ order, outline and base layers of release 2.0, and the clock tree but for
 the new sink. Its goals are no cell added, removed, resized or moved, at
 most 93 nets rerouted, hold at FF at least +8 ps and setup at SS at least
 0 ps in both modes.
+
+The patches of release 2.1, its ECO stage and its sign-off configuration are
+kept at commit 6aa6aa7. The sources now hold the change, so a layout made
+from them is the function of release 2.1 laid out again, not release 2.1.
