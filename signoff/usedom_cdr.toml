@@ -108,6 +108,39 @@ patch   = "tb/faults/table_low_unqualified.patch"
 command = "make crossing-check"
 says    = "CROSSING CHECK FAIL"
 
+# Faults of STATUS.TRIGGER_MISSED and ID, each of which the bench must fail
+[[fault]]
+patch = "tb/faults/trigger_missed_clear_wins.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tb/faults/trigger_missed_saturated_ignored.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tb/faults/trigger_missed_stop_clears.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tb/faults/trigger_missed_apb_reset_clears.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tb/faults/trigger_missed_id_unchanged.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tb/faults/trigger_missed_reset_lost.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tb/faults/trigger_missed_late_set.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tb/faults/trigger_missed_any_write_clears.patch"
+fails = "bench"
+
 # Release 2.0 goals beside the specification's limits: hold at FF no worse
 # than release 1.1 with at most 800 hold buffers (own check), and setup met at
 # SS in both modes after power recovery
