@@ -163,7 +163,7 @@ floorplan and spares               all passed, 12 spares used as listed
 clock report                       all within target
 abstract                           unchanged against 2.0 (3,587 lines, 433
                                    pins), pins equal to 1.1
-equivalence (eqcheck)              synthesized patched netlist equal to the
+equivalence, in two steps          synthesized patched netlist equal to the
                                    RTL, ECO netlist equal to it register by
                                    register
 =================================  ==========================================
@@ -240,7 +240,7 @@ with ``5288 of 5289 scan flip-flops are on a chain``.
 - The signals are found by simulation, and the choice is proved only by the
   equivalence checks of the result, as trials 4 and 5 show.
 - The equivalence against the RTL directly gave no answer within 20 minutes,
-  so eqcheck proves the ECO netlist through the synthesized patched netlist.
+  so the equivalence checker proves the ECO netlist through the synthesized patched netlist.
   CI makes the patch on the placed layout, whose cuts follow placement
   estimates and differ from the released ones.
 - The new paths were timed by the router's extraction in the functional

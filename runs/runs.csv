@@ -33,3 +33,6 @@ eco-2.1,1275713,eco_final,30.3,0,12.5,0,0,4312.1,27227
 signoff-eco-2.1,1275713,signoff,36.7,0,10.9,0,0,4312.1,27227
 release-2.1-steps,5e6929a,signoff,36.7,0,10.9,0,0,4312.1,27227
 release-2.1,6aa6aa7,signoff,36.7,0,10.9,0,0,4312.1,27227
+bench-clk-1.0,1c417f6,bench,,,,,,,
+bench-clk-0.909,1c417f6,bench,,,,,,,
+bench-clk-0.8,1c417f6,bench,,,,,,,

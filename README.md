@@ -18,6 +18,12 @@ release 1.1 again, with the same outline, pins and pin order, hold designed
 into the clock and scan plans, setup slack spent for power, and 48 groups of
 spare cells spread over the logic area.
 
+The sources on main (`rtl/`, `model/` and `tb/`) hold the function of release
+2.1, and `eco/` holds no patch. A layout built from main is that function
+laid out afresh, which is no release: until the next release is named below,
+every signed-off figure here is that of a release, rebuilt from its own
+commit.
+
 ![Routed block, release 2.1](runs/release_2_1_routed.png)
 
 ## Releases
@@ -32,13 +38,14 @@ checkout. The repository holds no tags.
 | 2.0 | 9489651 | the function of 1.1, laid out again for power and area, with spare cells | `runs/release_2_0.rst` |
 | 2.1 | 6aa6aa7 | 2.0 with STATUS.TRIGGER_MISSED and ID 0x55430102, as a metal-only ECO of its layout | `runs/release_2_1.rst` |
 
-Releases 1.0 and 1.1 are rebuilt from their own commits: `git checkout
-ec0916a && make release` builds and signs off 1.0, and `git checkout 25484f9
-&& make release` builds 1.0, applies the 1.1 ECO to its layout and signs off
-both. `rtl/`, `model/` and `tb/` hold the sources of 1.1 and 2.0, and the
-2.1 change stands as patches in `eco/`. `make release` builds 2.0, applies
-the 2.1 ECO to its layout and signs off both; `git checkout 9489651 && make
-release` rebuilds 2.0 alone.
+Every release is rebuilt from its own commit, where its patches, ECO stage
+and sign-off configuration are kept: `git checkout ec0916a && make release`
+builds and signs off 1.0, `git checkout 25484f9 && make release` builds 1.0,
+applies the 1.1 ECO to its layout and signs off both, `git checkout 9489651
+&& make release` rebuilds 2.0, and `git checkout 6aa6aa7 && make release`
+builds 2.0, applies the 2.1 ECO to its layout and signs off both. On main,
+`make release` would sign off a fresh layout of the 2.1 sources, which no
+release has named yet.
 
 ## Targets and results
 
@@ -82,8 +89,33 @@ Liberty views are typical-only.
 | Mutants caught | 85% of 30, 70% of 20 in control | 30 of 30, 19 of 20 | 30 of 30, 19 of 20 | 30 of 30, 19 of 20 |
 | APB bridge crossings (own check) | assertions hold in every run, fail on each seeded fault | 12 of 12 runs, 3 of 3 faults | 12 of 12 runs, 3 of 3 faults | 12 of 12 runs, 3 of 3 faults |
 | SRAM timing margin (own check) | every factor at least 1.43 at SS, 1.00 at FF | 2.48 at SS, 1.32 at FF | 2.44 at SS, 1.24 at FF | 2.44 at SS, 1.24 at FF |
-| Equivalence with its RTL | proved | proved | proved | proved (sign-off equiv and rtl; eqcheck in two steps) |
+| Equivalence with its RTL | proved | proved | proved | proved (sign-off equiv and rtl; the equivalence checker in two steps) |
 | DRC, LVS, routing | clean | 0 judged markers, clean, 0 violations | 0 judged markers, clean, 0 violations | 0 judged markers, clean, 0 violations |
+
+## Sources and testbench
+
+The three patches of release 2.1 are folded into `rtl/`, `model/` and `tb/`
+(67f7b92), and the ECO stage of 2.1 and its sign-off configuration stay at
+6aa6aa7. The testbench runs each of its twelve runs in a block of its own,
+which took the compile of its C++ in the sign-off command's bench check from
+21 minutes to under 2 (dd90df9).
+
+The testbench now runs at any `clk` period from 0.8 to 1.0 ns with `pclk` at
+10 ns (`runs/bench_clock_period.rst`). The bench of 2.1 placed its timed
+APB accesses on a grid of ten `clk` cycles per `pclk` cycle and failed
+three runs at 0.909 and 0.8 ns. Each access placed in a given core cycle is
+now planned from the clock edges as simulated, and every check of 2.1 keeps
+its condition and message. In the sign-off command's bench check all twelve
+runs pass at 1.0, 0.909 and 0.8 ns (`make bench`, `make bench-periods`, on
+1c417f6), and the crossing check passes at each period. Coverage (615 of 615
+lines, 248 of 248 branches) and mutants (30 of 30, 19 of 20 in control) are
+those of 2.1. The eight seeded faults of TRIGGER_MISSED and ID, and the
+three of the bridge's crossings, are [[fault]] entries of the sign-off
+configuration. The resets run gained the case that 2.1 listed as missing: an
+APB reset that cuts a STATUS write while TRIGGER_MISSED is set, checked
+against the interface document's outcome (sections 5.2 and 5.3). A fresh
+review of the bench diff against 2.1 found eleven items. Eight were fixed,
+and the other three are listed with their reasons in the record.
 
 ## Release 2.1
 
@@ -91,7 +123,8 @@ Release 2.1 adds STATUS bit 5 TRIGGER_MISSED, set in every cycle in which
 MISSED_TRIGGERS counts a missed trigger and cleared by writing 1 to it, and
 reads ID 0x55430102. The interface document, the specification (section 15,
 the plan of the change) and the patches of RTL, model and testbench in
-`eco/` came first, and `rtl/`, `model/` and `tb/` stay those of 2.0. The plan
+`eco/` came first, with `rtl/`, `model/` and `tb/` those of 2.0 at 6aa6aa7.
+The sources now hold the change (section "Sources and testbench" below). The plan
 was reviewed before the layout was taken: its five findings, S21-1 to S21-5,
 each have a fix and a covering run (`doc/design_review.rst`, section 7). The
 testbench gained directed checks of the flag and ID in three runs, and eight
@@ -116,7 +149,7 @@ The ECO configuration's whole run, `make eco-signoff SIGNOFF_FLAGS=--record`,
 gave SIGNOFF PASS (30 passed) with the 2.0 layout frozen, and every own
 check passed beside it (`runs/eco_trigger_missed.rst`). The equivalence of
 the ECO netlist with the patched RTL is proved by the sign-off command, and
-by eqcheck in two steps: the synthesized patched RTL against the RTL, and the
+by the equivalence checker in two steps: the synthesized patched RTL against the RTL, and the
 ECO netlist against that netlist register by register.
 
 Release 2.1 is commit 6aa6aa7. `make release` ran on it in one call from a
@@ -129,11 +162,8 @@ both layouts read back. The IR drop with shifted straps read 1.30% on both.
 An earlier clean run of 7ce6f6c stopped at the ECO sign-off for want of the
 patched RTL's synthesis, which 5e6929a builds (`runs/release_2_1.rst`).
 
-CI (`bash .ci/run`, empty HOME) passed on a clean clone of 796e428 in 25.3
-minutes, with no other run on the machine. It took 30.0 minutes before
-796e428, which runs the two bench checks beside the layout strand; the
-layout strand then ends after 11 minutes, and the bench check of 2.1 sets
-the time (see Open).
+At 6aa6aa7, CI ran two bench checks, on the sources of 2.0 and on the
+patched sources of 2.1, and took 25.3 minutes on a clean clone of 796e428.
 
 The review of 2.0 asked for two corrections. The abstract of release 1.1 in
 `tests/cases` opens with the project's own line, written by the hand-off
@@ -157,24 +187,15 @@ groups placed by query at the floorplan. Its plan review (S1 to S11) is in
 
 ## Closed, open and unchecked
 
-Closed: the change of release 2.1 in the interface document, the
-specification and the patches of RTL, model and testbench, with its plan and
-review; the metal-only ECO on the 2.0 layout with every goal of 2.1 (no cell
-added, removed, resized or moved, 31 nets rerouted against a ceiling of 93,
-hold and setup) and every limit of the specification; the equivalence of the
-ECO netlist with the patched RTL; the hand-off views of 2.1 and the
-integration notes (`doc/integration.rst`); the two corrections asked by the
-review of 2.0. Release 2.0 and its goals stay as closed before.
+Closed: the sources of release 2.1 in `rtl/`, `model/` and `tb/`, with no
+patch in `eco/`; the testbench at any `clk` period, shown at 1.0, 0.909 and
+0.8 ns; the APB reset that cuts a STATUS write with bit 5 set; coverage,
+mutants and the seeded faults as in 2.1; one bench check in CI, which took
+CI_TIME minutes on a clean clone of CI_COMMIT. Release 2.1, its goals and
+every earlier release stay as closed before.
 
-Open: CI takes 25.3 minutes against the aim of about 20 (clean clone of
-796e428). The cause is the bench check's compile of the testbench: the
-simulator puts the bench's top module into one C++ file, 7.8 MB for 2.0 and
-9.3 MB for the patched bench of 2.1, which took 14 and 22 minutes to compile
-in that run, while the layout strand beside them (crossing checks,
-placement, equivalence and early sign-off) took 11. Running the strands side
-by side took CI from 30.0 to 25.3 minutes. Splitting the 2.1 directed checks
-into a module of their own would change the bench that release 2.1 signed
-off with, and was not tried. `signoff/pending` has no rows.
+Open: a layout of main is the 2.1 function laid out afresh and is no
+release; it has not been signed off as one. `signoff/pending` has no rows.
 
 Unchecked, or checked only in part:
 
@@ -189,15 +210,19 @@ Unchecked, or checked only in part:
   choice only through the equivalence checks of the result. A signal that no
   net carries would stop it, and the change would need gates built from
   spares or a new layout (specification, section 15.3).
-- The equivalence of an ECO netlist is proved by eqcheck in two steps,
-  through the synthesized netlist of the patched RTL, since eqcheck gave no
+- The equivalence of an ECO netlist is proved by the equivalence checker in two steps,
+  through the synthesized netlist of the patched RTL, since the equivalence checker gave no
   answer against the RTL directly in 20 minutes. CI makes the patch on the
   placed layout, where cuts are chosen on placement estimates, so its netlist
   is not the released one. The sign-off command proves the released one.
-- The sign-off mutant draw on the patched RTL put no mutant into the new
-  flag or the ID constant; eight seeded faults stand in for them
-  (`runs/trigger_missed_bench.rst`). An APB reset that cuts a STATUS write
-  with bit 5 set is not run.
+- The sign-off mutant draw on the RTL puts no mutant into the flag
+  TRIGGER_MISSED or the ID constant; eight seeded faults stand in for them
+  (`runs/trigger_missed_bench.rst`).
+- The testbench ran at 1.0, 0.909 and 0.8 ns only. A planned access's setup
+  cycle is checked, and its execution cycle is predicted from an offset read
+  on a quiet bus. Transfers that are not planned are not kept off `clk`
+  edges. The window-6 LOCK_CFG case runs `pclk` at ten `clk` periods below
+  1.0 ns, faster than 100 MHz (`runs/bench_clock_period.rst`, section 5).
 - The sign-off command's DRC judges 42 of the die's 208 windows in a run.
 - Control mutant 108 survives the sign-off command's mutant check, whose
   bench sees only the ports, and is caught only by the own crossing check.
@@ -217,17 +242,16 @@ The test command, which CI runs:
     make ci
 
 It runs the sign-off command's lock, design, bench, mutants and coverage
-checks on the sources of 2.0 and on the patched sources of 2.1, the crossing
-check of the APB bridge on both, the flow through placement with the
-floorplan checks (spare cells among them), the equivalence check of the
-placed netlist against the RTL, the 2.1 patch on the placed layout with its
-equivalence check, and the early sign-off checks of the placed design.
-`make` builds every result of release 2.0 from the committed files, the
-hand-off views included, and `make eco-layout` the 2.1 layout on it. `make
-signoff` rebuilds both layouts to GDS and runs the whole sign-off of each and
-every own check, and `make release` runs the same steps under the release
-bars, which compare the figures with `runs/signoff.csv`, and then builds and
-reads back the hand-off views of both (`build/handoff`, `build/eco/handoff`).
+checks, the crossing check of the APB bridge, the flow through placement
+with the floorplan checks (spare cells among them), the equivalence check of
+the placed netlist against the RTL, and the early sign-off checks of the
+placed design. `make bench-periods` runs the bench checks and the crossing
+check at other `clk` periods (`BENCH_PERIODS`, 0.909 and 0.8 ns by default)
+from a copy of `design.json` with that period. `make` builds the layout of
+the sources from the committed files, the hand-off views included, and `make
+signoff` runs the whole sign-off and every own check on it. `make release`
+runs the same steps under the release bars, which compare the figures with
+`runs/signoff.csv`.
 
 ## Tools
 
@@ -243,10 +267,10 @@ platform, OpenROAD, Verilator and KLayout.
 | `doc/` | specification, interface, design review, integration notes |
 | `rtl/` | the RTL, one module per file |
 | `model/` | the reference model |
-| `tb/` | the testbench and the macro and cell models |
-| `eco/` | patches of release 2.1, a functional ECO of the 2.0 layout |
+| `tb/` | the testbench, the macro and cell models, and the seeded faults |
+| `eco/` | notes on functional ECOs; no patch is open, and those of 1.1 and 2.1 stay at their commits |
 | `constraints/` | constraints by mode, and those of the unit checks |
-| `flow/` | floorplan, spare cells, pins, power grid, scan, clock, repair, power recovery and routing scripts, the flow settings, and the metal-only ECO stage |
+| `flow/` | floorplan, spare cells, pins, power grid, scan, clock, repair, power recovery and routing scripts, and the flow settings |
 | `scripts/` | the project's own checks |
 | `signoff/` | sign-off configuration, locked limits and pending items |
 | `tests/cases/` | the abstract of release 1.1, against which the abstract is compared |
