@@ -145,6 +145,11 @@ then falls at another place in the PRBS, and a span without a transition
 moves. The rise matches the model in every run. Spec 2.8 gives s + 269 for
 the workload at 1.0 ns.
 
+CI (``bash .ci/run`` with an empty HOME, no other run on the machine) passed
+on a clean clone of 5217194 in 396 s (6.6 minutes), with one bench check
+beside the layout strand. At 796e428, with two bench checks, it took 25.3
+minutes.
+
 The crossing check (``make crossing-check``, ``BENCH_PERIOD`` 1.0, 0.909 and
 0.8) passed all 12 runs at each period:
 

@@ -191,7 +191,7 @@ Closed: the sources of release 2.1 in `rtl/`, `model/` and `tb/`, with no
 patch in `eco/`; the testbench at any `clk` period, shown at 1.0, 0.909 and
 0.8 ns; the APB reset that cuts a STATUS write with bit 5 set; coverage,
 mutants and the seeded faults as in 2.1; one bench check in CI, which took
-CI_TIME minutes on a clean clone of CI_COMMIT. Release 2.1, its goals and
+6.6 minutes (396 s, `bash .ci/run` with an empty HOME and no other run on the machine) on a clean clone of 5217194, against 25.3 minutes at 796e428. Release 2.1, its goals and
 every earlier release stay as closed before.
 
 Open: a layout of main is the 2.1 function laid out afresh and is no
