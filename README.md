@@ -114,8 +114,8 @@ three of the bridge's crossings, are [[fault]] entries of the sign-off
 configuration. The resets run gained the case that 2.1 listed as missing: an
 APB reset that cuts a STATUS write while TRIGGER_MISSED is set, checked
 against the interface document's outcome (sections 5.2 and 5.3). A fresh
-review of the bench diff against 2.1 found eleven items. Eight were fixed,
-and the other three are listed with their reasons in the record.
+review of the bench diff against 2.1 found eleven items. Seven were fixed
+and one in part, and three were kept, with their reasons in the record.
 
 ## Release 2.1
 
@@ -191,8 +191,9 @@ Closed: the sources of release 2.1 in `rtl/`, `model/` and `tb/`, with no
 patch in `eco/`; the testbench at any `clk` period, shown at 1.0, 0.909 and
 0.8 ns; the APB reset that cuts a STATUS write with bit 5 set; coverage,
 mutants and the seeded faults as in 2.1; one bench check in CI, which took
-6.6 minutes (396 s, `bash .ci/run` with an empty HOME and no other run on the machine) on a clean clone of 5217194, against 25.3 minutes at 796e428. Release 2.1, its goals and
-every earlier release stay as closed before.
+6.6 minutes (396 s, `bash .ci/run` with an empty HOME and no other run on
+the machine) on a clean clone of 5217194, against 25.3 minutes at 796e428.
+Release 2.1, its goals and every earlier release stay as closed before.
 
 Open: a layout of main is the 2.1 function laid out afresh and is no
 release; it has not been signed off as one. `signoff/pending` has no rows.
