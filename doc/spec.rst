@@ -824,7 +824,7 @@ UI, followed by an idle window with ``trig_run`` low. It reports the figures
 ``throughput_gbps`` (valid decisions per ns after lock) and
 ``loop_latency_cycles`` (measured at the ports).
 
-The testbench runs at any ``clk`` period from 0.8 to 1.0 ns with ``pclk`` at
+The testbench takes any ``clk`` period from 0.8 to 1.0 ns with ``pclk`` at
 10 ns (plusarg ``period_ns``). A register access that must be executed in a
 given core cycle is planned from the edges of both clocks as simulated, and
 the offset from the sampling edge to the execution is read back through

@@ -145,6 +145,32 @@ then falls at another place in the PRBS, and a span without a transition
 moves. The rise matches the model in every run. Spec 2.8 gives s + 269 for
 the workload at 1.0 ns.
 
+The bench was also run with the four-state simulator at eight further
+periods (0.82, 0.85, 0.875, 0.9, 0.95, 0.97, 0.984 and 0.99 ns), 96 runs on
+1c417f6. 94 passed. The restart run failed at 0.875 and 0.984 ns, and the
+sign-off command's bench check (``make bench-period-0.875``, ``make
+bench-period-0.984``) failed it at both periods as well:
+
+::
+
+    0.875 ns  ERROR 37263.7 ns cycle 42587: restart: step -0.95 not locked within 600 cycles
+    0.984 ns  ERROR 41320.5 ns cycle 41992: phase step of 0.95 samples: STATUS 0x00000001 before the step, expected LOCKED alone
+
+At 0.875 ns the restart 0.95 samples late of the settled phase took 1,498
+cycles, with bit errors up to cycle 1,482 (222 to 247 cycles at 1.0, 0.909
+and 0.8 ns). At 0.984 ns the start before the phase step had bad spans
+every 100 spans or so up to span 1,330 and never set LOCKED. The other two
+errors of that run follow from it. None of these is an access that the
+bench plans. The data pattern at each engine start depends on where the
+start falls in the PRBS, and so on the number of ``clk`` cycles that the
+APB set-up before it takes, which changes with the period. The bench does
+not control it. A probe at 1.0 ns, with the data phase moved by 0 to 1.9
+samples in steps of 0.1 just before the phase-step case, failed that case at
+0.2 and 1.2 samples (``STATUS 0x00000009 after the step, expected LOCK_LOST
+alone``), since a step of 0.95 samples from there stays within the
+threshold. These checks of release 2.1 hold for the data positions that the
+three required periods give, and not for every position.
+
 CI (``bash .ci/run`` with an empty HOME, no other run on the machine) passed
 on a clean clone of 5217194 in 396 s (6.6 minutes), with one bench check
 beside the layout strand. At 796e428, with two bench checks, it took 25.3
@@ -287,8 +313,12 @@ bridge's transfer length, the offset or the time precision.
 5 Not checked, and weaknesses
 =============================
 
-- Only 1.0, 0.909 and 0.8 ns were run. Other periods in the range are
-  covered by the plan's construction, not by a run.
+- The required periods are 1.0, 0.909 and 0.8 ns. Of eight further periods,
+  0.875 and 0.984 ns fail the restart run (section 3). Three of its checks
+  (the lock time of a restart 0.95 samples late, LOCKED 500 spans after a
+  start, and the loss on a 0.95-sample step) depend on the data position at
+  the engine's start, which the bench does not fix. This is a listed miss,
+  not fixed. Other periods were not run.
 - A plan predicts the execution cycle from the offset read on a quiet bus.
   The setup cycle of each planned transfer is checked, but its execution
   cycle is not. A request held back by an earlier acknowledge would be

@@ -100,14 +100,16 @@ The three patches of release 2.1 are folded into `rtl/`, `model/` and `tb/`
 which took the compile of its C++ in the sign-off command's bench check from
 21 minutes to under 2 (dd90df9).
 
-The testbench now runs at any `clk` period from 0.8 to 1.0 ns with `pclk` at
-10 ns (`runs/bench_clock_period.rst`). The bench of 2.1 placed its timed
-APB accesses on a grid of ten `clk` cycles per `pclk` cycle and failed
-three runs at 0.909 and 0.8 ns. Each access placed in a given core cycle is
-now planned from the clock edges as simulated, and every check of 2.1 keeps
-its condition and message. In the sign-off command's bench check all twelve
-runs pass at 1.0, 0.909 and 0.8 ns (`make bench`, `make bench-periods`, on
-1c417f6), and the crossing check passes at each period. Coverage (615 of 615
+The testbench now takes any `clk` period from 0.8 to 1.0 ns with `pclk` at
+10 ns (`runs/bench_clock_period.rst`). The bench of 2.1 placed its timed APB
+accesses on a grid of ten `clk` cycles per `pclk` cycle and failed three
+runs at 0.909 and 0.8 ns. Each access placed in a given core cycle is now
+planned from the clock edges as simulated, and every check of 2.1 keeps its
+condition and message. In the sign-off command's bench check all twelve runs
+pass at 1.0, 0.909 and 0.8 ns (`make bench`, `make bench-periods`, on
+1c417f6), and the crossing check passes at each period. Of eight further
+periods probed, 0.875 and 0.984 ns fail the restart run on checks that
+depend on the data at the engine's start (see Open). Coverage (615 of 615
 lines, 248 of 248 branches) and mutants (30 of 30, 19 of 20 in control) are
 those of 2.1. The eight seeded faults of TRIGGER_MISSED and ID, and the
 three of the bridge's crossings, are [[fault]] entries of the sign-off
@@ -196,7 +198,11 @@ the machine) on a clean clone of 5217194, against 25.3 minutes at 796e428.
 Release 2.1, its goals and every earlier release stay as closed before.
 
 Open: a layout of main is the 2.1 function laid out afresh and is no
-release; it has not been signed off as one. `signoff/pending` has no rows.
+release; it has not been signed off as one. The restart run fails at 0.875
+and 0.984 ns, two of eight further periods that were probed: three of its
+checks depend on where the engine's start falls in the PRBS, which the APB
+set-up moves with the period, and the bench does not fix it
+(`runs/bench_clock_period.rst`, section 3). `signoff/pending` has no rows.
 
 Unchecked, or checked only in part:
 
