@@ -20,8 +20,9 @@ grid, and a PHASE read gave the offset from the setup phase to the execution
 the grid, so the planned cycle and the offset are both wrong.
 
 With the bench of release 2.1 (commit 67f7b92, whose runs dd90df9 only
-moved into blocks of their own) the simulator gave the results below. The
-same three runs failed in the sign-off command's bench check at 0.909 ns.
+moved into blocks of their own), the four-state simulator gave the results
+below on dd90df9. Its halves of ``clk`` were rounded to 1 ps each, so 0.909
+ns ran as 0.910 ns.
 
 =========  ===============  ===================================================
 clk (ns)   Runs passed      Failing runs (errors)
@@ -31,12 +32,13 @@ clk (ns)   Runs passed      Failing runs (errors)
 0.8        9 of 12          latency (43), capture (16), resets (2)
 =========  ===============  ===================================================
 
-The first error at 0.909 ns in each run was:
+The first errors at 0.909 ns were:
 
 ::
 
-    ERROR 33549.6 ns cycle 36868: lock: transfer to 0x0018 set up in cycle 36813, planned 36812
-    ERROR 77419.6 ns cycle 85076: core reset while TRIGGER_MISSED, first access to 0x0018: first transfer set up 100 cycles after rst_n rose
+    latency  ERROR 33549.6 ns cycle 36868: lock: transfer to 0x0018 set up in cycle 36813, planned 36812
+    capture  ERROR 49859.6 ns cycle 54791: lock: transfer to 0x0018 set up in cycle 54736, planned 54733
+    resets   ERROR 77419.6 ns cycle 85076: core reset while TRIGGER_MISSED, first access to 0x0018: first transfer set up 100 cycles after rst_n rose
 
 The resets failure has a second cause. The core reset of that case fell 83
 cycles into background traffic, which at 1.0 ns found a transfer whose
@@ -257,10 +259,10 @@ the bench and nothing run. The findings, and what was done with each in
 ====  ========  ===============================================  ===============================================
 Id    Severity  Finding                                          Action
 ====  ========  ===============================================  ===============================================
-F1    high      The second calibration read, three ``pclk``      Fixed. The second read follows the first at
-                cycles after the first, can be executed past     once. The reads lay in s + 106 to 108 and
-                s + 256 at 0.8 ns, where PHASE wraps, and then   s + 176 to 195 at the three periods.
-                fails falsely.
+F1    high      The second calibration read, five ``pclk``       Fixed. The second read follows the first at
+                cycles after the first ends, can be executed     once. The reads lay in s + 106 to 108 and
+                past s + 256 at 0.8 ns, where PHASE wraps, and   s + 176 to 195 at the three periods.
+                then fails falsely.
 F2    high      The window-6 case was skipped below 0.984 ns     Fixed. The case runs at every period, with
                 with a note only, so BENCH PASS hid its loss.    ``pclk`` at ten ``clk`` periods where 10 ns
                                                                  cannot place it. A case that still cannot be
