@@ -51,7 +51,7 @@ bench:
 # The bench at other clk periods, pclk staying at 10 ns: the design
 # description with clk's period changed, its bench checks, and the crossing
 # check at that period
-BENCH_PERIODS ?= 0.909 0.8
+BENCH_PERIODS ?= 1.0 0.8
 PERIOD_WORK   := build/period
 
 bench-periods: $(addprefix bench-period-,$(BENCH_PERIODS))

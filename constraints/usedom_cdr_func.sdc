@@ -8,7 +8,7 @@ set_units -time ps -capacitance fF
 # Clocks
 # ==========================================================================
 
-create_clock -name clk  -period  1000 [get_ports clk]
+create_clock -name clk  -period   909 [get_ports clk]
 create_clock -name pclk -period 10000 [get_ports pclk]
 
 set_clock_uncertainty -setup 30 [get_clocks {clk pclk}]
@@ -124,7 +124,7 @@ if {$stitched} {
 # rst_n and presetn are asynchronous and each enters a two-flop synchronizer
 # of its own clock. The path to the first stage is bounded by one period of
 # that clock, and has no hold check because no clock launches it.
-set_max_delay  1000 -ignore_clock_latency -from [get_ports rst_n]
+set_max_delay   909 -ignore_clock_latency -from [get_ports rst_n]
 set_max_delay 10000 -ignore_clock_latency -from [get_ports presetn]
 set_false_path -hold -from [get_ports {rst_n presetn}]
 
@@ -136,7 +136,7 @@ set_false_path -hold -from [get_ports {rst_n presetn}]
 # pass two-flop synchronizers, and the held address, data and response are
 # read only after them. Each path is bounded by one clk period, the least time
 # that a synchronizer takes, and has no hold check between the unrelated clocks.
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
+set_max_delay 909 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
+set_max_delay 909 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]

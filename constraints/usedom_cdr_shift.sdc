@@ -111,7 +111,7 @@ set_false_path -to $apb_outputs
 # rst_n and presetn are asynchronous and each enters a two-flop synchronizer
 # of its own clock. The path to the first stage keeps its functional bound of
 # one period, and has no hold check because no clock launches it.
-set_max_delay  1000 -ignore_clock_latency -from [get_ports rst_n]
+set_max_delay   909 -ignore_clock_latency -from [get_ports rst_n]
 set_max_delay 10000 -ignore_clock_latency -from [get_ports presetn]
 set_false_path -hold -from [get_ports {rst_n presetn}]
 
@@ -121,7 +121,7 @@ set_false_path -hold -from [get_ports {rst_n presetn}]
 
 # No chain crosses between the clocks. The functional crossing keeps its bound
 # of one clk period, and has no hold check between the unrelated clocks.
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
+set_max_delay 909 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
+set_max_delay 909 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]

@@ -6,7 +6,7 @@
 
 module reset_x_tb;
 
-  localparam real CLK_NS  = 1.0;
+  localparam real CLK_NS  = 0.909;
   localparam real PCLK_NS = 10.0;
 
   logic         clk;

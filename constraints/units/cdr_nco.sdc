@@ -8,7 +8,7 @@
 # Core clock
 # ---------------------------------------------------------------------------
 
-set period 1000
+set period 909
 
 create_clock -name clk -period $period [get_ports clk]
 set_clock_uncertainty -setup 30 [get_clocks clk]
