@@ -12,6 +12,9 @@ DESIGN_FILES  := $(shell python3 -c 'import json; print(" ".join(json.load(open(
 BENCH_FILES   := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(CHECKS_DESIGN)"))["bench"]["files"]))')
 BENCH_INCLUDE := $(addprefix -I,$(shell python3 -c 'import json; print(" ".join(json.load(open("$(CHECKS_DESIGN)"))["bench"]["inc"]))'))
 
+# clk period of the bench runs, that of the design description unless given
+BENCH_PERIOD  ?= $(shell python3 -c 'import json; print(next(c["period_ns"] for c in json.load(open("$(CHECKS_DESIGN)"))["clocks"] if c["port"] == "clk"))')
+
 # The netlist runs from X with the kit's cell models and no timing.
 NETLIST_RUN   := $(POPPY) -nospecify $(CELL_MODELS) $(MACRO_MODELS) $(CHECKS_WORK)/usedom_cdr.v
 RTL_RUN       := $(POPPY) $(CELL_MODELS) $(MACRO_MODELS) $(DESIGN_FILES)
@@ -49,7 +52,7 @@ reset-x-netlist: $(CELL_MODELS) $(CHECKS_WORK)/usedom_cdr.v
 # print the same window times, or the dump does not match the windows.
 $(CHECKS_WORK)/windows.f: $(CELL_MODELS) $(DESIGN_FILES) $(BENCH_FILES)
 	$(RTL_RUN) $(BENCH_INCLUDE) $(BENCH_FILES) --top usedom_cdr_tb +test=workload \
-		> $(CHECKS_WORK)/workload_rtl.log 2>&1
+		+period_ns=$(BENCH_PERIOD) > $(CHECKS_WORK)/workload_rtl.log 2>&1
 	grep -q '^BENCH PASS' $(CHECKS_WORK)/workload_rtl.log
 	$(call WINDOW_ARGS,$(CHECKS_WORK)/workload_rtl.log) > $@.new
 	test $$(wc -l < $@.new) -eq 4
@@ -58,7 +61,7 @@ $(CHECKS_WORK)/windows.f: $(CELL_MODELS) $(DESIGN_FILES) $(BENCH_FILES)
 $(CHECKS_WORK)/workload.vcd: $(CELL_MODELS) $(CHECKS_WORK)/usedom_cdr.v $(CHECKS_WORK)/windows.f \
 		$(BENCH_FILES) scripts/power_window.sv
 	$(NETLIST_RUN) $(BENCH_INCLUDE) $(BENCH_FILES) scripts/power_window.sv --top power_window \
-		+test=workload -f $(CHECKS_WORK)/windows.f +dump=$@ \
+		+test=workload +period_ns=$(BENCH_PERIOD) -f $(CHECKS_WORK)/windows.f +dump=$@ \
 		> $(CHECKS_WORK)/workload_netlist.log 2>&1
 	grep -q '^BENCH PASS' $(CHECKS_WORK)/workload_netlist.log
 	$(call WINDOW_ARGS,$(CHECKS_WORK)/workload_netlist.log) | cmp - $(CHECKS_WORK)/windows.f
@@ -70,7 +73,6 @@ $(CHECKS_WORK)/workload.vcd: $(CELL_MODELS) $(CHECKS_WORK)/usedom_cdr.v $(CHECKS
 # The sign-off bench may not reach inside the design, so the bound check
 # runs here, in the same bench and runs.
 CROSSING_CHECK := tb/cdr_bridge_crossing_check.sv
-BENCH_PERIOD   ?= 1.0
 CROSSING_WORK  := $(CHECKS_WORK)/crossings
 CROSSING_RUNS  := $(shell python3 -c 'import json; print(" ".join(a.removeprefix("+test=") for a in json.load(open("$(CHECKS_DESIGN)"))["bench"]["plusargs"]))')
 
