@@ -40,7 +40,7 @@ source [file join [file dirname [info script]] stage_report.tcl]
 
 # Detailed routing starts only from a clean global route whose timing is
 # nearly met: at most 2% of the clock period short at either corner.
-set setup_floor -20.0
+set setup_floor [expr {-0.02 * [get_property [get_clocks clk] period]}]
 foreach scene {slow fast} {
   set slack [worst_slack -max -scene $scene]
   if {$slack < $setup_floor} {

@@ -71,6 +71,7 @@ foreach entry $::macro_clock_nets {
 }
 
 set dbu [$block getDbUnitsPerMicron]
+set macro_buffers [dict create]
 foreach entry $::macro_clock_nets {
   lassign $entry inst_name net_name
   set inst [$block findInst $inst_name]
@@ -114,9 +115,93 @@ foreach entry $::macro_clock_nets {
   $buffer setPlacementStatus PLACED
   puts [format "Macro %-36s on a twin of %-28s %.1f um away, tap %s" $inst_name [$best getName] \
     [expr {double($best_distance) / $dbu}] [$input getName]]
+  dict set macro_buffers $inst_name $buffer
 }
 global_connect
 detailed_placement
+
+# -----------------------------------------------------------------------------
+# Macro lead against the plan
+# -----------------------------------------------------------------------------
+# One level is not always one buffer stage: where the tree builder put a
+# buffer right behind the root gate, or the twin's leaf lies far from the
+# pin, the lead came out at 11 to 13 ps at SS, under the plan's 15. Such a
+# twin moves its input one level further up, while a tree buffer drives it,
+# and the leads are read again. It climbs no higher than the root gate's
+# output net. A twin that climbs stands beside the driver of its new tap, so
+# that the wire to the macro loads the twin and not the branch: at the pin,
+# the wire to slot 0's table slowed the whole slots branch by 6 ps.
+set macro_lead_min  15.0
+set macro_tap_limit 2
+
+proc tree_driver {net} {
+  foreach term [$net getITerms] {
+    if {[$term isOutputSignal]} {
+      return [$term getInst]
+    }
+  }
+  return ""
+}
+
+proc branch_register_pins {net} {
+  set pins {}
+  set pending [list $net]
+  while {[llength $pending] > 0} {
+    set pending [lassign $pending current]
+    foreach pin [$current getITerms] {
+      if {[$pin isOutputSignal]} {
+        continue
+      }
+      set inst [$pin getInst]
+      if {[is_tree_cell $inst]} {
+        lappend pending [[$inst findITerm Y] getNet]
+      } elseif {![[$inst getMaster] isBlock] && [[$pin getMTerm] getName] eq "CLK"} {
+        lappend pins "[$inst getName]/CLK"
+      }
+    }
+  }
+  return $pins
+}
+
+set_propagated_clock [all_clocks]
+set_wire_rc -clock -layer M5
+dict for {inst_name buffer} $macro_buffers {
+  dict set macro_levels $inst_name $macro_tap_levels
+}
+for {set round 0} {$round < $macro_tap_limit} {incr round} {
+  estimate_parasitics -placement
+  set moved 0
+  foreach entry $::macro_clock_nets {
+    lassign $entry inst_name net_name
+    set total 0.0
+    set pins [branch_register_pins [$block findNet $net_name]]
+    foreach pin $pins {
+      set total [expr {$total + [get_property [get_pins $pin] arrival_max_rise]}]
+    }
+    set mean [expr {$total / [llength $pins]}]
+    set lead [expr {$mean - [get_property [get_pins "$inst_name/clk"] arrival_max_rise]}]
+    set buffer [dict get $macro_buffers $inst_name]
+    set input [[$buffer findITerm A] getNet]
+    set driver [tree_driver $input]
+    if {$lead >= $macro_lead_min || [dict get $macro_levels $inst_name] >= $macro_tap_limit \
+        || $driver eq "" || ![is_tree_cell $driver]} {
+      puts [format "Macro %-36s %5.1f ps ahead of its branch, tap %s" $inst_name $lead [$input getName]]
+      continue
+    }
+    set upper [[$driver findITerm A] getNet]
+    [$buffer findITerm A] disconnect
+    [$buffer findITerm A] connect $upper
+    lassign [$driver getLocation] driver_x driver_y
+    $buffer setLocation $driver_x $driver_y
+    dict incr macro_levels $inst_name
+    incr moved
+    puts [format "Macro %-36s %5.1f ps ahead of its branch, tap moved up to %s" $inst_name $lead [$upper getName]]
+  }
+  if {$moved == 0} {
+    break
+  }
+  detailed_placement
+}
 
 # -----------------------------------------------------------------------------
 # Scan chains by clock leaf

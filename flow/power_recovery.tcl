@@ -81,13 +81,64 @@ proc sram_cones {} {
 }
 set sram_kept [sram_cones]
 
+# The fan-in cones of the single-cycle recurrences (the NCO's phase and UI
+# length, the DFE carry) and of the loop filter's correction keep their cells
+# too. In release 2.0 the threshold voltages chosen here and by the repair
+# after the tree cost the phase recurrence 42 ps.
+set recurrence_registers {u_nco.phase_q* u_nco.length_q* u_dfe.carry_* u_loop_filter.k_offset*}
+
+proc fan_in_cones {patterns} {
+  set block [ord::get_db_block]
+  set kept [dict create]
+  set pending {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set match 0
+    foreach pattern $patterns {
+      if {[string match $pattern $name]} {
+        set match 1
+      }
+    }
+    if {!$match || ![regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} {
+      continue
+    }
+    foreach pin [$inst getITerms] {
+      if {[$pin getNet] ne "NULL" && [[$pin getMTerm] getName] eq "D"} {
+        lappend pending [$pin getNet]
+      }
+    }
+  }
+  while {[llength $pending] > 0} {
+    set pending [lassign $pending net]
+    foreach pin [$net getITerms] {
+      if {![$pin isOutputSignal]} {
+        continue
+      }
+      set inst [$pin getInst]
+      if {[[$inst getMaster] isBlock] || [dict exists $kept [$inst getName]]
+          || [regexp {^(SDF|DFF|ICG)} [[$inst getMaster] getName]]} {
+        continue
+      }
+      dict set kept [$inst getName] 1
+      foreach next [$inst getITerms] {
+        if {[$next getNet] ne "NULL" && [$next isInputSignal]
+            && [[$next getMTerm] getSigType] ni {POWER GROUND}} {
+          lappend pending [$next getNet]
+        }
+      }
+    }
+  }
+  return $kept
+}
+set recurrence_kept [fan_in_cones $recurrence_registers]
+
 set candidates {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set name [$inst getName]
   if {[$master isBlock] || [$inst isDoNotTouch] || [string match spare_* $name] \
       || [regexp {^(clkbuf|clkload|clknet)} $name] || [string match ICG* [$master getName]] \
-      || [dict exists $sram_kept $name]} {
+      || [dict exists $sram_kept $name] || [dict exists $recurrence_kept $name]} {
     continue
   }
   if {[regexp {^(.*_ASAP7_75t_)(SL|L)$} [$master getName] -> stem vt]} {
@@ -150,4 +201,5 @@ foreach floor $recovery_batches {
     list $inst $stem $vt
   }]
 }
-puts "Power recovery: $swapped swaps to a higher threshold voltage, [dict size $sram_kept] cells kept for the SRAM paths"
+puts "Power recovery: $swapped swaps to a higher threshold voltage, [dict size $sram_kept] cells kept for the SRAM paths,\
+  [dict size $recurrence_kept] for the recurrences"

@@ -126,3 +126,5 @@ foreach scene {slow fast shift_slow shift_fast} {
   report_checks -scene $scene -path_delay min -group_path_count 10 -format end >> $paths
 }
 report_check_types -max_slew -max_capacitance -max_fanout -violators >> $paths
+
+source [file join [file dirname [info script]] path_groups.tcl]
