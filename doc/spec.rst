@@ -1071,3 +1071,221 @@ most 93 nets rerouted, hold at FF at least +8 ps and setup at SS at least
 The patches of release 2.1, its ECO stage and its sign-off configuration are
 kept at commit 6aa6aa7. The sources now hold the change, so a layout made
 from them is the function of release 2.1 laid out again, not release 2.1.
+
+
+16 Release 3.0: 1.1 GHz speed grade
+===================================
+
+Release 3.0 runs the function of release 2.1 at 1.1 GHz (``clk`` period
+0.909 ns): a 17.6 GS/s channel at sixteen samples a cycle and 8.8 Gb/s at
+eight UI a cycle. It is a drop-in for release 2.1, so the function, the ID
+(0x55430102), the outline, the pins and their order are those of 2.1, and
+the layout is made again from the RTL. ``pclk`` stays at 10 ns, and the
+shift mode at 10 ns for both clocks. The port budgets stay in picoseconds,
+because the neighbours' delays do not shrink with the core clock.
+
+16.1 What stays
+---------------
+
+=====================================  ============================================
+Item                                   Release 3.0
+=====================================  ============================================
+function, registers, ID                release 2.1, ID 0x55430102
+pipeline and loop latency              section 3, 13 cycles, no added stage
+outline                                die 152.06 x 127.44 um, core 147.74 x 123.12
+pins and pin order                     those of 2.1 (``flow/pin_positions.tcl``)
+macro places                           section 8.2
+spare cells                            48 groups by the rule of 8.4
+scan                                   8 chains, ``clk`` chains within 1%
+SRAM clock                             15 to 60 ps ahead of the branch at SS (8.3)
+=====================================  ============================================
+
+16.2 Stage budget at SS
+-----------------------
+
+A register-to-register path at SS must fit the terms below into the 909 ps
+period. The launch and capture registers of a single-cycle stage sit under
+one root gate, so the reconvergence credit removes the derate on the common
+part of the tree and leaves it on the last one or two buffers (about 60 ps
+of tree, so 6 ps of derate). The figures of the flip-flop are those of
+SDFHx1 in LVT at SS with a light load.
+
+=====================================  =========  ==========
+Term                                   1.0 GHz    1.1 GHz
+=====================================  =========  ==========
+period                                 1000 ps    909 ps
+uncertainty (setup)                    30 ps      30 ps
+setup of the capture flip-flop         25 ps      25 ps
+derate on the uncommon tree            6 ps       6 ps
+left for launch, logic and wires       939 ps     848 ps
+the same without the 5% late derate    894 ps     808 ps
+clock-to-output of the launch          72 ps      72 ps
+logic and wires of the stage           822 ps     736 ps
+=====================================  =========  ==========
+
+Wires take about 30 ps of a stage as load on its cells (*Run: setup loss
+of release 2.0*), so a stage has about 705 ps of cell delay at SS, 87 ps
+less than at 1.0 GHz. Synthesis and repair run at the new period, so every
+stage is mapped against it.
+
+16.3 Single-cycle paths of release 2.1 at 0.909 ns
+--------------------------------------------------
+
+The table gives the register groups of the routed release 2.1 layout whose
+worst setup slack at SS lies within 120 ps of its worst path at 1.0 GHz,
+and the same layout timed at 0.909 ns. The figures are by the router's
+extraction, which reads the 2.1 worst path 6.4 ps below the sign-off
+command's +36.7 ps. A group is named by its launch and capture registers,
+without bit and slot indices. The same layout loses exactly 91 ps on every
+register path at the shorter period, because no term of 16.2 other than the
+period changes.
+
+===========================================  =========  =========  ============
+Group (launch to capture)                    1.0 GHz    0.909 ns   Kind
+===========================================  =========  =========  ============
+``u_nco.phase_q`` to ``u_nco.phase_q``       +30.3      -60.7      p recurrence
+``u_nco.length_q`` to ``u_nco.phase_q``      +31.0      -60.0      p recurrence
+``cap_ready`` to capture control             +32.3      -58.7      input port
+``product_carry`` to ``y`` (S2 to S3)        +35.5      -55.5      slot stage
+``u_regs.kp`` to ``u_loop_filter.k_offset``  +39.3      -51.7      loop filter
+``u_nco.phase_q`` to ``slot_int``            +40.9      -50.1      N1 stage
+``slot_error`` to ``err`` (P0 to P1)         +43.0      -48.0      reduction
+``product_sum`` to ``edge_value``            +43.1      -47.9      slot stage
+``window_s1`` to ``product_sum`` (S1 to S2)  +45.2      -45.8      slot stage
+``u_regs.slip_count`` increment              +52.0      -39.0      counter
+``u_nco.length_q`` to ``u_nco.length_q``     +53.9      -37.1      T recurrence
+``u_regs.ki`` to ``u_loop_filter.tcorr``     +61.6      -29.4      loop filter
+``u_regs.h1``, ``h2`` to ``u_dfe.above``     +64.9      -26.1      D0 compares
+``err`` to ``u_lock_detect.good_count``      +75.7      -15.3      lock detector
+``u_dfe.above`` to ``u_dfe.carry_last``      +93.5      +2.5       DFE carry
+``err`` to ``u_loop_filter.k_offset``        +92.4      +1.4       loop filter
+===========================================  =========  =========  ============
+
+Twenty-three groups miss at 0.909 ns on the 2.1 layout, by up to 61 ps.
+The DFE decision carry is not among the worst, because the four compares
+are registered in D0 and the resolve chain in D1 is short.
+
+16.4 Port paths
+---------------
+
+The port budgets count from the mean clock arrival at the registers, so the
+part of the period left inside the block shrinks by 91 ps where the budget
+is kept.
+
+==========================================  ==========  ========  ===========================
+Port                                        Budget      Inside    Path inside
+==========================================  ==========  ========  ===========================
+``adc_data``, ``adc_valid`` (inputs)        400 ps      509 ps    an AND gate to the input
+                                                                  register
+``ui_*`` (outputs)                          450 ps      459 ps    output register
+``cap_data``, ``cap_valid`` (outputs)       550 ps      359 ps    output register
+``cap_ready`` (input)                       550 ps      359 ps    readout handshake, about
+                                                                  12 levels
+``trig_event``, ``trig_run`` (inputs)       550 ps      359 ps    capture and run control
+``apb_*``                                   4.0 ns      6.0 ns    ``pclk``, unchanged
+==========================================  ==========  ========  ===========================
+
+Only ``cap_ready`` is deep: it decides the skid buffer, the output register
+and the bank read address in the same cycle, as the interface document
+requires of a valid/ready port. It has 359 ps less 30 ps of uncertainty and
+25 ps of setup, about 290 ps of logic at SS.
+
+16.5 Fixes
+----------
+
+The 2.1 layout was synthesized, repaired and recovered for 1.0 ns, and its
+cells were then moved to higher threshold voltages wherever slack allowed
+(10.3). Every group of 16.3 is therefore first taken back by synthesis and
+repair at 0.909 ns, with the threshold-voltage plan of 16.6. A trial of the
+unchanged RTL at 0.909 ns gave the figures below at SS (placement: ideal
+clocks and estimated wires; tree: propagated clocks; global route: after
+repair and power recovery). Each endpoint counts under the group of its
+worst path, and n/a marks a group that was the worst path of no endpoint
+within 120 ps of the stage's worst.
+
+===========================================  =========  =========  ============
+Group                                        Placement  Tree       Global route
+===========================================  =========  =========  ============
+``cap_ready`` to capture control             +36.4      +16.4      +12.2
+``u_nco.length_q`` to ``u_nco.phase_q``      +49.5      +27.4      +11.7
+``u_nco.phase_q`` to ``u_nco.phase_q``       n/a        +31.6      +9.8
+``u_loop_filter.k_offset`` to ``phase_q``    +47.6      +36.0      +20.7
+``slot_error`` to ``err``                    +52.3      +36.9      +10.2
+``product_carry`` to ``y``                   +64.7      +26.9      +12.4
+``window_s1`` to ``product_sum``             n/a        n/a        +9.5
+``u_regs.kp`` to ``u_loop_filter.k_offset``  +105.4     +37.1      +34.4
+``u_dfe.carry_second`` to ``carry_last``     +68.4      +43.5      +39.9
+===========================================  =========  =========  ============
+
+No group needs a change of RTL: each meets the period after synthesis and
+repair at it, with margin at the tree for the routing. The RTL of release
+2.1 therefore stays as it is, and no unit has to be proved against it. Had
+a recurrence missed, the order of fixes would have been placement of its
+cone, threshold voltage, and only then RTL that keeps every register's
+cycle behaviour.
+
+The clock gets one change. The tree builder of this layout put a buffer
+right behind the capture gate, and slot 0's table lies 32 um from its
+nearest leaf, so the one-level tap of 8.3 gave five macros 11 to 13 ps of
+lead, under the planned 15 ps. A macro whose lead falls under the plan has
+its twin's input moved one level further up, and that twin stands beside the
+driver of its new tap, so that the wire to the macro loads the twin and not
+the branch. The leads were then 20 to 38 ps, with a register skew of
+20.6 ps.
+
+16.6 Threshold voltage
+----------------------
+
+Synthesis maps with LVT first and SLVT where paths need it. Power recovery
+(10.3) keeps the cells of the fan-in cones of the NCO's phase and UI-length
+registers, the DFE carry and the loop filter's correction, as it keeps those
+of the SRAM paths, because in release 2.0 the threshold voltages chosen by
+recovery and by repair after the tree cost the phase recurrence 42 ps. Its
+margin stays at 30 ps, and where the worst path is already under it a batch
+may take at most 1 ps off. SLVT stays under 28% of cells; the trial had 4.9%
+at global route. SLVT leakage counts against the idle figure, which at 2.1
+was 7.1% of full load.
+
+16.7 Clocks, hold, power and SRAM timing
+----------------------------------------
+
+The clock plan of 8.3 stands: insertion at most 300 ps and skew at most 30 ps
+at SS for the registers, the SRAM clock pins 15 to 60 ps ahead of their
+branch. Hold does not depend on the period, so the hold plan of 10.1 and
+its repair margins stand, with at most 800 hold buffers.
+
+Dynamic power grows with the clock and with the 8.8 Gb/s workload. From
+release 2.1's 16.81 mW at 1.0 GHz, the standard cells are expected at about
+18.5 mW, plus the leakage and internal power of the cells that stay at lower
+threshold voltage; the goal is 19.4 mW (2.2 pJ a bit). The IR drop is
+judged with the specification's 3.3 mW a table and 4.4 mW a capture bank.
+Release 2.1's 1.30% grows by about the same 10%, to about 1.5%, against the
+2% limit.
+
+The macro paths lose 91 ps with the period. The SRAM margin run of 2.1 gave
+setup into the macros at least 355 ps at SS and the read data at least
+585 ps, so at 0.909 ns both keep over 260 ps, and the SRAM margin check runs
+at the new period.
+
+16.8 Goals
+----------
+
+The goals of release 3.0 stand beside the specification's limits in the
+sign-off configuration, or in the project's own checks.
+
+=====================================  ============================================
+Goal                                   Value
+=====================================  ============================================
+setup at SS, func at 0.909 ns, shift   at least 0 ps
+hold at FF, both modes                 at least +8 ps
+hold buffers                           at most 800 (2.0: 539)
+standard-cell power at full load       at most 19.4 mW on the 8.8 Gb/s workload
+idle power                             at most 15% of full load
+SLVT share                             at most 28% of cells
+outline, pins, pin order               equal to release 2.1
+``clk`` chain lengths                  within 1% of each other
+spare cells                            48 groups, 1% to 2% of the area, every
+                                       point of the rows within 15 um of a group
+clock at SS (registers)                insertion at most 300 ps, skew at most
+                                       30 ps, SRAM lead 15 to 60 ps
+=====================================  ============================================

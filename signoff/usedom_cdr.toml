@@ -141,9 +141,9 @@ fails = "bench"
 patch = "tb/faults/trigger_missed_any_write_clears.patch"
 fails = "bench"
 
-# Release 2.0 goals beside the specification's limits: hold at FF no worse
-# than release 1.1 with at most 800 hold buffers (own check), and setup met at
-# SS in both modes after power recovery
+# Release 3.0 goals beside the specification's limits: hold at FF at least
+# +8 ps with at most 800 hold buffers (own check), and setup met at SS in both
+# modes at the 0.909 ns clk period
 [[goal]]
 figure = "hold_slack_ns"
 min    = 0.008
@@ -156,12 +156,13 @@ min    = 0.0
 figure = "setup_slack_shift_SS_ns"
 min    = 0.0
 
-# Standard-cell power at full load, the workload's load window at the typical
-# corner: at most 17.0 mW (release 1.1: 17.861 mW)
+# Standard-cell power at full load on the 8.8 Gb/s workload, its load window
+# at the typical corner: at most 19.4 mW, 2.2 pJ a bit (release 2.0 at
+# 1.0 GHz: 16.813 mW, 2.10 pJ a bit)
 [[goal]]
 figure = "standard_cell_power_mw"
 value  = "sequential_power_mw + combinational_power_mw + clock_power_mw"
-max    = 17.0
+max    = 19.4
 
 # Power
 [power]
