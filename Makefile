@@ -69,7 +69,7 @@ LAYOUT_CHECKS  ?= slack,electrical,clocks,placement,routing,antenna
 signoff-layout: final
 	signoff run $(SIGNOFF_CONFIG) --only $(LAYOUT_CHECKS) --out build/signoff-layout
 
-# Full sign-off: the configuration as built, the IR drop again with the chip's
+# Full sign-off: the configuration as built, a whole run again with the chip's
 # M8 straps shifted by half their pitch, and the own checks. Every step runs,
 # and the target fails if any of them fails.
 SIGNOFF_OUT   := build/signoff/usedom_cdr-aligned
@@ -97,7 +97,7 @@ signoff-run: $(IR_SOURCES)
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)
 
 signoff-shifted: $(IR_SOURCES)
-	signoff run $(SIGNOFF_CONFIG) -D straps=shifted --only power,ir --out $(SHIFTED_OUT)
+	signoff run $(SIGNOFF_CONFIG) -D straps=shifted $(SIGNOFF_FLAGS) --out $(SHIFTED_OUT)
 
 # ==========================================================================
 # Own checks

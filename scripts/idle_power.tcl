@@ -5,8 +5,9 @@
 set ratio_limit_pct  15.0
 set coverage_min_pct 95.0
 
-# Release 2.0 goals against release 1.1, measured the same way
-set load_goal_mw     17.0
+# Release 3.0 goals: full load on the 8.8 Gb/s workload, and leakage no
+# higher than release 1.1's, measured the same way
+set load_goal_mw     19.4
 set leakage_goal_mw  0.05446
 
 foreach lef $::env(LEF_FILES) {
@@ -82,7 +83,7 @@ if {$ratio > $ratio_limit_pct} {
   incr failures
 }
 if {$cells(load) > $load_goal_mw || $power(load,leakage) > $leakage_goal_mw} {
-  puts "release 2.0 power goal missed"
+  puts "release 3.0 power goal missed"
   incr failures
 }
 if {$failures > 0} {
