@@ -301,3 +301,61 @@ unused spares and the bypassed cells, the equations of 15.1 against the
 patched RTL, the spare cell counts by type, and the two ways of changing an
 ID bit in metal.
 
+
+
+8 Review of release 3.0
+=======================
+
+The plan of release 3.0 (spec 16), the function of release 2.1 at 1.1 GHz
+in the same outline and pins, was reviewed before its release layout was
+taken, by reading, against the requirements and the specification alone:
+the stage budget and the port budgets at 0.909 ns recomputed from the kit's
+SS views, the NCO recurrence, ``cap_ready`` through the capture readout, the
+DFE carry and the loop filter worked through, the SRAM paths with the moved
+clock taps, the crossing bounds and resets, shift against func, hold, the
+threshold-voltage plan, power and IR drop. The table gives each fault found,
+its fix and the run that covers it. The runs are recorded in
+``runs/speed_grade.rst``.
+
+======  ===================================================  ========  ===================================================  ==========================================
+ID      Failing case                                         Severity  Fix                                                  Covered by
+======  ===================================================  ========  ===================================================  ==========================================
+S30-1   The decision that no RTL changes rested on a trial   medium    The trial was taken through detailed routing and a   Sign-off setup at SS in both modes; the
+        that stopped at global route with 9.5 to 12.4 ps               whole sign-off run before the decision: setup        final stage's register groups in the run
+        on five groups. From the tree to global route the              +19.2 ps at SS, every group positive at the final    record.
+        phase recurrence had lost 21.8 ps, and a count by              stage by the router's extraction. SLVT in the
+        Liberty of ``length_q`` to ``phase_q`` came to 901             recurrence cones stays in reserve (SLVT is at
+        of 909 ps.                                                     4.9%).
+S30-2   The recovery rule "a batch may take at most 1 ps     medium    The script reads the worst slack once, before the    Recovery lines of the global-route log
+        off a worst path under the margin" reads as a                  first batch, and refuses any batch that leaves the   (worst 9.8 ps before, 9.5 ps after);
+        bound per batch, so ten batches could take a                   worst path more than 1 ps below it, so the bound     sign-off setup.
+        9.5 ps group to -0.4 ps.                                       is on the total. The case does not arise in the
+                                                                       flow, and 10.3 and 16.6 now say so.
+S30-3   The 18.5 mW power estimate is 2.1's figure times     medium    Measured on the routed trial at the typical corner   Sign-off power and the goal of 19.4 mW;
+        1.1, so it assumes that recovery saves as much at              in the workload's load window: 18.54 mW of standard  the recovery log.
+        0.909 ns as at 1.0 ns. Release 1.1's figure,                   cells, 0.86 mW under the goal, with the swaps of
+        measured without recovery, scales to 19.65 mW,                 each recovery batch recorded.
+        over the goal.
+S30-4   The stage budget assumed one root gate (6 ps of      low       16.2 has a column for stages across root gates       Sign-off setup at SS; the final stage's
+        derate), but N1 to N2, S3 to S4, the register file             (18 ps of derate, 17 ps between branches, 708 ps     groups of those stages and of
+        into the loop and the error into the lock detector             of logic and wires), and 16.4 budgets ``cap_ready``  ``cap_ready``.
+        cross gates (about 24 ps), and ``cap_ready``'s                 at about 250 ps of logic.
+        290 ps left out the derate and the skew (about
+        252 ps).
+S30-5   "Over 260 ps" of setup into the macros ignored the   low       The SRAM margin check ran at 0.909 ns on the final   SRAM margin check (``make macro-margin``).
+        lead that the moved taps add (up to 38 ps), and                layout, and 16.7 gives its figures.
+        the SS factor was not derived again.
+S30-6   16.3 said 23 groups miss and listed 14; the period   low       16.3 lists all 26 missing groups; sections 1, 2.8,   Reading of the documents against the
+        still read 1.0 GHz in sections 1, 3.1, 7.1, 7.3,               3.1, 7.1, 7.3, 10.1 and 11 and the interface's       limits.
+        10.1 and the interface's port table, and the lock              port table give the 1.1 GHz grade.
+        window range in 2.8 was that of 1.0 ns.
+======  ===================================================  ========  ===================================================  ==========================================
+
+The same review found these sound: the arithmetic of 16.2 and 16.4, the
+flip-flop and macro figures of the SS views, the uniform 91 ps loss (the
+crossing bounds of 909 ps too), the east and capture outputs straight from
+registers, the APB crossing (held data taken at least 1,818 ps after the
+request), the core reset's settle count against ``pclk`` reads (about 10 ns
+to spare), hold unchanged by the period, the read data's setup, the macro
+power and IR drop estimates (1.43%), the throughput of 8.80 Gb/s, the
+outline, the loop latency of 13 cycles and the DFE carry (about 560 ps).

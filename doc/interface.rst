@@ -87,7 +87,7 @@ apb_wdata     in     32      PWDATA
 apb_rdata     out    32      PRDATA, 0 on writes and on errors
 apb_ready     out    1       PREADY
 apb_slverr    out    1       PSLVERR, valid with PREADY
-clk           in     1       core clock, 1.0 GHz
+clk           in     1       core clock, 1.1 GHz (0.909 ns)
 rst_n         in     1       core reset, active low, asynchronous
 pclk          in     1       APB clock, 100 MHz
 presetn       in     1       APB reset, active low, asynchronous

@@ -9,26 +9,27 @@ Usedom-CDR engine specification
 1 Design
 ========
 
-Usedom-CDR is the equalizing clock-recovery engine of one input channel of
-the acquisition ASIC. It is hardened as one flat ASAP7 block, ``usedom_cdr``,
-clocked at 1.0 GHz. Every cycle it takes sixteen 8-bit ADC samples (16 GS/s),
-places up to eight unit intervals (UI) in that 16-sample span with a golden-PLL
-phase accumulator, interpolates and equalizes each UI through its own
-coefficient table, resolves the eight decisions with a two-tap speculative DFE
-and updates a type-II loop. The recovered stream leaves on the east edge. Two
-capture banks record phase and decisions around each trigger and are read out
-on the south edge. A 32-bit APB port on the north edge, in its own clock
+Usedom-CDR is the equalizing clock-recovery engine of one input channel of the
+acquisition ASIC. It is hardened as one flat ASAP7 block, ``usedom_cdr``,
+clocked at 1.1 GHz from release 3.0 (section 16) and at 1.0 GHz up to release
+2.1. Every cycle it takes sixteen 8-bit ADC samples (17.6 GS/s at 1.1 GHz),
+places up to eight unit intervals (UI) in that 16-sample span with a
+golden-PLL phase accumulator, interpolates and equalizes each UI through its
+own coefficient table, resolves the eight decisions with a two-tap speculative
+DFE and updates a type-II loop. The recovered stream leaves on the east edge.
+Two capture banks record phase and decisions around each trigger and are read
+out on the south edge. A 32-bit APB port on the north edge, in its own clock
 domain, holds configuration, status and the coefficient tables.
 
 The engine is sized by ``NUM_SLOTS`` (6 to 8). It is built with 8 slots, which
-gives the top rate of 8 Gb/s NRZ (1 Gb/s per slot). The recurrence of section
-2.3 relies on eight slots at T = 2.0: with fewer slots the lower limit of T
-would have to be 16 / NUM_SLOTS, so 8 is the only value that the RTL supports
-as written. The block holds ten SRAM macros and, in release 1.0, 24,223
-standard cells after synthesis and 28,118 placed cells in the final layout
-(the release 1.0 run, record ``release_1_0``). The plan's estimate of 50,000
-cells was not reached because eight slots, the most that the design allows,
-synthesize to half of it.
+gives the top rate of eight UI a cycle, 8.8 Gb/s NRZ at 1.1 GHz (8 Gb/s at 1.0
+GHz). The recurrence of section 2.3 relies on eight slots at T = 2.0: with
+fewer slots the lower limit of T would have to be 16 / NUM_SLOTS, so 8 is the
+only value that the RTL supports as written. The block holds ten SRAM macros
+and, in release 1.0, 24,223 standard cells after synthesis and 28,118 placed
+cells in the final layout (the release 1.0 run, record ``release_1_0``). The
+plan's estimate of 50,000 cells was not reached because eight slots, the most
+that the design allows, synthesize to half of it.
 
 Release 1.1 adds a lock detector (2.8), which software reads before it arms
 the eye histogram. It was added to the routed layout of release 1.0 as a
@@ -234,7 +235,7 @@ The field sizes follow from the error format. abs(err_j) is at most 4,092
 (2.6), so LOCK_THRESHOLD is 12 bits wide (0 to 4,095). A threshold of 4,092
 or more accepts every span, and a threshold of 0 accepts only spans with no
 error. LOCK_WINDOW is 4 bits wide (0 to 15), which gives windows of 1 to
-32,768 spans (1 ns to 32.8 us). The count is 15 bits wide. It is held and
+32,768 spans (0.909 ns to 29.8 us at 1.1 GHz). The count is 15 bits wide. It is held and
 unused while LOCKED is 1, so the span that completes a window of 2^15, which
 leaves it at 0, has no effect.
 
@@ -273,7 +274,8 @@ range can stay below the threshold at any phase.
 3.1 Stages
 ----------
 
-The engine is pipelined for the 1.0 GHz clock. Span j is handled in the
+The engine is pipelined for the core clock, 1.1 GHz from release 3.0 and
+1.0 GHz before. Span j is handled in the
 stages below, each one clock cycle long. Cycle s + j + d is the cycle in
 which the results of stage d are held in registers, where s is the first
 cycle after a start (section 4).
@@ -495,7 +497,8 @@ cycle and a host access would take the place of that read.
 7.1 Clocks
 ----------
 
-``clk`` (1.0 GHz) and ``pclk`` (100 MHz) are asynchronous. The only crossing is
+``clk`` (1.1 GHz from release 3.0, 1.0 GHz before) and ``pclk`` (100 MHz)
+are asynchronous. The only crossing is
 the APB bridge: a request level goes to ``clk`` through a two-flop synchronizer
 with the held address and data qualified by it, and an acknowledge level
 returns the same way. The core-in-reset status crosses to ``pclk`` through its
@@ -546,7 +549,7 @@ The effect of each reset alone is given in the interface document, section 5.
 ==========  ==========  ===========  ===========  =============================
 Mode        scan_en     clk period   pclk period  Use
 ==========  ==========  ===========  ===========  =============================
-func        0           1.0 ns       10 ns        normal operation
+func        0           0.909 ns     10 ns        normal operation
 shift       1           10 ns        10 ns        scan shift
 ==========  ==========  ===========  ===========  =============================
 
@@ -734,7 +737,9 @@ kit's bar via fits a 0.288 um strap only.
 -----------
 
 All timing targets hold at SS (0.63 V, 100 C) with 5% OCV, and hold also at
-FF. The clock uncertainty is 30 ps for setup and 8 ps for hold.
+FF. The clock uncertainty is 30 ps for setup and 8 ps for hold. The table
+gives the budgets of the 1.0 GHz grade. From release 3.0 the stage budget is
+that of 16.2, and the port budgets stay as listed.
 
 ================================  ===================================================
 Item                              Budget
@@ -802,9 +807,11 @@ From release 2.0 the layout recovers power after global routing. Cells with
 setup slack to spare take the next higher threshold voltage (SLVT to LVT,
 LVT to RVT), whose internal power and input capacitance are 3 to 10% lower.
 Cells go in batches, those with over 300 ps of slack through them first,
-then 200, 150, 100 and 70 ps. A batch that leaves any path under 30 ps, or
-takes more than 1 ps off a worst path already under it, is put back and
-tried again in halves. No cell is sized, clock-tree cells, clock gates and
+then 200, 150, 100 and 70 ps. A batch that leaves any path under 30 ps is
+put back and tried again in halves. Where the worst path is already under
+30 ps when recovery begins, a batch is kept only while the worst path stays
+within 1 ps of that starting figure, so the 1 ps holds for all batches
+together. No cell is sized, clock-tree cells, clock gates and
 spare cells keep their cells, and so do the cells between each SRAM pin and
 the registers on either side, so that the SRAM margin is not spent. Hold is
 repaired again after it. Apart from the spare cells, RVT is used only here.
@@ -819,10 +826,10 @@ The reference model in ``model/`` is behavioural SystemVerilog, bit exact and
 cycle exact at the east outputs, and exact in the sequence of capture words
 and register values. The self-checking testbench in ``tb/`` runs the model
 beside the design and compares the east outputs in every cycle. Its workload
-run is sustained 8 Gb/s PRBS31 through a short ISI channel at 2.0 samples per
-UI, followed by an idle window with ``trig_run`` low. It reports the figures
-``throughput_gbps`` (valid decisions per ns after lock) and
-``loop_latency_cycles`` (measured at the ports).
+run is sustained PRBS31 at the top rate (8.8 Gb/s at 0.909 ns) through a short
+ISI channel at 2.0 samples per UI, followed by an idle window with
+``trig_run`` low. It reports the figures ``throughput_gbps`` (valid decisions
+per ns after lock) and ``loop_latency_cycles`` (measured at the ports).
 
 The testbench takes any ``clk`` period from 0.8 to 1.0 ns with ``pclk`` at
 10 ns (plusarg ``period_ns``). A register access that must be executed in a
@@ -1104,66 +1111,89 @@ SRAM clock                             15 to 60 ps ahead of the branch at SS (8.
 -----------------------
 
 A register-to-register path at SS must fit the terms below into the 909 ps
-period. The launch and capture registers of a single-cycle stage sit under
-one root gate, so the reconvergence credit removes the derate on the common
-part of the tree and leaves it on the last one or two buffers (about 60 ps
-of tree, so 6 ps of derate). The figures of the flip-flop are those of
-SDFHx1 in LVT at SS with a light load.
+period. Where launch and capture sit under one root gate, the
+reconvergence credit removes the derate on the common part of the tree and
+leaves it on the last one or two buffers (about 60 ps of tree, so 6 ps of
+derate). Some stages cross from one root gate to another: N1 to N2 (the NCO
+under ``u_cg_loop`` to the slot positions under ``u_cg_slots``), S3 to S4
+(slots to the DFE transport), the ungated register file into ``kp``, ``ki``,
+``h1`` and ``h2``, and the error into the lock detector. Their common tree
+ends above the gates, so the derate covers about 180 ps of tree on each side
+(18 ps), and the gap between the branches' mean arrivals (up to 17 ps in the
+trial below) counts too. The figures of the flip-flop are those of SDFHx1
+in LVT at SS with a light load.
 
-=====================================  =========  ==========
-Term                                   1.0 GHz    1.1 GHz
-=====================================  =========  ==========
-period                                 1000 ps    909 ps
-uncertainty (setup)                    30 ps      30 ps
-setup of the capture flip-flop         25 ps      25 ps
-derate on the uncommon tree            6 ps       6 ps
-left for launch, logic and wires       939 ps     848 ps
-the same without the 5% late derate    894 ps     808 ps
-clock-to-output of the launch          72 ps      72 ps
-logic and wires of the stage           822 ps     736 ps
-=====================================  =========  ==========
+=====================================  =========  ==========  ==============
+Term                                   1.0 GHz    1.1 GHz     1.1 GHz, two
+                                       one gate   one gate    root gates
+=====================================  =========  ==========  ==============
+period                                 1000 ps    909 ps      909 ps
+uncertainty (setup)                    30 ps      30 ps       30 ps
+setup of the capture flip-flop         25 ps      25 ps       25 ps
+derate on the uncommon tree            6 ps       6 ps        18 ps
+skew between branches                  0 ps       0 ps        17 ps
+left for launch, logic and wires       939 ps     848 ps      819 ps
+the same without the 5% late derate    894 ps     808 ps      780 ps
+clock-to-output of the launch          72 ps      72 ps       72 ps
+logic and wires of the stage           822 ps     736 ps      708 ps
+=====================================  =========  ==========  ==============
 
 Wires take about 30 ps of a stage as load on its cells (*Run: setup loss
-of release 2.0*), so a stage has about 705 ps of cell delay at SS, 87 ps
-less than at 1.0 GHz. Synthesis and repair run at the new period, so every
-stage is mapped against it.
+of release 2.0*), so a stage under one gate has about 705 ps of cell delay
+at SS, 87 ps less than at 1.0 GHz, and a stage across gates about 680 ps.
+Synthesis and repair run at the new period, and the timer sees the tree as
+built, so every stage is mapped and repaired against its own terms.
 
 16.3 Single-cycle paths of release 2.1 at 0.909 ns
 --------------------------------------------------
 
-The table gives the register groups of the routed release 2.1 layout whose
-worst setup slack at SS lies within 120 ps of its worst path at 1.0 GHz,
-and the same layout timed at 0.909 ns. The figures are by the router's
-extraction, which reads the 2.1 worst path 6.4 ps below the sign-off
-command's +36.7 ps. A group is named by its launch and capture registers,
-without bit and slot indices. The same layout loses exactly 91 ps on every
-register path at the shorter period, because no term of 16.2 other than the
-period changes.
+The table gives every register group of the routed release 2.1 layout that
+misses at 0.909 ns, and the two nearest that do not, with the same layout
+timed at 1.0 GHz beside it. The figures are by the router's extraction,
+which reads the 2.1 worst path 6.4 ps below the sign-off command's +36.7 ps.
+A group is named by its launch and capture registers, without bit and slot
+indices, and each endpoint counts under the group of its worst path. The
+same layout loses exactly 91 ps on every register path at the shorter
+period, because no term of 16.2 other than the period changes.
 
-===========================================  =========  =========  ============
-Group (launch to capture)                    1.0 GHz    0.909 ns   Kind
-===========================================  =========  =========  ============
-``u_nco.phase_q`` to ``u_nco.phase_q``       +30.3      -60.7      p recurrence
-``u_nco.length_q`` to ``u_nco.phase_q``      +31.0      -60.0      p recurrence
-``cap_ready`` to capture control             +32.3      -58.7      input port
-``product_carry`` to ``y`` (S2 to S3)        +35.5      -55.5      slot stage
-``u_regs.kp`` to ``u_loop_filter.k_offset``  +39.3      -51.7      loop filter
-``u_nco.phase_q`` to ``slot_int``            +40.9      -50.1      N1 stage
-``slot_error`` to ``err`` (P0 to P1)         +43.0      -48.0      reduction
-``product_sum`` to ``edge_value``            +43.1      -47.9      slot stage
-``window_s1`` to ``product_sum`` (S1 to S2)  +45.2      -45.8      slot stage
-``u_regs.slip_count`` increment              +52.0      -39.0      counter
-``u_nco.length_q`` to ``u_nco.length_q``     +53.9      -37.1      T recurrence
-``u_regs.ki`` to ``u_loop_filter.tcorr``     +61.6      -29.4      loop filter
-``u_regs.h1``, ``h2`` to ``u_dfe.above``     +64.9      -26.1      D0 compares
-``err`` to ``u_lock_detect.good_count``      +75.7      -15.3      lock detector
-``u_dfe.above`` to ``u_dfe.carry_last``      +93.5      +2.5       DFE carry
-``err`` to ``u_loop_filter.k_offset``        +92.4      +1.4       loop filter
-===========================================  =========  =========  ============
+====================================================  =========  =========  =====  ===============
+Group (launch to capture)                             1.0 GHz    0.909 ns   Ends   Kind
+====================================================  =========  =========  =====  ===============
+``u_nco.phase_q`` to ``u_nco.phase_q``                    +30.3      -60.7     12  p recurrence
+``u_nco.length_q`` to ``u_nco.phase_q``                   +31.0      -60.0     20  p recurrence
+``cap_ready`` to ``u_capture.armed_words``                +32.3      -58.7      8  input port
+``product_carry`` to ``y``                                +35.5      -55.5     79  S2 to S3
+``u_regs.kp`` to ``u_loop_filter.k_offset``               +39.3      -51.7      9  loop filter
+``u_nco.phase_q`` to ``u_nco.slot_int``                   +40.9      -50.1      1  N0 to N1
+``u_nco.length_q`` to ``u_nco.slot_int``                  +42.6      -48.4     18  N0 to N1
+``slot_error`` to ``err``                                 +43.0      -48.0      5  P0 to P1
+``product_sum`` to ``edge_value``                         +43.1      -47.9     48  S2 to S3
+``window_s1`` to ``product_sum``                          +45.2      -45.8    145  S1 to S2
+``u_regs.slip_count`` to ``u_regs.slip_count``            +52.0      -39.0     15  counter
+``u_nco.length_q`` to ``u_nco.length_q``                  +53.9      -37.1     30  T recurrence
+``u_nco.phase_q`` to ``u_nco.slot_addr``                  +55.4      -35.6      7  N0 to N1
+``product_carry`` to ``edge_value``                       +56.7      -34.3     29  S2 to S3
+``cap_ready`` to ``u_capture.out_data``                   +58.6      -32.4     51  input port
+``u_regs.ki`` to ``u_loop_filter.tcorr``                  +61.6      -29.4     30  loop filter
+``cap_ready`` to ``u_capture.skid_data``                  +62.9      -28.1     64  input port
+``window_s1`` to ``product_carry``                        +64.2      -26.8    111  S1 to S2
+``u_regs.h1`` to ``u_dfe.above``                          +64.9      -26.1     16  D0 compares
+``u_regs.h2`` to ``u_dfe.above``                          +71.3      -19.7     16  D0 compares
+``u_nco.length_q`` to ``u_nco.slot_addr``                 +71.9      -19.1     15  N0 to N1
+``err`` to ``u_lock_detect.good_count``                   +75.7      -15.3     15  lock detector
+``product_sum`` to ``y``                                  +77.1      -13.9      1  S2 to S3
+``u_capture.write_bank`` to ``u_capture.older_bank``      +88.8       -2.2      1  capture control
+``u_capture.write_bank`` to ``u_capture.write_bank``      +89.7       -1.3      1  capture control
+``cap_ready`` to ``u_capture.read_addr``                  +89.9       -1.1      8  input port
+``err`` to ``u_loop_filter.k_offset``                     +92.4       +1.4     18  loop filter
+``u_dfe.above`` to ``u_dfe.carry_last``                   +93.5       +2.5      1  DFE carry
+====================================================  =========  =========  =====  ===============
 
-Twenty-three groups miss at 0.909 ns on the 2.1 layout, by up to 61 ps.
-The DFE decision carry is not among the worst, because the four compares
-are registered in D0 and the resolve chain in D1 is short.
+Twenty-six groups miss at 0.909 ns on the 2.1 layout, by up to 61 ps. The
+other groups within 120 ps of the 1.0 GHz worst path keep 1.4 to 59 ps at
+0.909 ns and stay in the run record's list. The DFE
+decision carry is not among the worst, because the four compares are
+registered in D0 and the resolve chain in D1 is short.
 
 16.4 Port paths
 ---------------
@@ -1187,8 +1217,11 @@ Port                                        Budget      Inside    Path inside
 
 Only ``cap_ready`` is deep: it decides the skid buffer, the output register
 and the bank read address in the same cycle, as the interface document
-requires of a valid/ready port. It has 359 ps less 30 ps of uncertainty and
-25 ps of setup, about 290 ps of logic at SS.
+requires of a valid/ready port. Its capture registers sit under
+``u_cg_capture`` while the budget counts from the mean of all registers, so
+of its 359 ps the uncertainty (30 ps), the setup (25 ps), the derate on
+that branch (about 24 ps) and half the register skew (15 ps) must be taken,
+which leaves about 250 ps of logic at SS.
 
 16.5 Fixes
 ----------
@@ -1241,8 +1274,9 @@ Synthesis maps with LVT first and SLVT where paths need it. Power recovery
 registers, the DFE carry and the loop filter's correction, as it keeps those
 of the SRAM paths, because in release 2.0 the threshold voltages chosen by
 recovery and by repair after the tree cost the phase recurrence 42 ps. Its
-margin stays at 30 ps, and where the worst path is already under it a batch
-may take at most 1 ps off. SLVT stays under 28% of cells; the trial had 4.9%
+margin stays at 30 ps. At 0.909 ns the worst path is under that margin when
+recovery begins, so recovery as a whole may take at most 1 ps off it (10.3);
+in the trial it went from 9.8 to 9.5 ps on the global routes. SLVT stays under 28% of cells; the trial had 4.9%
 at global route. SLVT leakage counts against the idle figure, which at 2.1
 was 7.1% of full load.
 
