@@ -554,8 +554,11 @@ shift       1           10 ns        10 ns        scan shift
 ==========  ==========  ===========  ===========  =============================
 
 Scan is full, with 8 chains of one clock each. Chains 0 to 6 hold the ``clk``
-flip-flops, split from west to east into strips of equal count (within one
-flip-flop), and chain 7 holds the ``pclk`` flip-flops. No chain ends on the
+flip-flops, split from west to east into strips: chains 0 to 5 take the
+count divided by 7 and rounded up, and chain 6 the rest, so that with 5,167
+``clk`` flip-flops (release 3.0) they hold 739 each and 733. The longest
+chain, which sets the shift time, is as long as with an even split. Chain 7
+holds the ``pclk`` flip-flops. No chain ends on the
 first stage of a synchronizer, and the spare flip-flops (8.4) are on no
 chain.
 
@@ -854,7 +857,8 @@ scripts of its build are kept. From release 2.0 the sources hold the RTL,
 model and testbench of release 1.1, the lock detector included, and the RTL
 is frozen again at that content. After release 2.1 (commit 6aa6aa7) the
 sources hold its RTL, model and testbench, and the RTL is frozen at that
-content. The outline stays that of the first freeze.
+content. Release 3.0 lays the same RTL out again at 1.1 GHz (section 16).
+The outline stays that of the first freeze.
 
 13 Functional ECO of release 1.1
 ================================
@@ -1232,26 +1236,31 @@ cells were then moved to higher threshold voltages wherever slack allowed
 repair at 0.909 ns, with the threshold-voltage plan of 16.6. A trial of the
 unchanged RTL at 0.909 ns gave the figures below at SS (placement: ideal
 clocks and estimated wires; tree: propagated clocks; global route: after
-repair and power recovery). Each endpoint counts under the group of its
-worst path, and n/a marks a group that was the worst path of no endpoint
-within 120 ps of the stage's worst.
+repair and power recovery; final: the routed layout by the router's
+extraction). Each endpoint counts under the group of its worst path, and
+n/a marks a group that was the worst path of no endpoint within 120 ps of
+the stage's worst.
 
-===========================================  =========  =========  ============
-Group                                        Placement  Tree       Global route
-===========================================  =========  =========  ============
-``cap_ready`` to capture control             +36.4      +16.4      +12.2
-``u_nco.length_q`` to ``u_nco.phase_q``      +49.5      +27.4      +11.7
-``u_nco.phase_q`` to ``u_nco.phase_q``       n/a        +31.6      +9.8
-``u_loop_filter.k_offset`` to ``phase_q``    +47.6      +36.0      +20.7
-``slot_error`` to ``err``                    +52.3      +36.9      +10.2
-``product_carry`` to ``y``                   +64.7      +26.9      +12.4
-``window_s1`` to ``product_sum``             n/a        n/a        +9.5
-``u_regs.kp`` to ``u_loop_filter.k_offset``  +105.4     +37.1      +34.4
-``u_dfe.carry_second`` to ``carry_last``     +68.4      +43.5      +39.9
-===========================================  =========  =========  ============
+===========================================  =========  =======  ======  =====
+Group                                        Placement  Tree     Global  Final
+                                                                 route
+===========================================  =========  =======  ======  =====
+``cap_ready`` to capture control             +36.4      +16.4    +12.2   +20.5
+``u_nco.length_q`` to ``u_nco.phase_q``      +49.5      +27.4    +11.7   +19.0
+``u_nco.phase_q`` to ``u_nco.phase_q``       n/a        +31.6    +9.8    +21.9
+``u_loop_filter.k_offset`` to ``phase_q``    +47.6      +36.0    +20.7   +18.3
+``slot_error`` to ``err``                    +52.3      +36.9    +10.2   +13.5
+``product_carry`` to ``y``                   +64.7      +26.9    +12.4   +10.9
+``window_s1`` to ``product_sum``             n/a        n/a      +9.5    +22.8
+``u_regs.kp`` to ``u_loop_filter.k_offset``  +105.4     +37.1    +34.4   +33.9
+``u_dfe.carry_second`` to ``carry_last``     +68.4      +43.5    +39.9   +39.0
+===========================================  =========  =======  ======  =====
+
+The sign-off command's extraction of the same layout gives +19.2 ps at SS in
+the functional mode, and every check of the sign-off run passes on it.
 
 No group needs a change of RTL: each meets the period after synthesis and
-repair at it, with margin at the tree for the routing. The RTL of release
+repair at it, and the routed layout keeps at least 10.9 ps on every group. The RTL of release
 2.1 therefore stays as it is, and no unit has to be proved against it. Had
 a recurrence missed, the order of fixes would have been placement of its
 cone, threshold voltage, and only then RTL that keeps every register's
@@ -1289,17 +1298,32 @@ branch. Hold does not depend on the period, so the hold plan of 10.1 and
 its repair margins stand, with at most 800 hold buffers.
 
 Dynamic power grows with the clock and with the 8.8 Gb/s workload. From
-release 2.1's 16.81 mW at 1.0 GHz, the standard cells are expected at about
-18.5 mW, plus the leakage and internal power of the cells that stay at lower
-threshold voltage; the goal is 19.4 mW (2.2 pJ a bit). The IR drop is
-judged with the specification's 3.3 mW a table and 4.4 mW a capture bank.
-Release 2.1's 1.30% grows by about the same 10%, to about 1.5%, against the
-2% limit.
+release 2.1's 16.81 mW at 1.0 GHz, the standard cells were expected at about
+18.5 mW, plus the cells that stay at lower threshold voltage, against the
+goal of 19.4 mW (2.2 pJ a bit). The IR drop is judged with the
+specification's 3.3 mW a table and 4.4 mW a capture bank, and release 2.1's
+1.30% with shifted straps was expected to grow by about 10%.
 
-The macro paths lose 91 ps with the period. The SRAM margin run of 2.1 gave
-setup into the macros at least 355 ps at SS and the read data at least
-585 ps, so at 0.909 ns both keep over 260 ps, and the SRAM margin check runs
-at the new period.
+The macro paths lose 91 ps with the period, and the moved taps of 16.5
+take up to 38 ps more from setup into the macros. The SRAM margin check
+runs at the new period.
+
+The routed trial of 16.5 measured the figures below (*Run: 1.1 GHz speed
+grade*).
+
+=====================================  ==========================================
+Item                                   Trial at 0.909 ns
+=====================================  ==========================================
+clock insertion, skew at SS            234.2 ps, 19.6 ps (registers)
+SRAM lead at SS                        21.8 to 49.7 ps
+hold at FF, func and shift             +11.3 ps, +11.6 ps; 697 hold buffers
+standard-cell power at full load       18.54 mW (2.11 pJ a bit), idle 7.0%
+IR drop, straps aligned and shifted    0.89%, 1.42%
+setup into the macros at SS            at least 194 ps (table data)
+read data out of the macros at SS      at least 479 ps
+SRAM margin factors, SS and FF         2.32 and 1.23 (tables), 2.36 and 1.26
+                                       (banks), against 1.43 and 1.00
+=====================================  ==========================================
 
 16.8 Goals
 ----------
