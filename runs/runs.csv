@@ -36,3 +36,12 @@ release-2.1,6aa6aa7,signoff,36.7,0,10.9,0,0,4312.1,27227
 bench-clk-1.0,1c417f6,bench,,,,,,,
 bench-clk-0.909,1c417f6,bench,,,,,,,
 bench-clk-0.8,1c417f6,bench,,,,,,,
+rel21-at-0.909,6aa6aa7,eco_final,-60.7,,12.5,0,0,4312.1,27227
+speed-t1,uncommitted,cts,17.0,0,10.0,,,4395.5,27917
+speed-t2,uncommitted,cts,19.0,0,10.0,,,4392.6,27832
+speed-t3,da61862,final,10.9,0,13.3,0,0,4398.8,28018
+speed-t4,uncommitted,cts,6.9,0,10.0,,,4383.3,27758
+signoff-speed-t3,4db3d67,signoff,19.2,0,11.3,0,0,4398.8,28018
+bench-clk-1.0-3.0,517d279,bench,,,,,,,
+bench-clk-0.8-3.0,517d279,bench,,,,,,,
+record-3.0,d2253d5,signoff,19.2,0,11.3,0,0,4398.8,28018
