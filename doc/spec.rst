@@ -1152,7 +1152,8 @@ built, so every stage is mapped and repaired against its own terms.
 --------------------------------------------------
 
 The table gives every register group of the routed release 2.1 layout that
-misses at 0.909 ns, and the two nearest that do not, with the same layout
+misses at 0.909 ns, and two that do not (the loop filter's error input and
+the DFE carry), with the same layout
 timed at 1.0 GHz beside it. The figures are by the router's extraction,
 which reads the 2.1 worst path 6.4 ps below the sign-off command's +36.7 ps.
 A group is named by its launch and capture registers, without bit and slot
@@ -1194,10 +1195,10 @@ Group (launch to capture)                             1.0 GHz    0.909 ns   Ends
 ====================================================  =========  =========  =====  ===============
 
 Twenty-six groups miss at 0.909 ns on the 2.1 layout, by up to 61 ps. The
-other groups within 120 ps of the 1.0 GHz worst path keep 1.4 to 59 ps at
-0.909 ns and stay in the run record's list. The DFE
-decision carry is not among the worst, because the four compares are
-registered in D0 and the resolve chain in D1 is short.
+other groups within 120 ps of the 1.0 GHz worst path keep 0.7 to 43.2 ps at
+0.909 ns, and the run record lists them. The DFE decision carry is not
+among the worst, because the four compares are registered in D0 and the
+resolve chain in D1 is short.
 
 16.4 Port paths
 ---------------
@@ -1257,7 +1258,9 @@ Group                                        Placement  Tree     Global  Final
 ===========================================  =========  =======  ======  =====
 
 The sign-off command's extraction of the same layout gives +19.2 ps at SS in
-the functional mode, and every check of the sign-off run passes on it.
+the functional mode. Every check of its first sign-off run passed but the
+comparison with the recorded figures, which were still those of release
+2.1, and the recording runs then gave SIGNOFF PASS at both strap positions.
 
 No group needs a change of RTL: each meets the period after synthesis and
 repair at it, and the routed layout keeps at least 10.9 ps on every group. The RTL of release

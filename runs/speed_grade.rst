@@ -209,7 +209,28 @@ clk chains                              738, 739               733 to 739 (0.82%
 wire length                             204,129 um             205,333 um
 ======================================  =====================  =====================
 
-7 Not done or not checked
+7 Outline and pins
+==================
+
+The own abstract check (``make abstract-check``) compares the abstract with
+that of release 1.1, which release 2.1 equals. The 3.0 abstract of the t3
+layout was also compared with that of release 2.1 itself, built from commit
+6aa6aa7 (``make eco-lef-check`` there), by the same script:
+
+::
+
+   other differences: 0 lines
+   ABSTRACT PINS PASS: outline equal, 433 pins equal in order, shape and layer
+
+A copy of the 3.0 abstract with one pin (``adc_data[5]``) moved north by
+1 nm was refused, with exit status 1:
+
+::
+
+   pin adc_data[5] changed: ['RECT 0 91.008 0.084 91.032 ;', 'RECT 0 91.009 0.084 91.033 ;']
+   ABSTRACT PINS FAIL: 1 differences in outline or pins
+
+8 Not done or not checked
 =========================
 
 - The RTL was not changed, so no unit was proved against its 2.1 RTL with
