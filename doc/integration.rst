@@ -11,50 +11,43 @@ Usedom-CDR integration notes
 
 Usedom-CDR is the equalizing clock-recovery engine of one input channel. It
 is delivered as one flat ASAP7 hard macro, ``usedom_cdr``, clocked at
-1.0 GHz, and the ASIC places four of them. Its function, ports and registers
+1.1 GHz, and the ASIC places four of them. Its function, ports and registers
 are given in the *Usedom-CDR engine specification* and the *Usedom-CDR
 interface* documents. Figures that rest on the SRAM macros are estimates,
 because the kit's views of those macros are typical-only.
 
-These notes describe release 2.1, a metal-only change of release 2.0. Release
-2.0 has the function of release 1.1, which added the lock detector (STATUS
-bits 3 and 4, LOCK_CFG) to release 1.0, laid out again with the outline,
-pins and pin order of release 1.1, so the chip's four instances stay where
-they are. Release 2.1 keeps every cell of 2.0 in its place and changes only
-signal wires and vias. What changes for the chip is listed below, and each
-section gives the figures of 2.1, with those of 2.0 where they differ.
+These notes describe release 3.0, the 1.1 GHz speed grade of release 2.1. It
+has the function, the ID (0x55430102), the outline, the pins and the pin
+order of release 2.1, so it drops into the place of 2.1 in the chip, and its
+layout was made again from the RTL at the shorter period (*Usedom-CDR engine
+specification*, section 16). What changes for the chip is listed below, and
+each section gives the figures of 3.0, with those of 2.1 where they differ.
 
-- STATUS bit 5 TRIGGER_MISSED (W1C), set in every cycle in which
-  MISSED_TRIGGERS counts a missed trigger, and ID 0x55430102 (*Usedom-CDR
-  interface*, sections 3 and 5.3). Software that polls STATUS during a
-  capture learns of a missed trigger without reading MISSED_TRIGGERS. Bit 5
-  reads 0 in release 2.0, so software that writes 1 to it today sees no
-  change of behaviour.
-- New views of every kind (section 2), with the same outline, pins and pin
-  order as 2.0 and 1.1.
-- Scan chain 4 holds 739 flip-flops and is inverted (section 8).
-- Twelve spare cells are in use (section 10).
+- ``clk`` runs at up to 1.1 GHz (0.909 ns), a 17.6 GS/s channel and 8.8 Gb/s
+  at the top rate. ``pclk`` and the scan shift mode are unchanged. The port
+  budgets keep their picosecond values (section 5).
+- New views of every kind (section 2), with a new clock insertion (section 4).
+- Standard-cell power at full load is 18.54 mW on the 8.8 Gb/s workload,
+  against 16.68 mW at 8 Gb/s in 2.1, and the macros are taken at 3.3 mW a
+  table and 4.4 mW a capture bank (section 7).
+- The SRAM timing requirement is that of the shorter cycle (section 9).
+- Scan chains were ordered again: 739 flip-flops in chains 0 to 5 and 733
+  in chain 6, each inverted (section 8).
+- The 48 spare-cell groups stand as in 2.0, and none is in use (section 10).
 
-Release 2.0 brought new views, the clock insertion and port timing of its
-layout, lower standard-cell power, scan chains of equal length in a new
-order, its SRAM timing requirement and the 48 spare-cell groups, all of
-which release 2.1 keeps. Where a section gives only figures of release 2.0,
-the sign-off run of 2.1 checked the same limits again on the ECO layout, and
-they pass.
+Release 2.1 was a metal-only change of release 2.0, which laid out the
+function of release 1.1 again. Release 2.1 stays the 1.0 GHz grade and is
+rebuilt from its own commit.
 
 2 Views
 =======
 
-The views of release 2.1 come from the release run of commit 6aa6aa7
-(*Run: release 2.1*), where ``make release`` builds the views of release 2.0
-into ``build/handoff`` and those of release 2.1, from the ECO layout, into
-``build/eco/handoff``, and reads each of them back. The final layout of
-release 2.0 there equals that of commit 9489651 byte for byte. Those of
-releases 1.0 and 1.1 are rebuilt from their own commits, ec0916a and
-25484f9. The outline and every pin of the 2.1 abstract equal those of 2.0
-and 1.1 in order, layer and shape. Later commits hold the function of
-release 2.1 in their sources, and their ``make`` lays it out again, which is
-no release until its own release run. The views are listed below.
+The views of release 3.0 come from the release run of commit 5925c6e
+(*Run: release 3.0*), where ``make release`` builds them into
+``build/handoff`` and reads each of them back. Those of releases 1.0, 1.1,
+2.0 and 2.1 are rebuilt from their own commits, ec0916a, 25484f9, 9489651
+and 6aa6aa7. The outline and every pin of the 3.0 abstract equal those of
+2.1, 2.0 and 1.1 in order, layer and shape. The views are listed below.
 
 ===========================  ==============================================
 File                         Content
@@ -120,7 +113,7 @@ acknowledge.
 =========  ==============  ==============  =======================================
 Clock      Functional      Scan shift      Ports timed against it
 =========  ==============  ==============  =======================================
-``clk``    1.0 GHz         100 MHz         ``adc_*``, ``ui_*``, ``cap_*``,
+``clk``    1.1 GHz         100 MHz         ``adc_*``, ``ui_*``, ``cap_*``,
                                            ``trig_*``, ``scan_in[6:0]``,
                                            ``scan_out[6:0]``
 ``pclk``   100 MHz         100 MHz         ``apb_*``, ``scan_in[7]``,
@@ -129,19 +122,22 @@ Clock      Functional      Scan shift      Ports timed against it
 
 The clock insertion from each clock pin to the block's registers is given by
 the timing models, and the chip's tree must balance against it. At the
-sharpest clock edge the models of release 2.1 give the figures below (*Run:
-release 2.1*), from the earliest to the latest clock pin inside the block.
-Release 2.0 gave 159.0 to 209.3 ps at SS and 95.1 to 130.8 ps at FF for
-``clk``, and 55.9 to 62.5 ps and 34.6 to 38.2 ps for ``pclk``. Those of
-release 1.1 were 164.8 to 201.5 ps at SS and 101.6 to 119.0 ps at FF for
-``clk``, and 68.5 to 73.8 ps and 40.3 to 43.8 ps for ``pclk``.
+sharpest clock edge the models of release 3.0 give the figures below (*Run:
+release 3.0*), from the earliest to the latest clock pin inside the block.
+The earliest ``clk`` pins are the SRAM clock pins, which are clocked ahead of
+their registers. Release 2.1 gave 159.8 to 209.3 ps at SS and 95.2 to
+130.7 ps at FF for ``clk``, and 56.0 to 62.5 ps and 34.6 to 38.2 ps for
+``pclk``.
 
 =========  ==================  ==================
 Clock      SS (ps)             FF (ps)
 =========  ==================  ==================
-``clk``    159.8 to 209.3      95.2 to 130.7
-``pclk``   56.0 to 62.5        34.6 to 38.2
+``clk``    144.2 to 211.5      85.9 to 123.4
+``pclk``   64.7 to 68.6        38.3 to 41.3
 =========  ==================  ==================
+
+The models give the shortest ``clk`` period at SS as 889.8 ps, 19.2 ps
+under the 909 ps of the grade.
 
 ``rst_n`` (core) and ``presetn`` (APB) are active low and asynchronous, and
 each may rise and fall at any time relative to either clock. Inside the
@@ -157,7 +153,10 @@ reset 10 ``clk`` cycles after ``rst_n`` is first sampled high.
 
 The port budgets of the specification are counted from the mean clock
 arrival at the block's registers, with an RVT ``BUFx4`` driving each input
-and 5 fF on each output. The timing models turn them into arcs at the pins.
+and 5 fF on each output. They keep their picosecond values at 1.1 GHz, so
+the chip keeps what it had with release 2.1, and the block's part of each
+port path is 91 ps shorter. The timing models turn them into arcs at the
+pins.
 An input budget is the time after the clock edge by which the chip must
 present the data, and an output budget is the time that the chip keeps for
 itself before the next edge. The minimum delay of every port is 0.
@@ -193,75 +192,78 @@ across the M7 pins, a VDD and a VSS strap at each position. The straps must
 be at most 25 um apart, and the outermost must lie within 10 um of the north
 and south die edges (*Usedom-CDR engine specification*, section 9). The
 static drop inside the block was computed from the points where the M8
-straps cross the M7 pins (*Run: IR-drop feed points*), with 3 mW for each
-table and 4 mW for each capture bank, as listed below (*Run: make signoff
-from a clean checkout*). Releases 1.1 and 2.0 keep the grid, and their own
-runs gave the same drops (*Run: release 1.1*, *Run: re-implementation*).
+straps cross the M7 pins (*Run: IR-drop feed points*), with 3.3 mW for each
+table and 4.4 mW for each capture bank (the 1.0 GHz figures scaled with the
+clock), as listed below (*Run: release 3.0*). Release 2.1 read 0.81% and
+1.30% with 3 mW and 4 mW.
 
 ==========================================  ======  ===================  ============
 M8 straps                                   Pairs   Drop                 Limit
 ==========================================  ======  ===================  ============
-sparsest set within the rule: y 10.00 to    6       0.81% (5.69 mV)      2% per rail
+sparsest set within the rule: y 10.00 to    6       0.89% (6.24 mV)      2% per rail
 117.44 um, pitch 21.49 um
-the same set shifted north by half a        5       1.30% (9.09 mV)      2% per rail
+the same set shifted north by half a        5       1.42% (9.95 mV)      2% per rail
 pitch, outermost 20.74 um from the edges
 ==========================================  ======  ===================  ============
 
 The drops of the chip and the block add. The chip's own drop at the
-crossings must therefore stay within 0.7% of the supply. The block's cells
-then see at most 2% even with the straps placed as in the shifted set, which
-lies outside the rule, and the sparsest set within the rule leaves 1.19%.
+crossings must therefore stay within 0.58% of the supply (0.7% with release
+2.1). The block's cells then see at most 2% even with the straps placed as
+in the shifted set, which lies outside the rule, and the sparsest set within
+the rule leaves 1.11%.
 
 7 Power
 =======
 
-Full load is the sustained 8 Gb/s PRBS31 workload of the testbench, and idle
-is the same bench with ``trig_run`` low and the readout drained. The figures
-below are at the typical corner with extracted parasitics and are estimates,
-because the SRAM views are typical-only. The macro figure at full load
-includes the specification's 3 mW for each table and 4 mW for each capture
-bank on top of the macros' own views.
+Full load is the sustained PRBS31 workload of the testbench at the top rate,
+8.8 Gb/s at 1.1 GHz, and idle is the same bench with ``trig_run`` low and
+the readout drained. The figures below are at the typical corner with
+extracted parasitics and are estimates, because the SRAM views are
+typical-only. The macro figure at full load includes the specification's
+3.3 mW for each table and 4.4 mW for each capture bank on top of the
+macros' own views (3 mW and 4 mW for release 2.1).
 
 =====================  ===========  ===========  ===========  ===========
 Item                   Full load    Idle         Full load    Idle
-                       (2.1)        (2.1)        (1.1)        (1.1)
+                       (3.0)        (3.0)        (2.1)        (2.1)
 =====================  ===========  ===========  ===========  ===========
-standard cells         16.68 mW     1.20 mW      17.85 mW     1.27 mW
-macros                 60.21 mW     1.29 mW      60.21 mW     1.29 mW
-total, one engine      76.89 mW     2.49 mW      78.06 mW     2.56 mW
+standard cells         18.54 mW     1.32 mW      16.68 mW     1.20 mW
+macros                 66.11 mW     1.29 mW      60.21 mW     1.29 mW
+total, one engine      84.65 mW     2.61 mW      76.89 mW     2.49 mW
 =====================  ===========  ===========  ===========  ===========
 
 The full-load figures come from the power check of the whole sign-off run
-(*Run: TRIGGER_MISSED metal-only ECO*, *Run: release 1.1*), the idle ones
-from the idle power check. Release 2.0 gave the same figures to 0.01 mW. For
-release 2.1 the idle check measured 1.201 mW idle against 16.816 mW at full
-load in the standard cells (2.0: 1.199 and 16.813 mW), 7.1% where the
-specification allows 15%. The idle macro figure is that of the macros' own views, without
+(*Run: release 3.0*, *Run: TRIGGER_MISSED metal-only ECO*), the idle ones
+from the idle power check. For release 3.0 the idle check measured 1.322 mW
+idle against 18.820 mW at full load in the standard cells, 7.0% where the
+specification allows 15% (2.1: 1.201 against 16.816 mW, 7.1%); its full-load
+figure comes from a simulation of the netlist and differs from the sign-off
+command's by 1.5%. The standard cells take 2.11 pJ a bit at full load
+(2.1: 2.08). The idle macro figure is that of the macros' own views, without
 the specification's allowance. The standby budget counts all four engines,
-about 10 mW idle.
+about 10.4 mW idle.
 
 8 Scan
 ======
 
 The block holds full scan in 8 chains of one clock each, 5,289 flip-flops in
-all (*Run: TRIGGER_MISSED metal-only ECO*). ``scan_en`` high selects shift
-and also opens every clock gate through its test enable, and it must be held
-low in functional operation. Both clocks run at 100 MHz in shift. The 95
-unused spare flip-flops are on no chain.
+all (*Run: release 3.0*). ``scan_en`` high selects shift and also opens every
+clock gate through its test enable, and it must be held low in functional
+operation. Both clocks run at 100 MHz in shift. The 96 spare flip-flops are
+on no chain.
 
-The chains are listed below. In release 2.0 they were ordered leaf by leaf
-after the clock tree, and the ``clk`` chains were of equal length, 738 each
-and all true. Release 2.1 splices the flip-flop of TRIGGER_MISSED into chain
-4, between ``u_regs.resp_rdata[6]`` and ``u_regs.ui_period[26]``, so that
-chain holds 739 flip-flops, and since every scan flip-flop has only QN, its
-``scan_out`` gives the complement of ``scan_in``.
+The chains are listed below. They are ordered leaf by leaf after the clock
+tree, as in release 2.0. Every scan flip-flop has only QN, so a chain whose
+flip-flops and stitching inverters add up to an odd count gives the
+complement of ``scan_in`` at its ``scan_out``. In release 2.1 chains 0 to 3,
+5 and 6 held 738 flip-flops and were true, and chain 4 held 739 and was
+inverted.
 
 =====  =========  ====================  ==========================
 Chain  Clock      Flip-flops            ``scan_out``
 =====  =========  ====================  ==========================
-0-3    ``clk``    738 each              true to ``scan_in``
-4      ``clk``    739                   inverted
-5-6    ``clk``    738 each              true to ``scan_in``
+0-5    ``clk``    739 each              inverted
+6      ``clk``    733                   inverted
 7      ``pclk``   122                   true to ``scan_in``
 =====  =========  ====================  ==========================
 
@@ -276,26 +278,26 @@ Every path into or out of the ten SRAM macros is timed with the kit's
 typical-only views of ``fakeram7_128x64`` (tables) and ``fakeram_256x64``
 (capture banks), whose delays the constraints derate by 10%. The SRAM margin
 run scales every delay and check of one group's view at once until the first
-path of the final layout fails. The factors below are those of release 2.1
-(*Run: TRIGGER_MISSED metal-only ECO*), which equal those of 2.0 (*Run:
-re-implementation*, section 4) but for the tables at SS in the functional
-mode (2.43 in 2.0). A production view must stay within its typical figures
-times the factors below, in both modes.
+path of the final layout fails. The factors below are those of release 3.0
+at 0.909 ns (*Run: release 3.0*). Release 2.1 gave 2.44 at SS and 1.24
+(tables) and 1.27 (banks) at FF at 1.0 GHz. A production view must stay
+within its typical figures times the factors below, in both modes.
 
 =======  =========================  =====================  =====================
 Corner   Need (kit's cells)         Tables                 Capture banks
 =======  =========================  =====================  =====================
-SS       1.43                       2.44 (2.45 in shift)   2.44
-FF       1.00                       1.24 (1.25 in shift)   1.27
+SS       1.43                       2.32                   2.36
+FF       1.00                       1.23                   1.26 (1.25 in shift)
 =======  =========================  =====================  =====================
 
 The binding figure is hold into the macros at FF. With the typical 50 ps
-hold check, a production FF view may ask for at most 62 ps of hold on a
-table input and 63 ps on a bank input (65.8 ps in release 1.1). The kit's
-flip-flops hold for 3 to 6% less time at FF than at TT, which suggests that
-the FF views will not ask for more than the typical one, but this is an
-estimate until those views exist. Setup into the macros keeps at least
-355 ps at SS, and the read data at least 585 ps.
+hold check, a production FF view may ask for at most 61 ps of hold on a
+table input and 62 ps on a bank input (62 and 63 ps with release 2.1). The
+kit's flip-flops hold for 3 to 6% less time at FF than at TT, which suggests
+that the FF views will not ask for more than the typical one, but this is an
+estimate until those views exist. In the shorter cycle, setup into the
+macros keeps at least 194 ps at SS (table data), and the read data at least
+479 ps (355 and 585 ps at 1.0 GHz).
 
 10 Spare cells
 ==============
@@ -311,13 +313,11 @@ is unclocked, so timing reports list its clock pin as unclocked. Their
 leakage is part of the power figures of section 7, and they are counted
 apart from the function's cells in every table of the run records.
 
-Release 2.1 uses twelve of them, in groups c4_r2, c4_r3 and c5_r2 next to
-the register file: one ``SDFHx1`` (TRIGGER_MISSED, on a leaf of the ungated
-``clk`` and on scan chain 4), four ``NAND2x1``, six ``NOR2x1`` and one
-``INVx1`` (*Usedom-CDR engine specification*, section 15). The other 564
-keep their inputs tied and their outputs open. ID is changed in metal by
-gating the response bits with its read decode, and later changes are made
-the same way.
+Release 3.0 places the groups by the rule of release 2.0 and uses none of
+them: all 576 keep their inputs tied and their outputs open, so a
+metal-only change can be made on 3.0 as release 2.1 was made on 2.0. ID is
+changed in metal by gating the response bits with its read decode
+(*Usedom-CDR engine specification*, sections 8.4 and 15).
 
 11 Restrictions
 ===============
@@ -349,8 +349,8 @@ Figure                                     Reason
 slack of every path through an SRAM        typical-only macro views, derated by 10%
 (sections 5 and 9)
 SRAM timing limits (section 9)             need at SS and FF taken from the kit's cells
-macro power and the IR drop (sections 6    the specification's 3 mW per table and 4 mW
-and 7)                                     per bank on top of typical-only views
+macro power and the IR drop (sections 6    the specification's 3.3 mW per table and
+and 7)                                     4.4 mW per bank on top of typical-only views
 full-load and idle power (section 7)       typical corner and the bench's workload
 DRC of the GDS                             the sign-off command judges 42 of the die's
                                            208 windows in a run, as it chooses

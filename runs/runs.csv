@@ -45,3 +45,4 @@ signoff-speed-t3,4db3d67,signoff,19.2,0,11.3,0,0,4398.8,28018
 bench-clk-1.0-3.0,517d279,bench,,,,,,,
 bench-clk-0.8-3.0,517d279,bench,,,,,,,
 record-3.0,d2253d5,signoff,19.2,0,11.3,0,0,4398.8,28018
+release-3.0,5925c6e,signoff,19.2,0,11.3,0,0,4398.8,28018
