@@ -109,7 +109,8 @@ the recording run byte for byte.
 
 CI runs at the new period: `bash .ci/run` with an empty HOME passed on a
 clean clone of eb5db2a in 5.5 minutes (329 s) and on one of 2c76b21, which
-adds the release's documents, in 6.8 minutes (405 s), against 6.6 minutes at
+adds the release's documents, in 6.8 minutes (405 s), and the CI run of
+main at 3174fb4 passed in 6.7 minutes (401 s), against 6.6 minutes at
 5217194. `make bench-periods` passes the bench and the crossing check at
 1.0 and 0.8 ns (on 517d279).
 
