@@ -30,7 +30,7 @@
   "bench": {
     "top": "usedom_cdr_tb",
     "files": [
-      "tb/macros/fakeram7_128x64.v",
+      "tb/macros/fakeregfile_128x64.v",
       "tb/macros/fakeram_256x64.v",
       "model/cdr_model_pkg.sv",
       "model/cdr_model_datapath.sv",
@@ -60,7 +60,7 @@
   },
   "spec": "doc/spec.rst",
   "model": "model/cdr_model.sv",
-  "macros": ["fakeram7_128x64", "fakeram_256x64"],
+  "macros": ["fakeregfile_128x64", "fakeram_256x64"],
   "platform": "asap7",
   "flow": {"config": "flow/config.mk", "sdc": ["constraints/usedom_cdr_func.sdc"]},
   "goal": null,

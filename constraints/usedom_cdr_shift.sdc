@@ -40,8 +40,8 @@ set_timing_derate -late  -net_delay  1.05
 
 # The SRAM macros come with a typical view only, so their delays carry 10%
 # in place of the 5% of the standard cells.
-set_timing_derate -early -cell_delay 0.90 [get_lib_cells {*/fakeram7_128x64 */fakeram_256x64}]
-set_timing_derate -late  -cell_delay 1.10 [get_lib_cells {*/fakeram7_128x64 */fakeram_256x64}]
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells {*/fakeregfile_128x64 */fakeram_256x64}]
+set_timing_derate -late  -cell_delay 1.10 [get_lib_cells {*/fakeregfile_128x64 */fakeram_256x64}]
 
 # ==========================================================================
 # clk interfaces

@@ -31,8 +31,8 @@ sdc  = ["constraints/usedom_cdr_shift.sdc"]
 
 # Macros
 [[macro]]
-name  = "fakeram7_128x64"
-model = ["tb/macros/fakeram7_128x64.v"]
+name  = "fakeregfile_128x64"
+model = ["tb/macros/fakeregfile_128x64.v"]
 
 [[macro]]
 name  = "fakeram_256x64"

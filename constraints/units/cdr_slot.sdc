@@ -22,7 +22,7 @@ set_timing_derate -late -net_delay 1.05
 
 # The table macro has a typical view only. Its delays and checks carry 10%
 # both ways, on top of the 5% of on-chip variation.
-set table_macro [get_lib_cells fakeram7_128x64/fakeram7_128x64]
+set table_macro [get_lib_cells fakeregfile_128x64/fakeregfile_128x64]
 set_timing_derate -early -cell_delay 0.855 $table_macro
 set_timing_derate -late -cell_delay 1.155 $table_macro
 set_timing_derate -early -cell_check 0.9 $table_macro
