@@ -29,10 +29,10 @@ export ASAP7_USE_VT                       = LVT SLVT RVT
 export CORNER                             = WC
 export CORNERS                            = slow fast
 
-export MACRO_NAMES                        = fakeram7_128x64 fakeram_256x64
+export MACRO_NAMES                        = fakeregfile_128x64 fakeram_256x64
 export ADDITIONAL_LEFS                    = $(foreach m,$(MACRO_NAMES),$(PLATFORM_DIR)/lef/$(m).lef)
 export ADDITIONAL_LIBS                    = $(foreach m,$(MACRO_NAMES),$(PLATFORM_DIR)/lib/NLDM/$(m).lib)
-export GDS_ALLOW_EMPTY                    = fakeram.*
+export GDS_ALLOW_EMPTY                    = fake.*
 
 export SLOW_LIB_FILES                     = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES                     = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)

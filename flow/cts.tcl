@@ -60,18 +60,59 @@ foreach inst $root_gates {
 # -----------------------------------------------------------------------------
 # The tree builder would give the SRAMs a tree of their own, clocked apart
 # from the registers. Their clock pins leave the net here, and post_cts.tcl
-# joins each to the register tree of its gate.
+# joins each to the register tree of its gate. A table's write clock comes
+# from its own write gate, whose clock pin leaves the net in the same way and
+# which stands beside the macro's write clock pin.
+proc macro_gate {net} {
+  set gate ""
+  foreach pin [$net getITerms] {
+    set master [[$pin getInst] getMaster]
+    if {[$pin isOutputSignal]} {
+      if {[string match ICG* [$master getName]]} {
+        set gate [$pin getInst]
+      }
+    } elseif {![$master isBlock]} {
+      return ""
+    }
+  }
+  return $gate
+}
+
 set ::macro_clock_nets {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} {
     continue
   }
-  set pin [$inst findITerm clk]
-  set net [$pin getNet]
-  if {$net eq "NULL"} {
-    utl::error FLW 942 "Macro [$inst getName] has no clock net."
+  set found 0
+  foreach pin [$inst getITerms] {
+    set pin_name [[$pin getMTerm] getName]
+    if {$pin_name ni {clk rclk wclk}} {
+      continue
+    }
+    set net [$pin getNet]
+    if {$net eq "NULL"} {
+      utl::error FLW 942 "Macro [$inst getName] has no net on $pin_name."
+    }
+    incr found
+    set gate [macro_gate $net]
+    if {$gate eq ""} {
+      lappend ::macro_clock_nets [list [$inst getName] [$net getName] $pin_name [$inst getName]/$pin_name]
+      $pin disconnect
+      continue
+    }
+
+    set gate_pin [$gate findITerm CLK]
+    lassign [lrange [$pin getAvgXY] 1 2] pin_x pin_y
+    set x [expr {($pin_x - round(2.0 * $dbu) - [[$gate getMaster] getWidth]) / $site_width * $site_width}]
+    set y [expr {$pin_y / $row_height * $row_height}]
+    $gate setLocation $x $y
+    $gate setPlacementStatus PLACED
+    lappend ::macro_clock_nets [list [$gate getName] [[$gate_pin getNet] getName] CLK [$inst getName]/$pin_name]
+    $gate_pin disconnect
   }
-  lappend ::macro_clock_nets [list [$inst getName] [$net getName]]
-  $pin disconnect
+  if {$found == 0} {
+    utl::error FLW 942 "Macro [$inst getName] has no clock pin."
+  }
 }
+detailed_placement
 puts "Macro clock pins taken off the tree: [llength $::macro_clock_nets]"

@@ -90,7 +90,7 @@ set banks  {}
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
   set name   [string map {\\ ""} [$inst getName]]
-  if {$master eq "fakeram7_128x64" && [regexp {u_slot[^0-9]*([0-9]+)[^0-9].*u_table} $name -> slot]} {
+  if {$master eq "fakeregfile_128x64" && [regexp {u_slot[^0-9]*([0-9]+)[^0-9].*u_table} $name -> slot]} {
     lappend tables [list $slot $inst]
   } elseif {$master eq "fakeram_256x64" && [regexp {u_bank[^0-9]*([0-9]+)} $name -> bank]} {
     lappend banks [list $bank $inst]
@@ -102,15 +102,51 @@ if {[llength $tables] != 8 || [llength $banks] != 2} {
   utl::error FLW 902 "Expected 8 slot tables and 2 capture banks, found [llength $tables] and [llength $banks]."
 }
 
-# Slot tables: T0..T3 on the north edge and T4..T7 on the south edge
+# Slot tables: T0..T3 on the north edge and T4..T7 on the south edge. The
+# register file's clock, enable and address pins lie at the top of its west
+# side, so the north row is mirrored (MX) and both rows turn those pins to
+# the middle of the core, where the slot registers and their clock leaves
+# are. A mirrored table moves down by up to one M4 pitch from the core edge,
+# so that its pins stay on the M4 tracks.
+set m4_grid  [$block findTrackGrid [[ord::get_db_tech] findLayer M4]]
+lassign [$m4_grid getGridPatternY 0] track_origin track_count track_step
+set track_origin [microns $track_origin]
+set track_step   [microns $track_step]
+
+proc mirrored_pin_shift {master y track_origin track_step} {
+  set dbu  [[ord::get_db_block] getDbUnitsPerMicron]
+  set mterm ""
+  foreach candidate [$master getMTerms] {
+    if {[$candidate getSigType] eq "SIGNAL"} {
+      set mterm $candidate
+      break
+    }
+  }
+  set mpin [lindex [$mterm getMPins] 0]
+  set box  [lindex [$mpin getGeometry] 0]
+  set center [expr {double([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+  set pin_y  [expr {$y + double([$master getHeight]) / $dbu - $center}]
+  set shift  [expr {fmod($pin_y - $track_origin, $track_step)}]
+  if {$shift < 0} {
+    set shift [expr {$shift + $track_step}]
+  }
+  return [expr {round($shift * 1000.0) / 1000.0}]
+}
+
 foreach entry [lsort -integer -index 0 $tables] {
   lassign $entry slot inst
-  set width  [microns [[$inst getMaster] getWidth]]
-  set height [microns [[$inst getMaster] getHeight]]
+  set master [$inst getMaster]
+  set width  [microns [$master getWidth]]
+  set height [microns [$master getHeight]]
   set column [expr {$slot % 4}]
   set x [snap_down [expr {$core_llx + ($column + 1) * $slot_pitch - $width - $halo}] $site_width]
-  set y [expr {$slot < 4 ? $core_ury - $height : $core_lly}]
-  place_fixed $inst $x $y R0
+  if {$slot < 4} {
+    set y [expr {$core_ury - $height}]
+    set y [expr {$y - [mirrored_pin_shift $master $y $track_origin $track_step]}]
+    place_fixed $inst $x $y MX
+  } else {
+    place_fixed $inst $x $core_lly R0
+  }
 }
 
 # Capture banks: south edge, mirrored so that their pins face east, with

@@ -83,8 +83,8 @@ add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.080
 # Macro grids
 # -----------------------------------------------------------------------------
 # Denser M5 straps cross every macro's M4 supply pins and join the core M6.
-define_pdn_grid -name macros -macro -cells {fakeram7_128x64 fakeram_256x64} \
-  -orient {R0 MY} -halo 0.05 -grid_over_pg_pins
+define_pdn_grid -name macros -macro -cells {fakeregfile_128x64 fakeram_256x64} \
+  -orient {R0 MX MY} -halo 0.05 -grid_over_pg_pins
 add_pdn_stripe -grid macros -layer M5 -width 0.120 -spacing 0.072 -pitch 2.7 -offset 0.100
 add_pdn_connect -grid macros -layers {M4 M5}
 add_pdn_connect -grid macros -layers {M5 M6} -cut_pitch 0.060

@@ -61,8 +61,45 @@ foreach term [$block getBTerms] {
 }
 
 # -----------------------------------------------------------------------------
-# Positions of release 1.1
+# Positions of release 3.0, spread on this outline
 # -----------------------------------------------------------------------------
-# The chip's four instances stand on the pins of release 1.1, so every signal
-# pin is fixed where that release has it, and the pin placer moves none.
+# Every signal pin keeps its side and its order along the side from release
+# 3.0. Its position along the side is scaled with the side's length and put
+# on the nearest track of its layer, and the pin placer moves none.
 source [file join [file dirname [info script]] pin_positions.tcl]
+
+set height [expr {double([$die yMax] - [$die yMin]) / $dbu}]
+lassign $reference_die reference_width reference_height
+
+proc nearest_track {block layer_name axis position} {
+  set dbu    [$block getDbUnitsPerMicron]
+  set layer  [[ord::get_db_tech] findLayer $layer_name]
+  set grid   [$block findTrackGrid $layer]
+  set tracks [expr {$axis eq "x" ? [$grid getGridX] : [$grid getGridY]}]
+  set target [expr {round($position * $dbu)}]
+  set best   [lindex $tracks 0]
+  foreach track $tracks {
+    if {abs($track - $target) < abs($best - $target)} {
+      set best $track
+    }
+  }
+  return [expr {double($best) / $dbu}]
+}
+
+foreach pin $reference_pins {
+  lassign $pin name layer x y pin_width pin_height
+  if {$x < $pin_width} {
+    set x [expr {$pin_width / 2.0}]
+    set y [nearest_track $block $layer y [expr {$y * $height / $reference_height}]]
+  } elseif {$x > $reference_width - $pin_width} {
+    set x [expr {$width - $pin_width / 2.0}]
+    set y [nearest_track $block $layer y [expr {$y * $height / $reference_height}]]
+  } elseif {$y < $pin_height} {
+    set x [nearest_track $block $layer x [expr {$x * $width / $reference_width}]]
+    set y [expr {$pin_height / 2.0}]
+  } else {
+    set x [nearest_track $block $layer x [expr {$x * $width / $reference_width}]]
+    set y [expr {$height - $pin_height / 2.0}]
+  }
+  place_pin -pin_name $name -layer $layer -location [list $x $y] -pin_size [list $pin_width $pin_height]
+}

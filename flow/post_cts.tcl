@@ -60,6 +60,14 @@ proc leaf_buffers {net} {
   return $leaves
 }
 
+# A twin drives one pin, so it is a small buffer of the leaves' kind. Copies
+# of the leaves (BUFx12f and BUFx16f, 2.3 fF at the input) on the taps slowed
+# the whole slots branch by 14 ps and its registers came 33 ps apart from the
+# others (release 4.0, trial t4). A write gate's clock pin takes less than a
+# macro's 25 fF.
+set macro_twin BUFx6f_ASAP7_75t_L
+set gate_twin  BUFx4f_ASAP7_75t_L
+
 # The leaves are listed before any buffer is added, so that no macro buffer
 # serves as another's twin.
 set leaves {}
@@ -73,9 +81,9 @@ foreach entry $::macro_clock_nets {
 set dbu [$block getDbUnitsPerMicron]
 set macro_buffers [dict create]
 foreach entry $::macro_clock_nets {
-  lassign $entry inst_name net_name
+  lassign $entry inst_name net_name pin_name
   set inst [$block findInst $inst_name]
-  set pin  [$inst findITerm clk]
+  set pin  [$inst findITerm $pin_name]
   lassign [lrange [$pin getAvgXY] 1 2] pin_x pin_y
   set best ""
   set best_distance 0
@@ -105,7 +113,8 @@ foreach entry $::macro_clock_nets {
     set input [[$driver findITerm A] getNet]
   }
   set stem   [regsub -all {[^A-Za-z0-9]+} $inst_name _]
-  set buffer [odb::dbInst_create $block [$best getMaster] clkbuf_macro_$stem]
+  set master [[ord::get_db] findMaster [expr {[string match ICG* [[$inst getMaster] getName]] ? $gate_twin : $macro_twin}]]
+  set buffer [odb::dbInst_create $block $master clkbuf_macro_$stem]
   set output [odb::dbNet_create $block clknet_macro_$stem]
   $output setSigType CLOCK
   [$buffer findITerm A] connect $input
@@ -113,7 +122,7 @@ foreach entry $::macro_clock_nets {
   $pin connect $output
   $buffer setLocation [expr {int($pin_x)}] [expr {int($pin_y)}]
   $buffer setPlacementStatus PLACED
-  puts [format "Macro %-36s on a twin of %-28s %.1f um away, tap %s" $inst_name [$best getName] \
+  puts [format "Macro %-36s on a %s beside %-28s %.1f um away, tap %s" $inst_name [$master getName] [$best getName] \
     [expr {double($best_distance) / $dbu}] [$input getName]]
   dict set macro_buffers $inst_name $buffer
 }
@@ -172,20 +181,20 @@ for {set round 0} {$round < $macro_tap_limit} {incr round} {
   estimate_parasitics -placement
   set moved 0
   foreach entry $::macro_clock_nets {
-    lassign $entry inst_name net_name
+    lassign $entry inst_name net_name pin_name macro_pin
     set total 0.0
     set pins [branch_register_pins [$block findNet $net_name]]
     foreach pin $pins {
       set total [expr {$total + [get_property [get_pins $pin] arrival_max_rise]}]
     }
     set mean [expr {$total / [llength $pins]}]
-    set lead [expr {$mean - [get_property [get_pins "$inst_name/clk"] arrival_max_rise]}]
+    set lead [expr {$mean - [get_property [get_pins $macro_pin] arrival_max_rise]}]
     set buffer [dict get $macro_buffers $inst_name]
     set input [[$buffer findITerm A] getNet]
     set driver [tree_driver $input]
     if {$lead >= $macro_lead_min || [dict get $macro_levels $inst_name] >= $macro_tap_limit \
         || $driver eq "" || ![is_tree_cell $driver]} {
-      puts [format "Macro %-36s %5.1f ps ahead of its branch, tap %s" $inst_name $lead [$input getName]]
+      puts [format "Macro %-36s %5.1f ps ahead of its branch, tap %s" $macro_pin $lead [$input getName]]
       continue
     }
     set upper [[$driver findITerm A] getNet]
@@ -195,7 +204,7 @@ for {set round 0} {$round < $macro_tap_limit} {incr round} {
     $buffer setLocation $driver_x $driver_y
     dict incr macro_levels $inst_name
     incr moved
-    puts [format "Macro %-36s %5.1f ps ahead of its branch, tap moved up to %s" $inst_name $lead [$upper getName]]
+    puts [format "Macro %-36s %5.1f ps ahead of its branch, tap moved up to %s" $macro_pin $lead [$upper getName]]
   }
   if {$moved == 0} {
     break

@@ -36,12 +36,14 @@ set aspect_target      1.2
 set aspect_band        0.01
 set halo               2.0
 set edge_tolerance     0.001
+# A mirrored table stands up to one M4 pitch below the edge, with its pins on track
+set track_tolerance    0.048
 set chain_count        8
 set scan_enable_fanout 32
 set top_signal_layer   M7
 set supply_pin_layer   M7
-set frozen_core        {2.160 2.160 149.904 125.280}
-set frozen_die         {0.000 0.000 152.064 127.440}
+set frozen_core        {2.160 2.160 144.720 120.960}
+set frozen_die         {0.000 0.000 146.880 123.120}
 set spare_share        {1.0 2.0}
 set spare_reach        15.0
 set spare_kinds        {SDFH* NAND2* NOR2* INV* BUF* {AOI* OAI*}}
@@ -57,7 +59,7 @@ set core_ury [um [$core yMax]]
 set core_width  [expr {$core_urx - $core_llx}]
 set core_height [expr {$core_ury - $core_lly}]
 
-# The outline of release 1.1 is kept, so that the chip's instances stay.
+# The outline of release 4.0, derived at 46% in core steps of 8 rows.
 set die [$block getDieArea]
 set core_box [list $core_llx $core_lly $core_urx $core_ury]
 set die_box  [list [um [$die xMin]] [um [$die yMin]] [um [$die xMax]] [um [$die yMax]]]
@@ -68,7 +70,7 @@ foreach have [concat $core_box $die_box] want [concat $frozen_core $frozen_die] 
   }
 }
 if {$same} {
-  pass "core and die equal the frozen outline"
+  pass "core and die equal the outline of release 4.0"
 } else {
   fail [format "core {%s} and die {%s} differ from the frozen {%s} and {%s}" \
     [lmap v $core_box {format %.3f $v}] [lmap v $die_box {format %.3f $v}] $frozen_core $frozen_die]
@@ -155,12 +157,14 @@ foreach inst [$block getInsts] {
   set ury [um [$box yMax]]
   set placed [expr {[$inst getPlacementStatus] in {FIRM LOCKED COVER}}]
 
-  if {$master eq "fakeram7_128x64" && [regexp {u_slot[^0-9]*([0-9]+)[^0-9].*u_table} $name -> slot]} {
+  if {$master eq "fakeregfile_128x64" && [regexp {u_slot[^0-9]*([0-9]+)[^0-9].*u_table} $name -> slot]} {
     lappend tables [list $slot $llx]
     set edge  [expr {$slot < 4 ? "north" : "south"}]
     set flush [expr {$slot < 4 ? abs($ury - $core_ury) : abs($lly - $core_lly)}]
-    if {$orient eq "R0" && $flush <= $edge_tolerance && $placed} {
-      pass "slot table $slot in R0, flush with the $edge core edge"
+    set want  [expr {$slot < 4 ? "MX" : "R0"}]
+    set reach [expr {$slot < 4 ? $track_tolerance : $edge_tolerance}]
+    if {$orient eq $want && $flush <= $reach && $placed} {
+      pass "slot table $slot in $want, [format %.3f $flush] um from the $edge core edge"
     } else {
       fail "slot table $slot: $orient, [format %.3f $flush] um from the $edge core edge, status [$inst getPlacementStatus]"
     }
@@ -186,6 +190,33 @@ if {[lmap entry $order {lindex $entry 0}] eq {0 1 2 3} && [lmap entry $lower {li
 }
 if {[llength $tables] != 8} {
   fail "[llength $tables] slot tables found, 8 expected"
+}
+
+# Every macro signal pin centred on an M4 track, so that the router reaches
+# it straight from the west or east.
+set m4_grid [$block findTrackGrid [[ord::get_db_tech] findLayer M4]]
+lassign [$m4_grid getGridPatternY 0] track_origin track_count track_step
+set off_track {}
+set macro_pins 0
+foreach inst $macros {
+  foreach pin [$inst getITerms] {
+    if {[[$pin getMTerm] getSigType] ne "SIGNAL"} {
+      continue
+    }
+    incr macro_pins
+    foreach shape [$pin getGeometries] {
+      set box [lindex $shape 1]
+      set center [expr {([$box yMin] + [$box yMax]) / 2}]
+      if {($center - $track_origin) % $track_step != 0} {
+        lappend off_track "[string map {\\ ""} [$inst getName]]/[[$pin getMTerm] getName]"
+      }
+    }
+  }
+}
+if {[llength $off_track] == 0} {
+  pass "$macro_pins macro signal pins on M4 tracks"
+} else {
+  fail "macro pins off the M4 tracks ([llength $off_track]): [lrange $off_track 0 4]"
 }
 
 # Every macro inside the core, on the placement grid, clear of the others.

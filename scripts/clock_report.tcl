@@ -56,6 +56,25 @@ proc is_tree_cell {inst} {
   return [regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]
 }
 
+# A table's write gate drives only its macro's write clock, which is judged
+# as a macro clock pin behind the gate.
+proc is_macro_gate {inst} {
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    return 0
+  }
+  set loads 0
+  foreach pin [[[$inst findITerm GCLK] getNet] getITerms] {
+    if {[$pin isOutputSignal]} {
+      continue
+    }
+    if {![[[$pin getInst] getMaster] isBlock]} {
+      return 0
+    }
+    incr loads
+  }
+  return [expr {$loads > 0}]
+}
+
 proc branch_sinks {net} {
   set sinks {}
   set gates {}
@@ -67,7 +86,7 @@ proc branch_sinks {net} {
         continue
       }
       set inst [$pin getInst]
-      if {[is_tree_cell $inst]} {
+      if {[is_tree_cell $inst] || [is_macro_gate $inst]} {
         foreach output [$inst getITerms] {
           if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
             lappend pending [$output getNet]
@@ -138,7 +157,7 @@ foreach branch $branches {
   foreach pin $sinks {
     set arrival [sink_arrival $pin]
     if {[[[$pin getInst] getMaster] isBlock]} {
-      lappend macro_arrivals [list [[$pin getInst] getName] $arrival]
+      lappend macro_arrivals [list "[[$pin getInst] getName]/[[$pin getMTerm] getName]" $arrival]
     } else {
       lappend arrivals $arrival
     }
