@@ -18,8 +18,17 @@ FF_NEED = 1.00
 
 SESSIONS = [("func", "SS"), ("func", "FF"), ("shift", "SS"), ("shift", "FF")]
 GROUPS = ["tables", "banks"]
-CLASSES = {"address": ["setup", "hold"], "data": ["setup", "hold"], "enable": ["setup", "hold"],
-           "clock": ["period"], "read": ["setup", "hold"]}
+TIMED = ["setup", "hold"]
+CLASSES = {
+    "tables": {"read_address": TIMED, "read_enable": TIMED, "write_address": TIMED,
+               "write_data": TIMED, "write_enable": TIMED, "write_mask": ["tied"],
+               "read_clock": ["period"], "write_clock": ["period"], "read": TIMED},
+    "banks": {"address": TIMED, "data": TIMED, "enable": TIMED, "clock": ["period"], "read": TIMED},
+}
+
+# The tables' write mask is tied high: every one of its pins must sit on a tie
+# cell, and it has no path to time.
+TIED_PINS = {("tables", "write_mask"): 8 * 64}
 COLUMNS = ["group", "class", "check", "paths", "slack_ps", "macro_ps", "factor", "pin",
            "scale", "scaled_slack_ps"]
 
@@ -52,15 +61,19 @@ def read_session(path):
         for column in ["slack_ps", "macro_ps", "factor", "scale", "scaled_slack_ps"]:
             row[column] = number(row[column])
         row["paths"] = int(row["paths"])
-        if row["paths"] == 0 or row["slack_ps"] is None or row["scaled_slack_ps"] is None:
+        key = row["group"], row["class"]
+        if row["check"] == "tied":
+            if key not in TIED_PINS or row["paths"] != TIED_PINS[key]:
+                raise ValueError(f"{row['paths']} pins on tie cells, {TIED_PINS.get(key, 0)} expected: {line}")
+        elif row["paths"] == 0 or row["slack_ps"] is None or row["scaled_slack_ps"] is None:
             raise ValueError(f"no timed path: {line}")
         rows[row["group"], row["class"], row["check"]] = row
     for group in GROUPS:
-        for name, checks in CLASSES.items():
+        for name, checks in CLASSES[group].items():
             for check in checks:
                 if (group, name, check) not in rows:
                     raise ValueError(f"no row for {group} {name} {check}")
-            if all(rows[group, name, check]["factor"] is None for check in checks):
+            if checks != ["tied"] and all(rows[group, name, check]["factor"] is None for check in checks):
                 raise ValueError(f"no factor for {group} {name}")
     return {"mode": head[2], "corner": head[4], "rows": rows,
             "setup_ps": float(totals[3]), "hold_ps": float(totals[5])}
@@ -86,14 +99,18 @@ def main():
             faults.append(f"no table of {' '.join(key)}")
 
     # Slack and factor of each pin class
-    print(f"{'group':8} {'class':8} {'mode':6} {'corner':6} {'setup_ps':>9} {'hold_ps':>9} "
+    print(f"{'group':8} {'class':14} {'mode':6} {'corner':6} {'setup_ps':>9} {'hold_ps':>9} "
           f"{'factor':>7} {'need':>5}  limited by")
     short = {}
     for (mode, corner), session in sessions.items():
         need = needs[corner]
         for group in GROUPS:
-            for name, checks in CLASSES.items():
+            for name, checks in CLASSES[group].items():
                 rows = {check: session["rows"][group, name, check] for check in checks}
+                if checks == ["tied"]:
+                    print(f"{group:8} {name:14} {mode:6} {corner:6} {'-':>9} {'-':>9} {'-':>7} {'-':>5}  "
+                          f"{rows['tied']['paths']} pins tied, no path")
+                    continue
                 for check, row in rows.items():
                     if row["slack_ps"] < 0.0:
                         short.setdefault(group, []).append(
@@ -105,7 +122,7 @@ def main():
                         f"{name} {worst['check']} {mode} {corner} {worst['factor']:.2f} < {need:.2f}")
                 first = rows.get("setup", rows.get("period"))
                 hold = f"{rows['hold']['slack_ps']:9.1f}" if "hold" in rows else f"{'-':>9}"
-                print(f"{group:8} {name:8} {mode:6} {corner:6} {first['slack_ps']:9.1f} {hold} "
+                print(f"{group:8} {name:14} {mode:6} {corner:6} {first['slack_ps']:9.1f} {hold} "
                       f"{worst['factor']:7.2f} {need:5.2f}  {worst['check']}")
     print("Hold out of the read data pins has no factor, since a slower macro only adds to it.")
 

@@ -35,6 +35,18 @@ proc finite {value} {
   return [expr {[string is double -strict $value] && abs($value) < 1e20}]
 }
 
+# The clock pin of a macro's read port: clk of a single-port macro, rclk of a
+# register file
+proc read_clock_pin {cell} {
+  foreach name {clk rclk} {
+    set pin [get_pins -quiet -of_objects $cell -filter "name == $name"]
+    if {[llength $pin] == 1} {
+      return $pin
+    }
+  }
+  error "no read clock pin on [get_full_name $cell]"
+}
+
 # Clock-to-output of a macro that launches the path, 0 for other startpoints
 proc launch_delay {path_end delay} {
   set first [lindex [get_property $path_end points] 0]
@@ -46,7 +58,7 @@ proc launch_delay {path_end delay} {
   if {[get_property $cell ref_name] ni $::macro_cells} {
     return 0.0
   }
-  set clock_pin [get_pins -of_objects $cell -filter "name == clk"]
+  set clock_pin [read_clock_pin $cell]
   return [expr {[get_property $first arrival] - [get_property $clock_pin arrival_${delay}_rise]}]
 }
 
@@ -97,7 +109,7 @@ proc output_check {pins delay with_factor} {
   set items {}
   foreach pin $pins {
     set cell [get_cells -of_objects $pin]
-    set clock_pin [get_pins -of_objects $cell -filter "name == clk"]
+    set clock_pin [read_clock_pin $cell]
     set clock_arrival [get_property $clock_pin arrival_${delay}_rise]
     foreach edge {rise fall} {
       set slack [get_property $pin slack_${delay}_$edge]
@@ -126,26 +138,69 @@ proc min_period {cell} {
   error "no min_period for $cell in the Liberty files"
 }
 
-proc period_check {cells cell} {
-  set clock_pin [get_pins -of_objects [lindex $cells 0] -filter "name == clk"]
-  set period [get_property [lindex [get_property $clock_pin clocks] 0] period]
+proc period_check {cells cell pattern} {
+  set clock_pin [lindex [get_pins -of_objects [lindex $cells 0] -filter "name =~ $pattern"] 0]
+  set clocks [get_property $clock_pin clocks]
+  if {[llength $clocks] == 0} {
+    error "no clock reaches [get_full_name $clock_pin]"
+  }
+  set period [get_property [lindex $clocks 0] period]
   set limit [min_period $cell]
   return [list [llength $cells] [expr {$period - $limit}] $limit [expr {$period / $limit}] \
     [get_full_name $clock_pin]]
 }
 
+# Pins held by a tie cell, which have no path: {pins tied pin}
+proc tied_check {pins} {
+  set tied 0
+  foreach pin $pins {
+    set drivers [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+    if {[llength $drivers] == 1 && [string match TIE* [get_property [get_cells -of_objects $drivers] ref_name]]} {
+      incr tied
+    }
+  }
+  return [list [llength $pins] $tied [get_full_name [lindex $pins 0]]]
+}
+
+# Pin classes of each macro: class, pin pattern and kind of check
+set pin_classes {
+  fakeram_256x64 {
+    address addr_in* input data wd_in* input enable ?e_in input
+    clock clk period read rd_out* output
+  }
+  fakeregfile_128x64 {
+    read_address raddr_in* input read_enable ren_in input
+    write_address waddr_in* input write_data wdata_in* input write_enable wen_in input
+    write_mask wmask_in* tied read_clock rclk period write_clock wclk period read rdata_out* output
+  }
+}
+
 # Rows of one macro group: {class check paths slack macro_time factor pin}
 proc measure {cells cell} {
   set rows {}
-  foreach {class pattern} {address addr_in* data wd_in* enable ?e_in} {
+  foreach {class pattern kind} [dict get $::pin_classes $cell] {
     set pins [get_pins -of_objects $cells -filter "name =~ $pattern"]
-    lappend rows [list $class setup {*}[input_check $pins max]]
-    lappend rows [list $class hold {*}[input_check $pins min]]
+    if {[llength $pins] == 0} {
+      error "no pin $pattern on $cell"
+    }
+    switch $kind {
+      input {
+        lappend rows [list $class setup {*}[input_check $pins max]]
+        lappend rows [list $class hold {*}[input_check $pins min]]
+      }
+      output {
+        lappend rows [list $class setup {*}[output_check $pins max 1]]
+        lappend rows [list $class hold {*}[output_check $pins min 0]]
+      }
+      period {
+        lappend rows [list $class period {*}[period_check $cells $cell $pattern]]
+      }
+      tied {
+        lassign [tied_check $pins] count tied pin
+        lappend rows [list $class tied $tied "" "" "" $pin]
+      }
+    }
   }
-  lappend rows [list clock period {*}[period_check $cells $cell]]
-  set pins [get_pins -of_objects $cells -filter "name =~ rd_out*"]
-  lappend rows [list read setup {*}[output_check $pins max 1]]
-  lappend rows [list read hold {*}[output_check $pins min 0]]
   return $rows
 }
 
@@ -189,7 +244,7 @@ proc sdc_derate {cell early_late kind} {
 # -----------------------------------------------------------------------------
 # Slack of each group and pin class
 # -----------------------------------------------------------------------------
-set groups {tables fakeram7_128x64 banks fakeram_256x64}
+set groups {tables fakeregfile_128x64 banks fakeram_256x64}
 set macro_cells [dict values $groups]
 
 set setup_ps [ps [sta::worst_slack_cmd max]]
