@@ -114,9 +114,9 @@ CHECK_THREADS ?= 4
 PLATFORM_DIR  := $(FLOW_HOME)/platforms/asap7
 CHECK_LEFS    := $(addprefix $(PLATFORM_DIR)/lef/,asap7_tech_1x_201209.lef \
 	asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef \
-	asap7sc7p5t_28_R_1x_220121a.lef fakeram7_128x64.lef fakeram_256x64.lef)
+	asap7sc7p5t_28_R_1x_220121a.lef fakeregfile_128x64.lef fakeram_256x64.lef)
 POWER_LIBS    := $(foreach vt,LVT SLVT RVT,$(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_$(vt)_TT_nldm_2*.lib*)) \
-	$(PLATFORM_DIR)/lib/NLDM/fakeram7_128x64.lib $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
+	$(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
 LAYOUT_TCL    := LEF_FILES="$(CHECK_LEFS)" DEF_FILE=$(CHECKS_DEF) openroad -no_init -exit
 
 IR_SOURCES    := signoff/usedom_cdr.ir_aligned.toml signoff/usedom_cdr.ir_shifted.toml
@@ -161,11 +161,11 @@ idle-power: $(CHECKS_WORK)/load.vcd $(CHECKS_WORK)/idle.vcd scripts/idle_power.t
 		IDLE_VCD=$(CHECKS_WORK)/idle.vcd VCD_SCOPE=power_window/bench/dut \
 		$(LAYOUT_TCL) scripts/idle_power.tcl 2>&1 | tee $(CHECKS_WORK)/idle_power.log
 
-# Outline and pins of the abstract against those of release 1.1, whose
-# abstract is kept in tests/cases; other differences are listed
-RELEASE_ABSTRACT := tests/cases/release_1_1_abstract.lef
+# Pin names, sides and order of the abstract against the abstract of release
+# 3.0, which is kept in tests/cases. Other differences are listed only.
+RELEASE_ABSTRACT := tests/cases/release_3_0_abstract.lef
 
-# The pin positions of release 1.1, which the layout keeps
+# The pin sides and order of release 3.0, which flow/pins.tcl spreads on the outline
 pin-positions: $(RELEASE_ABSTRACT) scripts/pin_positions.py
 	python3 scripts/pin_positions.py $(RELEASE_ABSTRACT) > flow/pin_positions.tcl
 
