@@ -9,7 +9,7 @@ HANDOFF_THREADS ?= 4
 HANDOFF_DEF     ?= $(FINAL_DEF)
 HANDOFF_GDS_IN  ?= $(FINAL_GDS)
 HANDOFF_LIBS     = $(PLATFORM_DIR)/lib/NLDM
-MACRO_LIBS       = $(HANDOFF_LIBS)/fakeram7_128x64.lib $(HANDOFF_LIBS)/fakeram_256x64.lib
+MACRO_LIBS       = $(HANDOFF_LIBS)/fakeregfile_128x64.lib $(HANDOFF_LIBS)/fakeram_256x64.lib
 
 # Cells of one corner, LVT, SLVT and RVT (power recovery and spare cells),
 # with the SRAMs' typical views. The kit's second, later RVT SIMPLE view at FF

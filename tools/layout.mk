@@ -81,9 +81,13 @@ $(LAYOUT_RESULTS)/1_2_yosys.sdc: $(LAYOUT_SDC)
 # -----------------------------------------------------------------------------
 # Floorplan: outline, macros, taps, grid and scan flip-flops
 # -----------------------------------------------------------------------------
+# The floorplan's repair runs under ideal clocks and wire loads. With any
+# path short there, laypnr's threshold-voltage swap moved some 21,000 cells
+# to RVT at once (release 4.0, trials t1 to t3), so it only sizes and
+# buffers here, and the netlist keeps the thresholds of synthesis.
 floorplan: $(LAYOUT_RESULTS)/1_2_yosys.v $(LAYOUT_RESULTS)/1_2_yosys.sdc
 	$(LAYOUT_FLOW) do-1_synth
-	$(LAYOUT_FLOW) do-floorplan
+	$(LAYOUT_FLOW) do-floorplan SKIP_VT_SWAP=1
 	$(CHECK_FLOORPLAN)
 
 check-floorplan:
@@ -111,7 +115,7 @@ check-place:
 # Each stage keeps its database and a DEF, and runs again only when its input
 # or its own scripts change. A change of the flow settings or the placement
 # scripts takes the run back to the floorplan.
-$(LAYOUT_RESULTS)/3_place.odb: $(LAYOUT_NETLIST) $(LAYOUT_SDC) flow/config.mk \
+$(LAYOUT_RESULTS)/3_place.odb: $(LAYOUT_NETLIST) $(LAYOUT_SDC) flow/config.mk tools/layout.mk \
 		flow/floorplan.tcl flow/spares.tcl flow/pdn.tcl flow/pins.tcl flow/pin_positions.tcl \
 		flow/scan_swap.tcl \
 		flow/scan_stitch.tcl

@@ -25,12 +25,12 @@ foreach vt {LVT SLVT} {
                  $libs/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib
 }
 read_liberty $libs/asap7sc7p5t_INVBUF_RVT_SS_nldm_220122.lib.gz
-read_liberty $libs/fakeram7_128x64.lib $libs/fakeram_256x64.lib
+read_liberty $libs/fakeregfile_128x64.lib $libs/fakeram_256x64.lib
 
 read_lef $platform/lef/asap7_tech_1x_201209.lef \
          $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef \
          $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
-         $platform/lef/fakeram7_128x64.lef \
+         $platform/lef/fakeregfile_128x64.lef \
          $platform/lef/fakeram_256x64.lef
 flow_source $platform/setRC.tcl
 

@@ -34,14 +34,14 @@ foreach vt {LVT SLVT} {
   }
 }
 
-read_liberty $lib_dir/fakeram7_128x64.lib
+read_liberty $lib_dir/fakeregfile_128x64.lib
 read_liberty $lib_dir/fakeram_256x64.lib
 
 # Wires from the technology and the kit's layer parasitics
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 read_lef $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef
 read_lef $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef
-read_lef $platform/lef/fakeram7_128x64.lef
+read_lef $platform/lef/fakeregfile_128x64.lef
 read_lef $platform/lef/fakeram_256x64.lef
 flow_source $platform/setRC.tcl
 
