@@ -141,7 +141,21 @@ fails = "bench"
 patch = "tb/faults/trigger_missed_any_write_clears.patch"
 fails = "bench"
 
-# Release 3.0 goals beside the specification's limits: hold at FF at least
+# Faults of the table wrapper on the register file, each of which the bench
+# must fail
+[[fault]]
+patch = "tb/faults/table_mask_bit12_low.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tb/faults/table_write_data_shifted.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tb/faults/table_reserved_mask_low.patch"
+fails = "bench"
+
+# Release 4.0 goals beside the specification's limits: hold at FF at least
 # +8 ps with at most 800 hold buffers (own check), and setup met at SS in both
 # modes at the 0.909 ns clk period
 [[goal]]
