@@ -80,6 +80,11 @@ SIGNOFF_STEPS := signoff-run signoff-shifted macro-margin check-floorplan check-
 signoff: all
 	$(MAKE) --no-print-directory -k $(SIGNOFF_STEPS)
 
+# Feed points of the IR drop, written from the final layout (own checks below).
+# They are named here, ahead of the rules that need them, since make reads a
+# rule's prerequisites where the rule stands.
+IR_SOURCES    := signoff/usedom_cdr.ir_aligned.toml signoff/usedom_cdr.ir_shifted.toml
+
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv from a whole run
 SIGNOFF_FLAGS ?=
 
@@ -118,8 +123,6 @@ CHECK_LEFS    := $(addprefix $(PLATFORM_DIR)/lef/,asap7_tech_1x_201209.lef \
 POWER_LIBS    := $(foreach vt,LVT SLVT RVT,$(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_$(vt)_TT_nldm_2*.lib*)) \
 	$(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
 LAYOUT_TCL    := LEF_FILES="$(CHECK_LEFS)" DEF_FILE=$(CHECKS_DEF) openroad -no_init -exit
-
-IR_SOURCES    := signoff/usedom_cdr.ir_aligned.toml signoff/usedom_cdr.ir_shifted.toml
 
 include tools/checks.mk
 
