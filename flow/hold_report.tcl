@@ -23,7 +23,7 @@ proc endpoint_class {pin} {
   set inst [get_cells -of_objects $pin]
   set cell [get_property [get_property $inst liberty_cell] name]
   set name [get_property $pin lib_pin_name]
-  if {[string match fakeram* $cell]} {
+  if {[string match fake* $cell]} {
     return sram_input
   }
   if {$name eq "SI"} {

@@ -104,7 +104,7 @@ if {$setup_ps < 0.0 || $hold_ps < 0.0} {
 }
 
 # SRAM inputs, whose views are typical only
-set macro_inputs [get_pins -of_objects [get_cells -filter "ref_name =~ fakeram*"] -filter "direction == input"]
+set macro_inputs [get_pins -of_objects [get_cells -filter "ref_name =~ fake*"] -filter "direction == input"]
 set macro_path [find_timing_paths -path_delay min -to $macro_inputs -group_path_count 1]
 if {[llength $macro_path] > 0} {
   puts [format "SRAM input hold WNS %6.1f ps, at %s" [get_property $macro_path slack] \
