@@ -359,3 +359,99 @@ request), the core reset's settle count against ``pclk`` reads (about 10 ns
 to spare), hold unchanged by the period, the read data's setup, the macro
 power and IR drop estimates (1.43%), the throughput of 8.80 Gb/s, the
 outline, the loop latency of 13 cycles and the DFE carry (about 560 ps).
+
+9 Review of release 4.0
+=======================
+
+The plan of release 4.0 (spec 17), release 3.0 with the slot tables in the
+two-port register file in a smaller outline, was reviewed before its release
+layout was taken, by reading, against the requirements and that section
+alone, with the kit's views of the macros. The outline and the macro places
+were recomputed, the pins counted, the timing of each macro pin class worked
+at SS and FF, the write gate, reset, scan and the read and write collision
+worked through, the clock-pin energy and the IR argument checked, and the
+testbench's model of the register file read against the Liberty and LEF
+views. The table gives each fault found, its fix and the run that covers
+it. The runs are recorded in ``runs/derivative.rst``.
+
+======  ===================================================  ========  ===================================================  ==========================================
+ID      Failing case                                         Severity  Fix                                                  Covered by
+======  ===================================================  ========  ===================================================  ==========================================
+R40-1   The write gate was budgeted at about 20 ps, its      medium    17.3 and 17.7 budget the gate at its loaded delay.   Clock report of the tree stage and of the
+        delay into a cell pin. The wclk pin takes 0.025 pF,            The write gate's twin starts one level above its     final layout (all 18 macro clock pins in
+        so ICGx4 takes 55 to 59 ps from CLK to GCLK at SS              leaf and moves up once where its pin leads by less   the window at SS); SRAM margin check at
+        (29 to 31 ps at FF), and a wclk twin one level                 than 15 ps; the clock check stops the flow if any    FF.
+        above its leaf leads by that of an rclk twin less              pin still falls outside 15 to 60 ps. In the release
+        25 to 45 ps. The plan's second level is then its               layout every write gate took that move, and the
+        normal case, not a reserve.                                    eight wclk pins lead by 16.2 to 26.6 ps at the
+                                                                       final stage.
+R40-2   The saving of the write gate shows in the power      medium    The power and IR figures come from the workload      Sign-off power and IR checks; the power
+        figures only if the gated nets carry their own                 simulated on the final netlist, where the gated      figures of the macros in the run record.
+        activity. Charged at the clock's rate, the eight               nets toggle only in write cycles. 17.6 says so, and
+        wclk pins would add 23.7 mW, and each table would              the run record gives the wclk pins' share of the
+        load the grid with 9.35 mW instead of 6.39 mW.                 macro power.
+R40-3   The 2% goal is measured from the M8 crossings, but   medium    The block keeps the specification's limit of 2% per  Sign-off IR check at both strap positions;
+        the chip's own drop above them adds to it, so a                rail. The integration notes give the chip's share,   integration notes, section 6.
+        block reading of 1.9% would leave the cells more               which is 2% less the block's measured drop at each
+        than 2% below the supply.                                      strap position.
+R40-4   The write port's inputs come from the bridge's held  low       17.3 gives hold at FF per pin class from the SRAM    SRAM margin check at FF per pin class;
+        request on the ungated clock, not from the slot                margin check, and hold buffers at the SRAM inputs    hold buffers by class at each stage.
+        branch that the lead is measured against. At FF a              count within the 800.
+        write data bit to the nearest table arrives about
+        35 ps after its launch and needs 58 to 63 ps less
+        the lead, so each bit may need hold buffers, which
+        the plan did not count.
+R40-5   In the model the clash test sat only in the read     low       Each port stamps the time and address of its edge    Run of the model in both block orders,
+        block and saw a write only if wclk had already                 and tests the other port's stamp, so the clash       with wclk a delta, a gate and a
+        risen in that time step, so with the gated wclk a              gives X in either order. The netlist runs are zero-  nonblocking assignment late (outside the
+        same-address read and write gave the old word or X             delay, so both edges share a time step. An X edge    project); the testbench on RTL and
+        by scheduling.                                                 on wclk with wen_in at 1 still writes as a clean     netlists.
+                                                                       edge, which is listed as open.
+R40-6   The model changes rdata_out at the rclk edge with    low       The netlist runs of the project and of the sign-off  Sign-off gate simulation and the four-
+        no delay and checks no setup or hold window, so a              command are zero-delay, and setup and hold of the    state reset check on the final netlist.
+        netlist run with annotated delays would take each              macro pins are judged by static timing alone. 17.2
+        word a cycle early.                                            says so.
+R40-7   17.4 put the address pins with the clocks and        low       17.4 gives the pin groups as the LEF has them. The   SRAM margin check, address classes at SS.
+        enables at 31.4 to 31.8 um. The read and write                 read address keeps over 500 ps of setup, so the
+        address pins lie at 19.2 to 21.4 um, 12 to 14 um               extra wire costs no fix.
+        from the band-side edge.
+R40-8   Only slot column 0 keeps 13.4 um of rows beside its  low       17.4 gives 13.4 um for column 0 and 11.4 um for the  Floorplan check of the keep-outs;
+        table. Columns 1 to 3 also lose the halo of the                others.                                              placement picture.
+        table to their west and keep 11.4 um, and the halos
+        of T3 and T7 take 2 um of the east third.
+R40-9   The claim that the outline holds from 3,950 to       low       17.4 gives 3,970 to 4,220 um2, and says that the     Floorplan check of utilization at 46% +/-
+        4,285 um2 of cells breaks the 46% +/- 1 band at                area limit holds the outline at 55 steps.            1 point.
+        both ends, and above 4,139 um2 the derivation would
+        take a 56th step and exceed 18,100 um2.
+R40-10  The spare share of 1% to 2% names no base. Taken on  low       17.8 names the base, the standard-cell area without  Floorplan check of the spare share.
+        the core, 73 um2 is 0.43% and fails.                           spares and taps, as in 8.4: 72.8 um2 is 1.70% of
+                                                                       it.
+R40-11  Eight of the 48 grid points fall on tables or their  low       17.8 refers to the rule of 8.4 (a group at the free  Floorplan check of spare reach (12.6 um at
+        halos, and 17.8 gave a rule only for the group                 place nearest its grid point, beside the macro       most).
+        between the capture banks.                                     where the point lies under one) and states that the
+                                                                       15 um is a straight line to the nearest cell of a
+                                                                       group.
+R40-12  Scaled to the shorter sides, the pins kept gaps of   low       flow/pins.tcl moves an end pin inward by whole       Pins of the final DEF (gaps and corner
+        0.384 um or more, but the westmost south pin landed            tracks where scaling takes it within 5 um of a       distances in the run record); abstract
+        4.86 um from the corner, under the 5 um that the               corner, with its neighbours kept 0.384 um apart.     check.
+        plan stated.                                                   The south side now starts at 5.004 um.
+R40-13  A fault that holds the mask low on the reserved      low       Reserved bits are stored and read back (section 2).  Seeded fault table_reserved_mask_low,
+        bits 63:51 changes no datapath output, so only a               The testbench's registers and restart runs write     planted by the sign-off fault check.
+        host read of a table word can show it.                         them non-zero and read them back, and both fail on
+                                                                       the fault.
+======  ===================================================  ========  ===================================================  ==========================================
+
+
+The same review found these sound: the outline arithmetic (16,855 um2 at
+46%, 55 steps of 2.16 um, 146.88 x 123.12 um at 1.193:1), both core edges
+and the mirrored tables' pins on the M4 tracks, the macro sizes, areas and
+pin counts, the M4 obstruction and rails of the register file, the band of
+51.6 um between the table rows, the pins per side (431 signal pins), the
+macro figures of the Liberty view (50 ps setup and hold, 218 ps, 157 ps,
+0.025 pF clock pins, 128.9 uW), the write gate's enable (over 600 ps at SS)
+and its hold, no read in a write cycle and the next read of a written word
+at least 864 ps after the write, both enables low and no write clock edge
+after the core reset, the model's ports, mask and unknown-value rules, the
+write gate's test enable held low in shift, three M5 strap pairs over each
+table, and the clock-pin energy (1.345 pJ an edge, 2.96 mW a pin at
+1.1 GHz).

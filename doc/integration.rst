@@ -16,38 +16,41 @@ are given in the *Usedom-CDR engine specification* and the *Usedom-CDR
 interface* documents. Figures that rest on the SRAM macros are estimates,
 because the kit's views of those macros are typical-only.
 
-These notes describe release 3.0, the 1.1 GHz speed grade of release 2.1. It
-has the function, the ID (0x55430102), the outline, the pins and the pin
-order of release 2.1, so it drops into the place of 2.1 in the chip, and its
-layout was made again from the RTL at the shorter period (*Usedom-CDR engine
-specification*, section 16). What changes for the chip is listed below, and
-each section gives the figures of 3.0, with those of 2.1 where they differ.
+These notes describe release 4.0, a derivative of release 3.0 for a chip
+that places its four engines in less area. It has the function and the ID
+(0x55430102) of releases 3.0 and 2.1, the same ports, pin sides and pin
+order, the same clocks and modes and the 1.1 GHz grade. The eight slot
+tables are the kit's two-port register file ``fakeregfile_128x64`` in place
+of the single-port ``fakeram7_128x64``, and the outline is derived again at
+46% (*Usedom-CDR engine specification*, section 17). What changes for the
+chip is listed below, and each section gives the figures of 4.0, with those
+of 3.0 where they differ.
 
-- ``clk`` runs at up to 1.1 GHz (0.909 ns), a 17.6 GS/s channel and 8.8 Gb/s
-  at the top rate. ``pclk`` and the scan shift mode are unchanged. The port
-  budgets keep their picosecond values (section 5).
-- New views of every kind (section 2), with a new clock insertion (section 4).
-- Standard-cell power at full load is 18.54 mW on the 8.8 Gb/s workload,
-  against 16.68 mW at 8 Gb/s in 2.1, and the macros are taken at 3.3 mW a
-  table and 4.4 mW a capture bank (section 7).
-- The SRAM timing requirement is that of the shorter cycle (section 9).
-- Scan chains were ordered again: 739 flip-flops in chains 0 to 5 and 733
-  in chain 6, each inverted (section 8).
-- The 48 spare-cell groups stand as in 2.0, and none is in use (section 10).
+- The footprint is 146.88 x 123.12 um (18,083.9 um2), 1,295 um2 or 6.7%
+  smaller than that of 3.0 (section 3).
+- The pins keep the sides and the order of 3.0 and are spread on the
+  shorter sides, so every pin position changes (section 3).
+- New views of every kind (section 2), with a new clock insertion
+  (section 4).
+- The feed points of the M7 supply pins move with the outline (section 6).
+- The SRAM timing requirement covers the register file's pin classes
+  (section 9).
+- Standard-cell power at full load is 18.42 mW (3.0: 18.54 mW), and each
+  table is taken at 3.3 mW as before (section 7).
 
-Release 2.1 was a metal-only change of release 2.0, which laid out the
-function of release 1.1 again. Release 2.1 stays the 1.0 GHz grade and is
-rebuilt from its own commit.
+Release 3.0 stays rebuilt from its own commit, 5925c6e, and drops into the
+place of 2.1. Release 4.0 needs the new footprint.
 
 2 Views
 =======
 
-The views of release 3.0 come from the release run of commit 5925c6e
-(*Run: release 3.0*), where ``make release`` builds them into
-``build/handoff`` and reads each of them back. Those of releases 1.0, 1.1,
-2.0 and 2.1 are rebuilt from their own commits, ec0916a, 25484f9, 9489651
-and 6aa6aa7. The outline and every pin of the 3.0 abstract equal those of
-2.1, 2.0 and 1.1 in order, layer and shape. The views are listed below.
+The views of release 4.0 come from its release run, where ``make release``
+builds them into ``build/handoff`` and reads each of them back. Those of
+releases 1.0, 1.1, 2.0, 2.1 and 3.0 are rebuilt from their own commits,
+ec0916a, 25484f9, 9489651, 6aa6aa7 and 5925c6e. Every pin of the 4.0
+abstract has the name, layer, direction, size and side of the 3.0 abstract,
+and the pins of each side stand in the same order. The views are listed
+below.
 
 ===========================  ==============================================
 File                         Content
@@ -78,24 +81,27 @@ SPEF and SDC files gives the slack of the sign-off run within 1 ps.
 3 Outline and pins
 ==================
 
-The die is 152.064 x 127.440 um, with the long side west to east, and the
-core is 147.744 x 123.120 um, placed 2.160 um inside the die on every side.
-Every signal pin lies on the die edge, 0.084 um deep and 0.024 um wide, and
-pins are at least 0.432 um apart. The sides are listed below (*Run: hand-off
-views*), with positions measured from the south-west corner.
+The die is 146.880 x 123.120 um (3.0: 152.064 x 127.440 um), with the long
+side west to east, and the core is 142.560 x 118.800 um, placed 2.160 um
+inside the die on every side. Every signal pin lies on the die edge,
+0.084 um deep and 0.024 um wide, and pins are at least 0.384 um apart and at
+least 5 um from the corners. Each pin's position along its side is that of
+3.0 scaled by the ratio of the side lengths and put on its layer's track.
+The sides are listed below (*Run: two-port tables in a smaller outline*),
+with positions measured from the south-west corner.
 
 =====  =====  ==================================  ====  ======================
 Side   Layer  Ports                               Pins  Span (um)
 =====  =====  ==================================  ====  ======================
-west   M4     ``adc_data``, ``adc_valid``         129   y 45.216 to 100.512
-east   M4     ``ui_center``, ``ui_decision``,     128   y 21.024 to 75.888
+west   M4     ``adc_data``, ``adc_valid``         129   y 43.692 to 97.116
+east   M4     ``ui_center``, ``ui_decision``,     128   y 20.316 to 73.308
               ``ui_valid``, ``ui_phase``
-north  M5     ``pclk``, ``presetn``, ``clk``,     4     x 70.272 to 81.936
+north  M5     ``pclk``, ``presetn``, ``clk``,     4     x 67.884 to 79.164
               ``rst_n``
-north  M5     ``apb_*``                           85    x 86.256 to 146.736
-south  M5     ``scan_en``, ``scan_in``,           17    x 5.040 to 75.888
+north  M5     ``apb_*``                           85    x 83.340 to 141.756
+south  M5     ``scan_en``, ``scan_in``,           17    x 5.004 to 73.308
               ``scan_out``
-south  M5     ``cap_*``, ``trig_*``               68    x 101.376 to 146.736
+south  M5     ``cap_*``, ``trig_*``               68    x 97.932 to 141.756
 =====  =====  ==================================  ====  ======================
 
 The abstract blocks M1 to M7 over the whole die, so the chip reaches the
@@ -122,31 +128,32 @@ Clock      Functional      Scan shift      Ports timed against it
 
 The clock insertion from each clock pin to the block's registers is given by
 the timing models, and the chip's tree must balance against it. At the
-sharpest clock edge the models of release 3.0 give the figures below (*Run:
-release 3.0*), from the earliest to the latest clock pin inside the block.
+sharpest clock edge the models of release 4.0 give the figures below (*Run:
+release 4.0*), from the earliest to the latest clock pin inside the block.
 The earliest ``clk`` pins are the SRAM clock pins, which are clocked ahead of
-their registers. Release 2.1 gave 159.8 to 209.3 ps at SS and 95.2 to
-130.7 ps at FF for ``clk``, and 56.0 to 62.5 ps and 34.6 to 38.2 ps for
+their registers. Release 3.0 gave 144.2 to 211.5 ps at SS and 85.9 to
+123.4 ps at FF for ``clk``, and 64.7 to 68.6 ps and 38.3 to 41.3 ps for
 ``pclk``.
 
 =========  ==================  ==================
 Clock      SS (ps)             FF (ps)
 =========  ==================  ==================
-``clk``    144.2 to 211.5      85.9 to 123.4
-``pclk``   64.7 to 68.6        38.3 to 41.3
+``clk``    138.0 to 192.9      80.9 to 121.2
+``pclk``   55.5 to 67.3        36.6 to 41.2
 =========  ==================  ==================
 
-The models give the shortest ``clk`` period at SS as 889.8 ps, 19.2 ps
+The models give the shortest ``clk`` period at SS as 887.8 ps, 21.2 ps
 under the 909 ps of the grade.
 
 ``rst_n`` (core) and ``presetn`` (APB) are active low and asynchronous, and
 each may rise and fall at any time relative to either clock. Inside the
 block each passes a two-flop synchronizer of its own domain and then acts as
-a synchronous reset, so its clock must run while it is low. Each must be held
-low for at least 4 cycles of its own clock. The two resets are independent, and either may be released first:
-the effect of each alone, and of an APB transfer across a core reset, is
-given in section 5 of the *Usedom-CDR interface* document. The core leaves
-reset 10 ``clk`` cycles after ``rst_n`` is first sampled high.
+a synchronous reset, so its clock must run while it is low. Each must be
+held low for at least 4 cycles of its own clock. The two resets are
+independent, and either may be released first: the effect of each alone, and
+of an APB transfer across a core reset, is given in section 5 of the
+*Usedom-CDR interface* document. The core leaves reset 10 ``clk`` cycles
+after ``rst_n`` is first sampled high.
 
 5 Port timing budgets
 =====================
@@ -159,7 +166,14 @@ port path is 91 ps shorter. The timing models turn them into arcs at the
 pins.
 An input budget is the time after the clock edge by which the chip must
 present the data, and an output budget is the time that the chip keeps for
-itself before the next edge. The minimum delay of every port is 0.
+itself before the next edge. The minimum delay of every port is 0: the block
+assumes that an input may change at the mean clock arrival at its
+registers, and its hold repair meets that with 5% OCV on both clock paths
+and 8 ps of uncertainty. The chip can check its neighbours against that
+assumption. About 300 of the block's hold buffers sit behind its inputs,
+most of them two for each ``adc_data`` bit, and a neighbour that guarantees
+about 20 ps of minimum input delay at the mean would make most of them
+unnecessary in a later release.
 
 ===========================================  =========  ===========  ==================
 Ports                                        Clock      Direction    Budget
@@ -182,9 +196,9 @@ mode and is not timed as data.
 ============
 
 The block's supply pins are its M7 straps, which run north to south from
-y = 2.151 to 125.289 um. They are 0.288 um wide and alternate between VDD
+y = 2.151 to 120.969 um. They are 0.288 um wide and alternate between VDD
 and VSS every 2.7 um, and every 1.35 um over the six macro columns, which
-gives 43 VDD and 42 VSS straps. Every macro sits at the north or south end of
+gives 37 VDD and 36 VSS straps. Every macro sits at the north or south end of
 these straps and draws its current from there.
 
 The chip feeds the block from its own M8 straps, which run west to east
@@ -194,23 +208,24 @@ and south die edges (*Usedom-CDR engine specification*, section 9). The
 static drop inside the block was computed from the points where the M8
 straps cross the M7 pins (*Run: IR-drop feed points*), with 3.3 mW for each
 table and 4.4 mW for each capture bank (the 1.0 GHz figures scaled with the
-clock), as listed below (*Run: release 3.0*). Release 2.1 read 0.81% and
-1.30% with 3 mW and 4 mW.
+clock) on top of the macros' own views at the workload's activity, as listed
+below (*Run: two-port tables in a smaller outline*). Release 3.0 read 0.89%
+and 1.42%.
 
 ==========================================  ======  ===================  ============
 M8 straps                                   Pairs   Drop                 Limit
 ==========================================  ======  ===================  ============
-sparsest set within the rule: y 10.00 to    6       0.89% (6.24 mV)      2% per rail
-117.44 um, pitch 21.49 um
-the same set shifted north by half a        5       1.42% (9.95 mV)      2% per rail
-pitch, outermost 20.74 um from the edges
+sparsest set within the rule: y 10.00 to    6       0.88% (6.19 mV)      2% per rail
+113.12 um, pitch 20.62 um
+the same set shifted north by half a        5       1.15% (8.04 mV)      2% per rail
+pitch, outermost 20.31 um from the edges
 ==========================================  ======  ===================  ============
 
 The drops of the chip and the block add. The chip's own drop at the
-crossings must therefore stay within 0.58% of the supply (0.7% with release
-2.1). The block's cells then see at most 2% even with the straps placed as
-in the shifted set, which lies outside the rule, and the sparsest set within
-the rule leaves 1.11%.
+crossings, the chip's share of the 2%, must therefore stay within 0.85% of
+the supply (0.58% with release 3.0). The block's cells then see at most 2%
+even with the straps placed as in the shifted set, which lies outside the
+rule, and the sparsest set within the rule leaves 1.12%.
 
 7 Power
 =======
@@ -225,39 +240,40 @@ macros' own views (3 mW and 4 mW for release 2.1).
 
 =====================  ===========  ===========  ===========  ===========
 Item                   Full load    Idle         Full load    Idle
-                       (3.0)        (3.0)        (2.1)        (2.1)
+                       (4.0)        (4.0)        (3.0)        (3.0)
 =====================  ===========  ===========  ===========  ===========
-standard cells         18.54 mW     1.32 mW      16.68 mW     1.20 mW
-macros                 66.11 mW     1.29 mW      60.21 mW     1.29 mW
-total, one engine      84.65 mW     2.61 mW      76.89 mW     2.49 mW
+standard cells         18.42 mW     1.29 mW      18.54 mW     1.32 mW
+macros                 66.11 mW     1.29 mW      66.11 mW     1.29 mW
+total, one engine      84.52 mW     2.58 mW      84.65 mW     2.61 mW
 =====================  ===========  ===========  ===========  ===========
 
 The full-load figures come from the power check of the whole sign-off run
-(*Run: release 3.0*, *Run: TRIGGER_MISSED metal-only ECO*), the idle ones
-from the idle power check. For release 3.0 the idle check measured 1.322 mW
-idle against 18.820 mW at full load in the standard cells, 7.0% where the
-specification allows 15% (2.1: 1.201 against 16.816 mW, 7.1%); its full-load
-figure comes from a simulation of the netlist and differs from the sign-off
-command's by 1.5%. The standard cells take 2.11 pJ a bit at full load
-(2.1: 2.08). The idle macro figure is that of the macros' own views, without
-the specification's allowance. The standby budget counts all four engines,
-about 10.4 mW idle.
+(*Run: two-port tables in a smaller outline*, *Run: release 3.0*), the idle
+ones from the idle power check. For release 4.0 the idle check measured
+1.293 mW idle against 18.695 mW at full load, 6.9% in the standard cells,
+where the specification allows 15% (3.0: 1.322 against 18.820 mW, 7.0%); its
+full-load figure comes from a simulation of the netlist and differs from the
+sign-off command's. The standard cells take 2.09 pJ a bit at full load (3.0:
+2.11). Each table's view draws 3.09 mW at full load, as the single-port
+table's did, because the write gate keeps ``wclk`` still while the engine
+runs. The idle macro figure is that of the macros' own views, without the
+specification's allowance. The standby budget counts all four engines, about
+10.3 mW idle.
 
 8 Scan
 ======
 
 The block holds full scan in 8 chains of one clock each, 5,289 flip-flops in
-all (*Run: release 3.0*). ``scan_en`` high selects shift and also opens every
-clock gate through its test enable, and it must be held low in functional
-operation. Both clocks run at 100 MHz in shift. The 96 spare flip-flops are
-on no chain.
+all (*Run: two-port tables in a smaller outline*). ``scan_en`` high selects
+shift and also opens every clock gate through its test enable, and it must
+be held low in functional operation. Both clocks run at 100 MHz in shift.
+The 96 spare flip-flops are on no chain.
 
 The chains are listed below. They are ordered leaf by leaf after the clock
 tree, as in release 2.0. Every scan flip-flop has only QN, so a chain whose
 flip-flops and stitching inverters add up to an odd count gives the
-complement of ``scan_in`` at its ``scan_out``. In release 2.1 chains 0 to 3,
-5 and 6 held 738 flip-flops and were true, and chain 4 held 739 and was
-inverted.
+complement of ``scan_in`` at its ``scan_out``. The lengths are those of
+release 3.0.
 
 =====  =========  ====================  ==========================
 Chain  Clock      Flip-flops            ``scan_out``
@@ -275,29 +291,33 @@ the shift SDC time the scan ports at 4.0 ns of the 10 ns period.
 =========================
 
 Every path into or out of the ten SRAM macros is timed with the kit's
-typical-only views of ``fakeram7_128x64`` (tables) and ``fakeram_256x64``
+typical-only views of ``fakeregfile_128x64`` (tables) and ``fakeram_256x64``
 (capture banks), whose delays the constraints derate by 10%. The SRAM margin
 run scales every delay and check of one group's view at once until the first
-path of the final layout fails. The factors below are those of release 3.0
-at 0.909 ns (*Run: release 3.0*). Release 2.1 gave 2.44 at SS and 1.24
-(tables) and 1.27 (banks) at FF at 1.0 GHz. A production view must stay
-within its typical figures times the factors below, in both modes.
+path of the final layout fails. The tables' pin classes are those of both
+ports: read address and enable on ``rclk``, write address, data and enable
+on ``wclk``, both clocks' minimum period and the read data. The mask is tied
+high on all 512 pins and has no path. The factors below are those of release
+4.0 at 0.909 ns (*Run: two-port tables in a smaller outline*). Release 3.0
+gave 2.32 at SS and 1.23 (tables) and 1.26 (banks) at FF. A production view
+must stay within its typical figures times the factors below, in both modes.
 
 =======  =========================  =====================  =====================
 Corner   Need (kit's cells)         Tables                 Capture banks
 =======  =========================  =====================  =====================
-SS       1.43                       2.32                   2.36
-FF       1.00                       1.23                   1.26 (1.25 in shift)
+SS       1.43                       2.03                      2.30
+FF       1.00                       1.22                      1.24 (1.25 in shift)
 =======  =========================  =====================  =====================
 
-The binding figure is hold into the macros at FF. With the typical 50 ps
+The binding figures are hold into the macros at FF, where the tables' write
+data limits them, and the write data's hold at SS. With the typical 50 ps
 hold check, a production FF view may ask for at most 61 ps of hold on a
-table input and 62 ps on a bank input (62 and 63 ps with release 2.1). The
+table input and 62 ps on a bank input (61 and 63 ps with release 3.0). The
 kit's flip-flops hold for 3 to 6% less time at FF than at TT, which suggests
 that the FF views will not ask for more than the typical one, but this is an
-estimate until those views exist. In the shorter cycle, setup into the
-macros keeps at least 194 ps at SS (table data), and the read data at least
-479 ps (355 and 585 ps at 1.0 GHz).
+estimate until those views exist. Setup into the macros keeps at least
+228 ps at SS (table write data, from the bridge's held request on the
+ungated clock), and the read data at least 462 ps (3.0: 194 and 479 ps).
 
 10 Spare cells
 ==============
@@ -313,9 +333,9 @@ is unclocked, so timing reports list its clock pin as unclocked. Their
 leakage is part of the power figures of section 7, and they are counted
 apart from the function's cells in every table of the run records.
 
-Release 3.0 places the groups by the rule of release 2.0 and uses none of
-them: all 576 keep their inputs tied and their outputs open, so a
-metal-only change can be made on 3.0 as release 2.1 was made on 2.0. ID is
+Release 4.0 places the groups by the rule of release 2.0 on its own core and
+uses none of them: all 576 keep their inputs tied and their outputs open, so
+a metal-only change can be made on 4.0 as release 2.1 was made on 2.0. ID is
 changed in metal by gating the response bits with its read decode
 (*Usedom-CDR engine specification*, sections 8.4 and 15).
 
@@ -352,6 +372,6 @@ SRAM timing limits (section 9)             need at SS and FF taken from the kit'
 macro power and the IR drop (sections 6    the specification's 3.3 mW per table and
 and 7)                                     4.4 mW per bank on top of typical-only views
 full-load and idle power (section 7)       typical corner and the bench's workload
-DRC of the GDS                             the sign-off command judges 42 of the die's
-                                           208 windows in a run, as it chooses
+DRC of the GDS                             the sign-off command judges 39 of the die's
+                                           195 windows in a run, as it chooses
 =========================================  ==============================================

@@ -44,6 +44,11 @@ mostly by the clock and scan plans (8.3, 7.3) in place of hold buffers,
 setup slack is spent for power (10.3), and spare-cell groups are spread over
 the logic area for metal-only changes (8.4).
 
+Release 4.0 keeps the function, ID, pins and clocks of release 3.0 and moves
+the eight slot tables to the kit's two-port register file, in an outline
+derived again at 46% (section 17). Its die is 146.88 x 123.12 um, 6.7%
+smaller than that of 3.0.
+
 The ports and registers are specified in the *Usedom-CDR interface* document.
 
 2 Number formats and algorithm
@@ -475,16 +480,18 @@ carries a derate of 10%.
 =========================  ====================  ================  =========================
 Instance                   Macro                 Size (um)         Use
 =========================  ====================  ================  =========================
-u_slot[k].u_core.u_table   fakeram7_128x64       16.72 x 21.60     coefficient table, slot k
+u_slot[k].u_core.u_table   fakeregfile_128x64    8.36 x 33.60      coefficient table, slot k
 u_capture.u_bank<b>        fakeram_256x64        16.72 x 42.00     capture bank b (0, 1)
 =========================  ====================  ================  =========================
 
-The wrapper instances above hold the macro as ``u_ram``.
+The wrapper instances above hold the macro as ``u_ram``. Up to release 3.0
+the tables were the single-port ``fakeram7_128x64`` (16.72 x 21.60 um), and
+from release 4.0 they are the two-port register file (section 17.2).
 
 Each macro sits behind a wrapper (``cdr_table_ram``, ``cdr_capture_ram``).
-The kit ships only an empty stub of ``fakeram7_128x64``, so the project has
-its own behavioural model of it. The macros' clock pins are on the register
-clock tree of their domain.
+The kit ships no usable model of ``fakeregfile_128x64`` (its Verilog has
+other ports), so the project has its own behavioural model of it. The
+macros' clock pins are on the register clock tree of their domain.
 
 The tables are written and read over APB only while CTRL.ENABLE is 0. An
 access while ENABLE is 1, read or write, ends with ``apb_slverr`` and never
@@ -1349,4 +1356,325 @@ spare cells                            48 groups, 1% to 2% of the area, every
                                        point of the rows within 15 um of a group
 clock at SS (registers)                insertion at most 300 ps, skew at most
                                        30 ps, SRAM lead 15 to 60 ps
+=====================================  ============================================
+
+17 Release 4.0: two-port table macros in a smaller outline
+==========================================================
+
+Release 4.0 is a derivative of release 3.0 for a chip that places its four
+engines in less area. It keeps the function and ID of 3.0 (those of 2.1, ID
+0x55430102), its ports, pin sides and pin order, its clocks, modes and the
+1.1 GHz grade. The eight slot tables move from the single-port
+``fakeram7_128x64`` (16.72 x 21.60 um, 138 signal pins) to the kit's
+two-port register file ``fakeregfile_128x64`` (8.36 x 33.60 um, 210 signal
+pins, all on M4 at its west side). The capture banks stay
+``fakeram_256x64``. The macro area falls from 4,293.7 to 3,651.6 um2, and
+the outline is derived again at the starting utilization of 46%. The layout
+is made again from the RTL, in which only the table wrapper changes.
+
+17.1 What stays
+---------------
+
+The items below are those of release 3.0 unless the section named says
+otherwise.
+
+=====================================  ============================================
+Item                                   Release 4.0
+=====================================  ============================================
+function, registers, ID                release 2.1, ID 0x55430102
+RTL                                    release 3.0 but ``cdr_table_ram`` (17.2)
+pipeline and loop latency              section 3, 13 cycles
+clocks and modes                       ``clk`` 0.909 ns, ``pclk`` 10 ns, shift
+                                       10 ns for both
+port budgets                           16.4, in picoseconds
+pin sides and order                    those of release 3.0 (17.5)
+outline                                derived again at 46% (17.4)
+capture banks                          ``fakeram_256x64``, south edge, east third
+scan                                   8 chains, ``clk`` chains within 1%
+threshold voltage                      16.6
+=====================================  ============================================
+
+17.2 Table wrapper
+------------------
+
+``cdr_table_ram`` keeps its interface (``clk``, ``chip_enable``,
+``write_enable``, ``address``, ``write_data``, ``read_data``), so the slot
+drives it as before: ``chip_enable`` is ``run`` or a table strobe,
+``write_enable`` is a table strobe with a write, and ``address`` is the
+host's table address during a strobe and the slot position otherwise. The
+register file has a read port on ``rclk`` and a write port on ``wclk``, and
+the wrapper drives them as the table below gives.
+
+==============  ===============================================  ============================
+Macro pin       Driven by                                        After the core reset
+==============  ===============================================  ============================
+``rclk``        the slot clock (behind ``u_cg_slots``)           toggles while the gate is
+                                                                 open
+``ren_in``      ``chip_enable`` and not ``write_enable``         0
+``raddr_in``    ``address``                                      0 (slot position reset)
+``rdata_out``   to the S1 table word and the pair decode         unknown until the first read
+``wclk``        the slot clock through the write gate            no edge
+                ``u_write_gate``, enabled by ``write_enable``
+``wen_in``      ``write_enable``                                 0
+``waddr_in``    ``address``                                      0
+``wdata_in``    ``write_data``, the host's data                  unknown until the first
+                                                                 request
+``wmask_in``    tied high on all 64 bits                         1
+==============  ===============================================  ============================
+
+A write cycle reads nothing, so the two ports never meet on one address. The
+read data of that cycle is not used, because a write response carries no
+data and tables are written only while CTRL.ENABLE is 0. A table access
+while ENABLE is 1 is refused with ``apb_slverr`` before it reaches the
+wrapper, as in section 6. Every write stores the whole word, so the mask is
+tied high and ``wen_in`` alone selects a write. A mask driven by the write
+enable was tried first: its 66 loads on one gate read 466 ps too slow at the
+floorplan's repair under ideal clocks, which then moved 24,081 cells to RVT
+(trial t2 of the run record).
+
+The write gate is a clock gate of the kind of the root gates
+(``cdr_clock_gate``, an ``ICGx4``) with its test enable tied low. Writes come only while
+the engine is stopped, so the write clock would otherwise toggle in every
+running cycle for nothing. The register file's view charges 1.345 pJ for
+each edge at a clock pin, 2.96 mW a pin at 1.1 GHz, so an ungated ``wclk``
+would add 23.7 mW for the eight tables at full load, more than the 18.5 mW
+of all standard cells, and the current would count in the IR drop of
+section 9. Gated, each table draws its read clock and leakage as the
+single-port table did.
+
+After the core reset ``run`` and the table strobes are 0, so neither port
+is enabled and the write gate passes no edge. The four-state reset check
+runs the register file's own model, in which an unknown enable or an
+unknown address under an enable makes the read data or the whole array
+unknown, and a read and a write of one address at one time make the read
+data unknown in either order of the two ports. The model has no delays and
+no setup or hold checks. Every netlist run, the project's and the sign-off
+command's, is zero-delay, and the macro pins are judged by static timing
+alone. In shift mode ``run`` and the table strobes are scan flip-flops, so
+shifted values can enable either port and write a table at a shifted
+address. A scan test therefore leaves the tables unknown, as it did with
+the single-port macro, and software loads them again after it.
+
+The project has its own behavioural model of the register file
+(``tb/macros/fakeregfile_128x64.v``), written from the kit's Liberty and LEF
+views, because the kit's model has other ports. The sign-off command plants
+seeded faults of the wrapper, and the testbench must fail on each: a bit of
+the write mask held low, the write data shifted by one bit, and the mask of
+the reserved field 63:51 held low.
+
+17.3 Macro timing at 0.909 ns
+-----------------------------
+
+The register file's view has the same figures as the single-port table: a
+setup and a hold time of 50 ps on every input of both ports, 218 ps from
+``rclk`` to ``rdata_out`` (239.8 ps late and 196.2 ps early with the 10%
+derate) and a minimum period of 157 ps on both clocks. The table gives each
+pin class, where its paths start and what it has at SS in the functional
+mode. The setup figures take the clock plan's lead of up to 60 ps from the
+macro's side. The write gate drives the 0.025 pF ``wclk`` pin, which takes
+it 55 to 59 ps at SS (29 to 31 ps at FF), so the write clock leads by that of
+its own twin less the gate (17.7).
+
+=============================  ===================================  ============================
+Pin class                      Launched by                          Setup at SS, planned
+=============================  ===================================  ============================
+read address, read enable      slot position (N2), table strobes,   about 550 ps of the
+                               ``run``                              909 ps left
+write address, data, enable    table strobes, the bridge's held     about 450 ps left after
+                               request (ungated ``clk``)            about 100 um of wire
+write mask                     tie cells                            no path
+read and write clock           the tree                             minimum period, 752 ps
+                                                                    left
+read data                      the macro                            about 480 ps left
+=============================  ===================================  ============================
+
+Hold at FF is met by the clock plan and by repair. Every macro clock pin,
+the write clock behind its gate included, is clocked ahead of the mean
+register arrival of its branch. The read port's inputs come from registers
+of that branch. The write port's come from the table strobes and the
+bridge's held request on the ungated clock, about 35 ps from launch to pin
+at FF against the 50 ps hold time plus the 8 ps uncertainty less the lead,
+so those pins need hold buffers, which count within the 800 of 17.9. The
+SRAM margin check gives hold at FF for each pin class. The SRAM timing margin of
+the integration notes is checked with the method of release 1.0 on every
+pin class of both ports: every factor at least 1.43 at SS and 1.00 at FF.
+Each figure through the macros is an estimate, because their views are
+typical-only.
+
+17.4 Floorplan
+--------------
+
+The cells take 4,117.7 um2 at the floorplan (the scan flip-flops counted at
+their own area) and the macros 3,651.6 um2, so the core at 46% is
+16,889 um2, 118.64 x 142.36 um at 1.2:1. Core heights step by 8 rows
+(2.16 um), which keeps both core edges on the macros' M4 pin pitch, so the
+core is 55 steps high, 142.56 x 118.80 um, and the die with its 2.16 um
+margin is 146.88 x 123.12 um (18,083.9 um2, 1.193:1). Utilization at the
+floorplan is then 45.9%, and 46.3% with the spare cells. The same outline
+keeps 46% +/- 1 point for 3,970 to 4,220 um2 of cells, and above
+4,139 um2 a 56th step would exceed the die area limit of 18,100 um2, so the
+outline stays at 55 steps and the utilization grows.
+
+The arrangement of 8.2 stays, with the tables at the east end of their slot
+columns (23.76 um wide in the west two thirds) and their pins facing the
+slot logic to the west. A register file is half as wide and half again as
+tall as the single-port table. Column 0 keeps 13.4 um of rows west of its
+tables, and columns 1 to 3 keep 11.4 um, since the halo of the table to
+their west takes 2 um. The tables reach 33.6 um in from the north and south
+edges, which leaves a band of 51.6 um in the middle (47.6 um of rows) for
+the history bus and the windows.
+
+::
+
+   north: APB pins (east half), pclk, presetn, clk, rst_n (center)
+   +----------------------------------------------------------------+
+   |      T0 |      T1 |      T2 |      T3 |  APB bridge, registers   |
+   | slot0   | slot1   | slot2   | slot3   |  NCO, loop filter        |
+   |======== history bus, west to east ==========|  DFE, detector    | east: ui_*
+   | slot4   | slot5   | slot6   | slot7   |  east output registers   |
+   |      T4 |      T5 |      T6 |      T7 |  C0    C1  capture ctrl  |
+   +----------------------------------------------------------------+
+   south: scan ports (west half), trig_*, cap_* (east third)
+   west: adc_* pins, input registers and history at the bus head
+
+On the register file's west side the read data lies at the bottom (0.05 to
+9.1 um), then the write data, the read and write addresses (19.2 to
+21.4 um), the mask, and the enables and clocks at the top (31.4 to
+31.8 um). The south tables
+stand in R0 and the north tables in MX, so that in both rows the clocks, enables and addresses
+face the middle band, where the slot registers and their clock leaves are.
+In the first trial the north tables stood in R0, their clock pins were 21.7
+to 31.5 um from the nearest leaf of the slot branch, and the clock plan of
+8.3 could not give them their lead: slot 0's table came 17.2 ps after its
+branch once its twin had moved up. A mirrored table is moved down by
+0.024 um from the north core edge, so that its pins stay centred on the M4
+tracks. The capture banks stay in MY in the east third, whose width now
+leaves 2.0 um of rows between their halos.
+
+Every macro keeps a halo of 2 um, inside which rows are cut. The 210 pins
+of a register file sit at a pitch of 0.144 um, every third M4 track, in
+groups (read data, write data, read and write address, mask, enables and
+clocks). Its M4 obstruction begins 0.1 um inside the west edge, so a pin is
+reached on M4 straight from the west. M5 and the layers above are free over
+the macro. The floorplan check holds every macro signal pin to an M4 track,
+and the first detailed route of a trial shows whether the router reaches
+them all.
+
+17.5 Pins
+---------
+
+The 433 pins keep the sides and the order along each side of release 3.0,
+whose abstract is kept in ``tests/cases``. Each signal pin's position along
+its side is release 3.0's, scaled by the ratio of the side lengths
+(146.88 / 152.064 on the north and south sides, 123.12 / 127.44 on the west
+and east) and put on the nearest track of its layer, by ``flow/pins.tcl``.
+The table gives the pins of each side.
+
+======  =====  =====  =========================================================
+Side    Pins   Layer  Ports
+======  =====  =====  =========================================================
+west    129    M4     ``adc_data``, ``adc_valid``
+east    128    M4     ``ui_*``
+south   85     M5     ``cap_*``, ``trig_*`` (east third), ``scan_*`` (west half)
+north   89     M5     ``apb_*`` (east half), ``clk``, ``rst_n``, ``pclk``,
+                      ``presetn`` (center)
+======  =====  =====  =========================================================
+
+Neighbouring pins stand 0.384 to 0.432 um apart. Where scaling takes an end
+pin within 5 um of a corner, it and its neighbours move inward by whole
+tracks, so that no pin is closer than 5 um to a corner (the westmost south
+pin, which scaling put at 4.86 um, stands at 5.004 um). VDD and VSS are the M7 straps. The abstract
+check compares the names, sides and order of the pins with release 3.0's
+abstract, with their layer, direction and size, and fails on two pins
+swapped, on a pin moved to another side and on a pin missing.
+
+17.6 Power grid
+---------------
+
+The grid of section 9 stays. The macro grid's M5 straps, 2.7 um apart,
+cross the register file's M4 rails (VDD and VSS alternating every 0.384 um
+over the macro's width), so each table has three strap pairs, and the M7
+straps are doubled over every macro column. The feed points are the
+crossings of the M7 pins with the chip's M8 straps, which the integration
+notes place at most 25 um apart with the outermost within 10 um of the
+north and south edges, once aligned with the block and once shifted by half
+their pitch. The drop is at most 2% per rail with 3.3 mW per table and
+4.4 mW per capture bank on top of the power of the macros' views, taken
+with the workload's activity on the final netlist, so that each gated
+``wclk`` counts only its write cycles. The chip's own drop above the feed
+points adds to the block's, and the integration notes give the chip's
+share, the 2% less the block's drop. Release 3.0 read 0.89%
+and 1.42%. A table now draws its current from a footprint of 281 um2
+instead of 361 um2 and reaches 12 um further into the core.
+
+17.7 Clock
+----------
+
+The clock plan of 8.3 and 16.5 stands for every macro clock pin. The read
+clock of each table and the clock of each capture bank hang on a buffer of
+their own beside the pin, driven one level above the nearest leaf buffer of
+their root gate. That buffer is a ``BUFx6f`` (``BUFx4f`` for a write gate)
+and no longer a copy of the leaf. Release 4.0 has 18 such buffers where 3.0
+had 10, and copies of the leaves (``BUFx12f`` and ``BUFx16f``, 2.3 fF at the
+input) on the taps slowed the whole slots branch by 14 ps in a trial, which
+put the registers 33 ps apart. The write gate's clock pin hangs on a twin of its own in the same
+way, and the write gate stands beside the table's ``wclk`` pin. Every macro
+clock pin, ``wclk`` behind its gate included, must be 15 to 60 ps ahead of
+the mean register arrival of its branch at SS, and a twin whose pin falls
+short moves one level up, once. The clock check stops the flow where any
+pin is then still outside the window. The write gate adds 55 to 59 ps at SS, so its twin is expected to
+take that one move in every table. Its lead is also reported at FF.
+Register insertion is at most 300 ps and skew at most 30 ps at SS, and the
+root gates at the die center stay as they are, so the idle figure of 3.0
+stands.
+
+17.8 Spare cells, scan, hold and threshold voltage
+---------------------------------------------------
+
+The spare groups of 8.4 are placed on an 8 x 6 grid over the new core by the
+rule of 8.4, each at the free place nearest its grid point and beside the
+macro where the point lies under one (eight points fall on tables or their
+halos). The 48 groups of 576 cells take 72.8 um2, 1% to 2% of the
+standard-cell area without spares and taps, and every point of the rows
+lies within 15 um of a group in a straight line to its nearest cell. The eight scan chains are stitched by clock leaf as in 7.3, the
+``clk`` chains within 1% of each other. The hold plan of 10.1 and its repair
+margins stand, with at most 800 hold buffers, and the threshold-voltage plan
+of 16.6 keeps the recurrence cones out of power recovery.
+
+The ADC inputs need most of the port hold buffers (255 of 302 in 3.0, two a
+bit), because their input registers sit on the deepest leaves of the tree,
+later than the mean arrival from which their minimum input delay counts. A
+design finer than a whole tree level is tried in 4.0: the leaf buffers that
+drive only input registers are moved toward the mean arrival, within the
+30 ps skew, and the figures before and after are recorded. The interface
+assumes a minimum input delay of 0 ps at the mean register arrival, which
+the integration notes state for the chip.
+
+17.9 Goals
+----------
+
+The goals of release 4.0 stand beside the specification's limits in the
+sign-off configuration or in the project's own checks.
+
+=====================================  ============================================
+Goal                                   Value
+=====================================  ============================================
+setup at SS, func at 0.909 ns, shift   at least 0 ps; TT and FF reported
+hold at FF, both modes                 at least +8 ps; SS and TT reported
+hold buffers                           at most 800
+standard-cell power at full load       at most 19.4 mW on the 8.8 Gb/s workload
+idle power                             at most 15% of full load
+SLVT share                             at most 28% of cells (3.0: 4.9%)
+utilization at the floorplan           46% +/- 1 point
+die area, aspect                       at most 18,100 um2, 1.18 to 1.22
+pins                                   sides and order of release 3.0
+``clk`` chain lengths                  within 1% of each other
+spare cells                            48 groups, 1% to 2% of the area, every
+                                       point of the rows within 15 um of a group
+clock at SS (registers)                insertion at most 300 ps, skew at most
+                                       30 ps
+macro clock pins at SS                 15 to 60 ps ahead of their branch,
+                                       ``wclk`` included
+IR drop, straps aligned and shifted    at most 2% per rail
+SRAM margin factors                    at least 1.43 at SS, 1.00 at FF
 =====================================  ============================================

@@ -46,3 +46,17 @@ bench-clk-1.0-3.0,517d279,bench,,,,,,,
 bench-clk-0.8-3.0,517d279,bench,,,,,,,
 record-3.0,d2253d5,signoff,19.2,0,11.3,0,0,4398.8,28018
 release-3.0,5925c6e,signoff,19.2,0,11.3,0,0,4398.8,28018
+rel4-t1,uncommitted,place,17.7,0,,,,,
+rel4-t2,uncommitted,grt,11.9,0,10.1,0,,4450.6,28382
+rel4-t4,uncommitted,cts,18.2,0,10.0,,,4441.6,28574
+rel4-t5,20e1330,cts,16.8,0,9.7,,,4430.4,28485
+rel4-t5,20e1330,grt,14.0,0,10.1,0,,4433.5,28518
+rel4-t5,20e1330,final,10.5,0,13.1,0,0,4438.6,28605
+signoff-rel4-t5,20e1330,signoff,19.6,0,10.9,0,0,4438.6,28605
+rel4-t6,a1258a9,place,13.9,0,,,,,
+rel4-t6,a1258a9,cts,25.2,0,10.0,,,4442.7,28608
+rel4-t6,a1258a9,grt,10.6,0,10.1,0,,4441.3,28641
+rel4-t6,a1258a9,final,13.9,0,13.0,0,0,4446.1,28725
+rel4-p1,uncommitted,cts,27.7,0,10.0,,,4443.9,28605
+rel4-p1,uncommitted,grt,12.3,0,10.0,0,,4443.7,28650
+record-4.0,aaf6255,signoff,21.2,0,11.2,0,0,4446.1,28725

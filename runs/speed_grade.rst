@@ -110,9 +110,12 @@ leads 19.9 to 37.8 ps and skew 20.6 ps at the tree, and on the routed layout
    pass  all registers                           5167 sinks  insertion  234.2 ps  skew  19.6 ps
 
 t3 went on to global route with +9.5 ps at SS. Power recovery found the
-worst path under its 30 ps margin (9.8 ps) and ended at 9.5 ps; it swapped
-36,284 cells to a higher threshold voltage and kept 1,939 cells of the SRAM
-paths and 2,661 of the recurrence cones:
+worst path under its 30 ps margin (9.8 ps) and ended at 9.5 ps; it made
+36,284 swaps to a higher threshold voltage, a count of swaps and not of
+cells, since a cell can be swapped in more than one batch, and kept 1,939
+cells of the SRAM paths and 2,661 of the recurrence cones. The final layout
+holds 7,153 LVT, 18,923 RVT and 1,366 SLVT cells, spare cells apart (count
+of the release run's final DEF):
 
 ::
 
@@ -137,15 +140,15 @@ clock only input and history registers (256 of them) tapped one level
 higher, so that the input register and the two history words behind it
 moved ahead together:
 
-=============================  =========  =========
-At the tree                    t3         t4
-=============================  =========  =========
-hold buffers at data ports     301        147
-hold buffers between registers 64         102
-hold buffers in all            611        495
-slots branch skew at SS        13.9 ps    38.8 ps
-setup at SS                    +16.4 ps   +6.9 ps
-=============================  =========  =========
+===============================  =========  =========
+At the tree                      t3         t4
+===============================  =========  =========
+hold buffers at data ports       301        147
+hold buffers between registers   64         102
+hold buffers in all              611        495
+slots branch skew at SS          13.9 ps    38.8 ps
+setup at SS                      +16.4 ps   +6.9 ps
+===============================  =========  =========
 
 It was not taken. The early leaves are a whole tree level (about 30 ps at
 SS) ahead, so the register skew broke the plan's 30 ps, and the input

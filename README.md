@@ -10,12 +10,15 @@ cycle. A lock detector reports when the loop has settled. Two capture banks
 record phase and decisions around each trigger. It holds eight slots
 (8.8 Gb/s NRZ at the top rate) and ten SRAM macros.
 
-Release 3.0 is the 1.1 GHz speed grade of release 2.1: the same function,
-ID (0x55430102), outline, pins and pin order, laid out again from the
-unchanged RTL and signed off at SS with a `clk` period of 0.909 ns. It drops
-into the place of 2.1 in the chip. Release 2.1 stays the 1.0 GHz grade.
+Release 4.0 is a derivative of release 3.0 for a chip that places its four
+engines in less area: the same function and ID (0x55430102), ports, pin
+sides and pin order, clocks and modes at 1.1 GHz, with the eight slot
+tables in the kit's two-port register file `fakeregfile_128x64` and the
+outline derived again at 46%. Its die is 146.88 x 123.12 um, 1,295 um2
+(6.7%) smaller than that of 3.0, so every pin position changes. Release 3.0
+stays the drop-in for 2.1.
 
-![Routed block, release 3.0](runs/routed.png)
+![Routed block, release 4.0](runs/routed.png)
 
 ## Releases
 
@@ -29,121 +32,135 @@ checkout. The repository holds no tags.
 | 2.0 | 9489651 | the function of 1.1, laid out again for power and area, with spare cells | `runs/release_2_0.rst` |
 | 2.1 | 6aa6aa7 | 2.0 with STATUS.TRIGGER_MISSED and ID 0x55430102, as a metal-only ECO of its layout | `runs/release_2_1.rst` |
 | 3.0 | 5925c6e | the function of 2.1 at 1.1 GHz, laid out again in the same outline and pins | `runs/release_3_0.rst` |
+| 4.0 | named by its release run | 3.0 with the tables in the two-port register file, laid out again in a smaller outline | `runs/derivative.rst` |
 
 Every release is rebuilt from its own commit, where its patches, ECO stage
 and sign-off configuration are kept: `git checkout ec0916a && make release`
 builds and signs off 1.0, `git checkout 25484f9 && make release` builds 1.0,
 applies the 1.1 ECO to its layout and signs off both, `git checkout 9489651
 && make release` rebuilds 2.0, `git checkout 6aa6aa7 && make release`
-builds 2.0, applies the 2.1 ECO to its layout and signs off both, and `git
-checkout 5925c6e && make release` builds and signs off 3.0. On main, `make
-release` signs off the 3.0 layout until the next release is named here.
-
+builds 2.0, applies the 2.1 ECO to its layout and signs off both, and
+`git checkout 5925c6e && make release` builds and signs off 3.0. On main,
+`make release` builds and signs off the 4.0 layout, and the commit on which
+its release run passes will be named here.
 ## Targets and results
 
 The table gives each target of the specification at the 1.1 GHz grade and
-each goal of release 3.0 against the results of releases 2.1 and 3.0. The
-figures of 3.0 come from its release run (`runs/release_3_0.rst`) and the
-record of the speed grade (`runs/speed_grade.rst`), those of 2.1 from its
-release run and ECO record (`runs/release_2_1.rst`,
-`runs/eco_trigger_missed.rst`), unless another record is named. 2.1 was
-signed off at 1.0 GHz against the limits of that grade (8.0 Gb/s, 3 mW and
-4 mW a macro). The 1.0 GHz setup figures of 3.0 are its 0.909 ns figures
-plus the 91 ps of period. Every figure that depends on the SRAM macros is an
-estimate, because their Liberty views are typical-only.
+each goal of release 4.0 against the results of releases 3.0 and 4.0. The
+figures of 4.0 come from its recording sign-off run on the release layout
+(`runs/derivative.rst`), those of 3.0 from its release run
+(`runs/release_3_0.rst`) and the record of the speed grade
+(`runs/speed_grade.rst`), unless another record is named. The row at 1.0 GHz
+is computed, not run: each 0.909 ns setup figure plus the 91 ps of period.
+Every figure that depends on the SRAM macros is an estimate, because their
+Liberty views are typical-only.
 
-| Target | Limit or goal | 2.1 (1.0 GHz) | 3.0 (1.1 GHz) |
+| Target | Limit or goal | 3.0 | 4.0 |
 |---|---|---|---|
-| Setup slack, func, SS / TT / FF | >= 0 at the grade's period | +36.7 / +154.3 / +213.2 ps | +19.2 / +110.6 / +152.9 ps |
-| The same at 1.0 GHz | | as above | +110.2 / +201.6 / +243.9 ps |
-| Setup slack, shift, SS | >= 0 | +591.4 ps | +514.2 ps |
-| Hold slack at FF, func / shift | >= 0; 3.0 goal >= +8 ps | +10.9 ps | +11.3 / +11.6 ps |
-| Hold buffers (3.0 goal) | at most 800 | 539 | 697 (302 at data ports) |
-| Standard-cell power, full load (3.0 goal) | at most 19.4 mW, 2.2 pJ a bit | 16.68 mW at 8.0 Gb/s | 18.54 mW at 8.8 Gb/s, 2.11 pJ a bit |
-| Idle power, standard cells | <= 15% of full load | 7.1% (1.201 mW) | 7.0% (1.322 mW) |
-| SLVT share | <= 28% of cells | 1.9% | 4.9% (1,366 of 28,018) |
-| Outline, pins and pin order (3.0 goal) | equal to 2.1 | equal to 2.0 and 1.1 (433 pins) | equal (433 pins) |
-| clk chain lengths (3.0 goal) | within 1% | 738, and 739 in chain 4 | 739 and 733 (0.82%) |
-| Spare cells (3.0 goal) | 48 groups, 1% to 2% of the area, every row point within 15 um | 48 groups, 576 cells, 12 used | 48 groups, 576 cells, 72.8 um2 (1.68%), 12.8 um at most |
-| Clock insertion, skew at SS (registers) | <= 300 ps, <= 30 ps | 231.9 ps, 24.1 ps | 234.2 ps, 19.6 ps |
-| SRAM clock ahead of its branch at SS | 15 to 60 ps | 22.0 to 35.6 ps | 21.8 to 49.7 ps |
-| Sustained line rate, workload | >= 8.8 Gb/s (3.0), >= 8.0 Gb/s (2.1) | 8.000 Gb/s | 8.801 Gb/s |
+| Setup slack, func, SS / TT / FF | >= 0 at 0.909 ns | +19.2 / +110.6 / +152.9 ps | +21.2 / +113.8 / +151.7 ps |
+| The same at 1.0 GHz (computed: + 91 ps, no run) | | +110.2 / +201.6 / +243.9 ps | +112.2 / +204.8 / +242.7 ps |
+| Setup slack, shift, SS | >= 0 | +514.2 ps | +555.4 ps |
+| Hold slack, func and shift, FF / SS / TT | >= 0; goal >= +8 ps at FF | +11.3 ps at FF | +11.2 / +31.8 / +19.4 ps |
+| Hold buffers (goal) | at most 800 | 697 (302 at data ports) | 767 (296 at data ports) |
+| Standard-cell power, full load (goal) | at most 19.4 mW, 2.2 pJ a bit | 18.54 mW, 2.11 pJ a bit | 18.42 mW, 2.09 pJ a bit |
+| Idle power, standard cells | <= 15% of full load | 7.0% (1.322 mW) | 6.9% (1.293 mW) |
+| SLVT share | <= 28% of cells | 4.9% (1,366 of 28,018) | 2.6% (736 of 28,725) |
+| Die area, aspect ratio | <= 18,100 um2, 1.18 to 1.22 (3.0: <= 19,400) | 19,379 um2, 1.193 | 18,084 um2, 1.193 (1,295 um2 less) |
+| Macro area | | 4,293.7 um2 | 3,651.6 um2 |
+| Utilization at the floorplan (goal) | 46% +/- 1 point | 46.5% with the spare cells | 46.3% with the spare cells |
+| Pins and pin order (goal) | sides and order of 3.0 | equal to 2.1 (433 pins) | sides and order of 3.0 (433 pins) |
+| clk chain lengths (goal) | within 1% | 739 and 733 (0.82%) | 739 and 733 (0.82%) |
+| Spare cells (goal) | 48 groups, 1% to 2% of the area, every row point within 15 um | 48 groups, 576 cells, 72.8 um2 (1.68%), 12.8 um at most | 48 groups, 576 cells, 72.8 um2 (1.66%), 12.6 um at most |
+| Clock insertion, skew at SS (registers) | <= 300 ps, <= 30 ps | 234.2 ps, 19.6 ps | 224.0 ps, 19.9 ps |
+| SRAM clock pins ahead of their branch at SS | 15 to 60 ps | 21.8 to 49.7 ps | 16.2 to 33.0 ps (`wclk` 16.2 to 26.6 ps) |
+| Sustained line rate, workload | >= 8.8 Gb/s | 8.801 Gb/s | 8.801 Gb/s |
 | Phase loop latency | <= 20 cycles | 13 cycles | 13 cycles |
-| Static IR drop, aligned / shifted M8 straps | <= 2% per rail | 0.81% / 1.30% | 0.89% / 1.42% |
-| Die area, aspect ratio | <= 19,400 um2, 1.18 to 1.22 | 19,379 um2, 1.193 | 19,379 um2, 1.193 |
-| Standard cells | ceiling 56,000 | 24,590 synthesized, 27,803 placed | 24,631 synthesized, 28,018 placed |
+| Static IR drop, aligned / shifted M8 straps | <= 2% per rail | 0.89% / 1.42% | 0.88% / 1.15% |
+| Standard cells | ceiling 56,000 | 24,631 synthesized, 28,018 placed | 24,566 synthesized, 28,725 placed |
 | Coverage, lines and branches | >= 90% | 100%, 100% | 100%, 100% |
 | Mutants caught | 85% of 30, 70% of 20 in control | 30 of 30, 19 of 20 | 30 of 30, 19 of 20 |
+| Seeded faults (sign-off fault check) | every one fails its check | 11 of 11 | 14 of 14 |
 | APB bridge crossings (own check) | assertions hold in every run, fail on each seeded fault | 12 of 12 runs, 3 of 3 faults | 12 of 12 runs, 3 of 3 faults |
-| SRAM timing margin (own check) | every factor at least 1.43 at SS, 1.00 at FF | 2.44 at SS, 1.24 at FF | 2.32 at SS, 1.23 at FF |
+| SRAM timing margin (own check) | every factor at least 1.43 at SS, 1.00 at FF | 2.32 at SS, 1.23 at FF | 2.03 at SS, 1.22 at FF |
 | Equivalence with its RTL | proved | proved | proved |
 | DRC, LVS, routing | clean | 0 judged markers, clean, 0 violations | 0 judged markers, clean, 0 violations |
 
-## Release 3.0
+## Release 4.0
 
-The specification's section 16 plans the grade: the 909 ps stage budget at
-SS, every register group of the 2.1 layout timed at 0.909 ns (26 groups
-missed by up to 61 ps, the NCO phase recurrence worst), the port paths with
-their picosecond budgets kept, the fixes, the threshold-voltage plan and the
-goals. A review of that plan by reading found six faults, S30-1 to S30-6,
-each with its fix and covering run (`doc/design_review.rst`, section 8).
+The specification's section 17 plans the derivative: the table wrapper on
+the register file's two ports, the macro timing at 0.909 ns, the outline at
+46% (core 142.56 x 118.80 um), the tables at the east end of their slot
+columns with the north row mirrored so that the register files' clock,
+enable and address pins face the middle band, the pins of 3.0 spread on
+the shorter sides, the power grid, the clock taps of both table clocks, and
+the spare, scan, hold and threshold-voltage plans. A review of that plan by
+reading found thirteen faults, R40-1 to R40-13, each with its fix and
+covering run (`doc/design_review.rst`, section 9).
 
-No RTL changed. Synthesis and repair at 0.909 ns took every group back, and
-the routed layout keeps at least 10.9 ps on each by the router's extraction
-and +19.2 ps at SS by sign-off. Power recovery keeps the fan-in cones of the
-NCO recurrences, the DFE carry and the loop filter's correction, where the
-threshold voltages of release 2.0 had cost its phase recurrence 42 ps. An SRAM clock twin whose lead
-falls under the plan's 15 ps taps one tree level higher and stands beside its
-new tap's driver. Clocking the input and history registers a tree level
-ahead halved the hold buffers at the ADC inputs, but broke the 30 ps skew of
-the plan and was not taken; the port hold buffers stay at 302 (2.0: 284).
-The trials and the figures before and after are in `runs/speed_grade.rst`.
+Only `rtl/cdr_table_ram.v` changed. A table reads on `rclk` except in write
+cycles, so its two ports never meet on one address, and writes on `wclk`
+through a write gate enabled by the write strobe, which keeps the write
+clock still while the engine runs (by the register file's view an ungated
+`wclk` would add 23.7 mW for the eight tables). The mask is tied high. The
+testbench has its own model of the register file, and three seeded faults
+of the wrapper each fail the bench.
 
-`make release` ran on 5925c6e from a clean checkout with an empty build
-folder and an empty HOME in 80 minutes. It built the layout, gave
-`SIGNOFF PASS usedom_cdr-aligned` and `SIGNOFF PASS usedom_cdr-shifted`
-(the whole configuration with the chip's M8 straps shifted by half their
-pitch) under the release bars, passed every own check and read every
-hand-off view back (`runs/release_3_0.rst`). Its final DEF equals that of
-the recording run byte for byte.
+Six trials led to the release layout (`runs/derivative.rst`, section 3).
+Tables in R0 left the north row's clock pins 21.7 to 31.5 um from their
+leaves. A mask driven by the write enable, and any short path under ideal
+clocks, made the floorplan's repair move some 21,000 cells to RVT, so that
+repair now runs without threshold-voltage swaps. Copies of the leaf buffers
+as macro twins slowed the slots branch by 14 ps, so the twins are small
+buffers. The end pins are kept 5 um from the corners. A finer clock design
+for the ADC input registers (trial p1) moved them 13 ps earlier, saved 15
+hold buffers for 5.5 ps more skew and was not taken; the port hold need
+comes mostly from the interface's minimum input delay of 0 ps at the mean
+arrival with 5% OCV on both clock paths.
 
-CI runs at the new period: `bash .ci/run` with an empty HOME passed on a
-clean clone of eb5db2a in 5.5 minutes (329 s) and on one of 2c76b21, which
-adds the release's documents, in 6.8 minutes (405 s), and the CI run of
-main at 3174fb4 passed in 6.7 minutes (401 s), against 6.6 minutes at
-5217194. `make bench-periods` passes the bench and the crossing check at
-1.0 and 0.8 ns (on 517d279).
+A whole `make signoff` with `--record` on the release layout (trial t6, at
+commit aaf6255) gave `SIGNOFF PASS usedom_cdr-aligned` and `SIGNOFF PASS
+usedom_cdr-shifted` (29 passed each) and passed every own check: macro
+margin, floorplan and spares, clock report, final cells, scan chains and
+shift, reset X, idle power, crossings and abstract pins. Its figures renewed
+`runs/signoff.csv`. `make release` on a clean checkout names the release
+commit.
 
 ## Sources and testbench
 
-The sources hold the function of release 2.1, and the testbench runs at any
-`clk` period from 0.8 to 1.0 ns with `pclk` at 10 ns
-(`runs/bench_clock_period.rst`). The model, the testbench (all of `tb/` but
-the seeded faults) and the specification's limits are held equal to their
-locked copies by the sign-off command's lock check. At 0.909 ns all twelve
-runs pass, with 8.801 Gb/s on the workload, lock at cycle s + 270 and a
-loop latency of 13 cycles. Coverage (615 of 615 lines, 248 of 248 branches)
-and mutants (30 of 30, 19 of 20 in control) are those of 2.1, and the
-eleven seeded faults of TRIGGER_MISSED, ID and the bridge's crossings each
-fail their check.
+The sources hold the function of release 2.1 with the tables of 4.0, and
+the testbench runs at any `clk` period from 0.8 to 1.0 ns with `pclk` at
+10 ns (`runs/bench_clock_period.rst`). The model, the testbench (all of
+`tb/` but the seeded faults and the register file's model) and the
+specification's limits are held equal to their locked copies by the
+sign-off command's lock check. At 0.909 ns all twelve runs pass, with
+8.801 Gb/s on the workload, lock at cycle s + 270 and a loop latency of 13
+cycles. Coverage (100% of lines and branches) and mutants (30 of 30, 19 of
+20 in control) hold, and the fourteen seeded faults of TRIGGER_MISSED, ID,
+the table wrapper and the bridge's crossings each fail their check.
 
 ## Earlier releases
 
-Release 2.1 (6aa6aa7) added STATUS bit 5 TRIGGER_MISSED and ID 0x55430102
-as a metal-only change of the 2.0 layout on twelve of its spare cells, with
-31 nets routed again (`runs/eco_trigger_missed.rst`, `runs/release_2_1.rst`,
-specification section 15). Release 2.0 (9489651) laid out the function of
-1.1 again with the outline, pins and pin order of 1.1, hold designed into
-the clock and scan plans, setup slack spent for power and 48 spare groups
-(`runs/reimplementation.rst`, `runs/release_2_0.rst`). The setup loss of 2.0
-on the NCO phase recurrence has its cause on record
-(`runs/setup_loss_2_0.rst`), which the threshold-voltage plan of 3.0 uses.
+Release 3.0 (5925c6e) laid out the function of 2.1 again at 1.1 GHz in the
+outline and pins of 2.1, with no RTL change (`runs/speed_grade.rst`,
+`runs/release_3_0.rst`, specification section 16). Release 2.1 (6aa6aa7)
+added STATUS bit 5 TRIGGER_MISSED and ID 0x55430102 as a metal-only change
+of the 2.0 layout on twelve of its spare cells, with 31 nets routed again
+(`runs/eco_trigger_missed.rst`, `runs/release_2_1.rst`, specification
+section 15). Release 2.0 (9489651) laid out the function of 1.1 again with
+the outline, pins and pin order of 1.1, hold designed into the clock and
+scan plans, setup slack spent for power and 48 spare groups
+(`runs/reimplementation.rst`, `runs/release_2_0.rst`). The setup loss of
+2.0 on the NCO phase recurrence has its cause on record
+(`runs/setup_loss_2_0.rst`), which the threshold-voltage plan of 3.0 and
+4.0 uses.
 
 ## Closed, open and unchecked
 
-Closed: release 3.0 and its goals, as in the table above; CI at the 0.909 ns
-period; the specification's speed-grade section and its review. Every
-earlier release stays as closed before. `signoff/pending` has no rows.
+Closed: the plan of release 4.0 and its review, the table wrapper on the
+register file with its seeded faults, the layout in the smaller outline and
+its recording sign-off at both strap positions with every own check, and
+the goals of release 4.0, as in the table above. Every earlier release
+stays as closed before. `signoff/pending` has no rows.
 
 Open: the restart run of the testbench fails at 0.875 and 0.984 ns, two of
 eight further periods that were probed: three of its checks depend on where
@@ -157,16 +174,19 @@ Unchecked, or checked only in part:
 - Every figure through the SRAM macros (their paths, power and IR drop)
   rests on the kit's typical-only views, derated by 10% for timing.
   Production views must keep to the SRAM timing requirement of the
-  integration notes, which 3.0 gives for the shorter cycle.
-- The SRAM clock lead is planned and checked at SS. At FF on routed wires it
-  is smaller, and the 50 ps hold of the macro inputs rests partly on repair
-  (worst +11.3 ps at sign-off).
-- The port hold buffers were not reduced: the one design tried moved the
-  input registers a whole tree level ahead (`runs/speed_grade.rst`,
-  section 4).
-- The RTL is unchanged, so no unit was proved against its 2.1 RTL; the
-  sign-off command proves the final netlist against the RTL.
-- The equivalence of the final netlist with its RTL rests for 115 of 16,838
+  integration notes, which 4.0 gives for the register file's pin classes.
+- The SRAM clock lead is planned and checked at SS. The write clocks lead
+  by 16.2 to 26.6 ps, near the floor of 15 ps, after every write gate's
+  twin took its one allowed move up; the hold of the macro inputs at FF
+  rests partly on repair.
+- The testbench does not see a read enable left on through table writes,
+  since the read data of a write cycle is never used; the register file's
+  model writes on an unknown `wclk` edge as on a clean one.
+- The port hold buffers were not reduced: the finer design tried (trial p1)
+  saved 15 buffers for 5.5 ps more skew and was not taken.
+- No unit but the table wrapper changed; the sign-off command proves the
+  final netlist against the RTL, and no unit was proved alone.
+- The equivalence of the final netlist with its RTL rests for 110 of 17,422
   compare points (the NCO phase register among them) on 20,000 random
   cycles, and compares no scan output.
 - The sign-off mutant draw on the RTL puts no mutant into the flag
@@ -177,7 +197,7 @@ Unchecked, or checked only in part:
   on a quiet bus. Transfers that are not planned are not kept off `clk`
   edges. The window-6 LOCK_CFG case runs `pclk` at ten `clk` periods below
   1.0 ns, faster than 100 MHz (`runs/bench_clock_period.rst`, section 5).
-- The sign-off command's DRC judges 42 of the die's 208 windows in a run.
+- The sign-off command's DRC judges 39 of the die's 195 windows in a run.
 - Control mutant 108 survives the sign-off command's mutant check, whose
   bench sees only the ports, and is caught only by the own crossing check.
 - ASAP7 has no LVS deck: the command traced the GDS's metal and vias to the
@@ -225,6 +245,6 @@ platform, OpenROAD, Verilator and KLayout.
 | `flow/` | floorplan, spare cells, pins, power grid, scan, clock, repair, power recovery and routing scripts, and the flow settings |
 | `scripts/` | the project's own checks |
 | `signoff/` | sign-off configuration, locked limits and pending items |
-| `tests/cases/` | the abstract of release 1.1, against which the abstract is compared |
+| `tests/cases/` | the abstract of release 3.0, whose pin names, sides and order the abstract keeps |
 | `runs/` | run records, the table of runs, pictures and report excerpts |
 | `tools/` | everything that names the tools |
