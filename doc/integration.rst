@@ -44,8 +44,9 @@ place of 2.1. Release 4.0 needs the new footprint.
 2 Views
 =======
 
-The views of release 4.0 come from its release run, where ``make release``
-builds them into ``build/handoff`` and reads each of them back. Those of
+The views of release 4.0 come from the release run of commit 1929a5b
+(*Run: release 4.0*), where ``make release`` builds them into
+``build/handoff`` and reads each of them back. Those of
 releases 1.0, 1.1, 2.0, 2.1 and 3.0 are rebuilt from their own commits,
 ec0916a, 25484f9, 9489651, 6aa6aa7 and 5925c6e. Every pin of the 4.0
 abstract has the name, layer, direction, size and side of the 3.0 abstract,
@@ -142,8 +143,8 @@ Clock      SS (ps)             FF (ps)
 ``pclk``   55.5 to 67.3        36.6 to 41.2
 =========  ==================  ==================
 
-The models give the shortest ``clk`` period at SS as 887.8 ps, 21.2 ps
-under the 909 ps of the grade.
+The hand-off netlist with its SPEF and SDC gives the shortest ``clk`` period
+at SS as 887.8 ps, 21.2 ps under the 909 ps of the grade.
 
 ``rst_n`` (core) and ``presetn`` (APB) are active low and asynchronous, and
 each may rise and fall at any time relative to either clock. Inside the

@@ -1433,14 +1433,14 @@ floorplan's repair under ideal clocks, which then moved 24,081 cells to RVT
 (trial t2 of the run record).
 
 The write gate is a clock gate of the kind of the root gates
-(``cdr_clock_gate``, an ``ICGx4``) with its test enable tied low. Writes come only while
-the engine is stopped, so the write clock would otherwise toggle in every
-running cycle for nothing. The register file's view charges 1.345 pJ for
-each edge at a clock pin, 2.96 mW a pin at 1.1 GHz, so an ungated ``wclk``
-would add 23.7 mW for the eight tables at full load, more than the 18.5 mW
-of all standard cells, and the current would count in the IR drop of
-section 9. Gated, each table draws its read clock and leakage as the
-single-port table did.
+(``cdr_clock_gate``, an ``ICGx4``) with its test enable tied low. Writes
+come only while the engine is stopped, so the write clock would otherwise
+toggle in every running cycle for nothing. The register file's view charges
+1.345 pJ for each edge at a clock pin, 2.96 mW a pin at 1.1 GHz, so an
+ungated ``wclk`` would add 23.7 mW for the eight tables at full load, more
+than the 18.5 mW of all standard cells, and the current would count in the
+IR drop of section 9. Gated, each table draws its read clock and leakage as
+the single-port table did.
 
 After the core reset ``run`` and the table strobes are 0, so neither port
 is enabled and the write gate passes no edge. The four-state reset check
@@ -1475,18 +1475,26 @@ macro's side. The write gate drives the 0.025 pF ``wclk`` pin, which takes
 it 55 to 59 ps at SS (29 to 31 ps at FF), so the write clock leads by that of
 its own twin less the gate (17.7).
 
-=============================  ===================================  ============================
-Pin class                      Launched by                          Setup at SS, planned
-=============================  ===================================  ============================
-read address, read enable      slot position (N2), table strobes,   about 550 ps of the
+=============================  ===================================  ====================  ===================
+Pin class                      Launched by                          Setup at SS, planned  Setup at SS, hold
+                                                                                          at FF, measured
+=============================  ===================================  ====================  ===================
+read address, read enable      slot position (N2), table strobes,   about 550 ps of the   393.7 ps, 13.6 ps
                                ``run``                              909 ps left
-write address, data, enable    table strobes, the bridge's held     about 450 ps left after
-                               request (ungated ``clk``)            about 100 um of wire
-write mask                     tie cells                            no path
-read and write clock           the tree                             minimum period, 752 ps
-                                                                    left
-read data                      the macro                            about 480 ps left
-=============================  ===================================  ============================
+write address, data, enable    table strobes, the bridge's held     about 450 ps left     228.0 ps, 11.2 ps
+                               request (ungated ``clk``)            after about 100 um
+                                                                    of wire
+write mask                     tie cells                            no path               no path
+read and write clock           the tree                             minimum period,       752.0 ps
+                                                                    752 ps left
+read data                      the macro                            about 480 ps left     540.7 ps
+=============================  ===================================  ====================  ===================
+
+The measured figures are the worst of each class on the release layout,
+functional mode, by the SRAM margin check (*Run: two-port tables in a
+smaller outline*). The write data is the worst class at both corners,
+because it comes from the bridge at the die's north-east to all eight
+tables.
 
 Hold at FF is met by the clock plan and by repair. Every macro clock pin,
 the write clock behind its gate included, is clocked ahead of the mean
@@ -1495,10 +1503,10 @@ of that branch. The write port's come from the table strobes and the
 bridge's held request on the ungated clock, about 35 ps from launch to pin
 at FF against the 50 ps hold time plus the 8 ps uncertainty less the lead,
 so those pins need hold buffers, which count within the 800 of 17.9. The
-SRAM margin check gives hold at FF for each pin class. The SRAM timing margin of
-the integration notes is checked with the method of release 1.0 on every
-pin class of both ports: every factor at least 1.43 at SS and 1.00 at FF.
-Each figure through the macros is an estimate, because their views are
+SRAM margin check gives hold at FF for each pin class. The SRAM timing
+margin of the integration notes is checked with the method of release 1.0 on
+every pin class of both ports: every factor at least 1.43 at SS and 1.00 at
+FF. Each figure through the macros is an estimate, because their views are
 typical-only.
 
 17.4 Floorplan
@@ -1538,18 +1546,17 @@ the history bus and the windows.
    west: adc_* pins, input registers and history at the bus head
 
 On the register file's west side the read data lies at the bottom (0.05 to
-9.1 um), then the write data, the read and write addresses (19.2 to
-21.4 um), the mask, and the enables and clocks at the top (31.4 to
-31.8 um). The south tables
-stand in R0 and the north tables in MX, so that in both rows the clocks, enables and addresses
-face the middle band, where the slot registers and their clock leaves are.
-In the first trial the north tables stood in R0, their clock pins were 21.7
-to 31.5 um from the nearest leaf of the slot branch, and the clock plan of
-8.3 could not give them their lead: slot 0's table came 17.2 ps after its
-branch once its twin had moved up. A mirrored table is moved down by
-0.024 um from the north core edge, so that its pins stay centred on the M4
-tracks. The capture banks stay in MY in the east third, whose width now
-leaves 2.0 um of rows between their halos.
+9.1 um), then the write data, the read and write addresses (19.2 to 21.4
+um), the mask, and the enables and clocks at the top (31.4 to 31.8 um). The
+south tables stand in R0 and the north tables in MX, so that in both rows
+the clocks, enables and addresses face the middle band, where the slot
+registers and their clock leaves are. In the first trial the north tables
+stood in R0, their clock pins were 21.7 to 31.5 um from the nearest leaf of
+the slot branch, and the clock plan of 8.3 could not give them their lead:
+slot 0's table came 17.2 ps after its branch once its twin had moved up. A
+mirrored table is moved down by 0.024 um from the north core edge, so that
+its pins stay centred on the M4 tracks. The capture banks stay in MY in the
+east third, whose width now leaves 2.0 um of rows between their halos.
 
 Every macro keeps a halo of 2 um, inside which rows are cut. The 210 pins
 of a register file sit at a pitch of 0.144 um, every third M4 track, in
@@ -1583,10 +1590,11 @@ north   89     M5     ``apb_*`` (east half), ``clk``, ``rst_n``, ``pclk``,
 Neighbouring pins stand 0.384 to 0.432 um apart. Where scaling takes an end
 pin within 5 um of a corner, it and its neighbours move inward by whole
 tracks, so that no pin is closer than 5 um to a corner (the westmost south
-pin, which scaling put at 4.86 um, stands at 5.004 um). VDD and VSS are the M7 straps. The abstract
-check compares the names, sides and order of the pins with release 3.0's
-abstract, with their layer, direction and size, and fails on two pins
-swapped, on a pin moved to another side and on a pin missing.
+pin, which scaling put at 4.86 um, stands at 5.004 um). VDD and VSS are the
+M7 straps. The abstract check compares the names, sides and order of the
+pins with release 3.0's abstract, with their layer, direction and size, and
+fails on two pins swapped, on a pin moved to another side and on a pin
+missing.
 
 17.6 Power grid
 ---------------
@@ -1617,16 +1625,16 @@ their root gate. That buffer is a ``BUFx6f`` (``BUFx4f`` for a write gate)
 and no longer a copy of the leaf. Release 4.0 has 18 such buffers where 3.0
 had 10, and copies of the leaves (``BUFx12f`` and ``BUFx16f``, 2.3 fF at the
 input) on the taps slowed the whole slots branch by 14 ps in a trial, which
-put the registers 33 ps apart. The write gate's clock pin hangs on a twin of its own in the same
-way, and the write gate stands beside the table's ``wclk`` pin. Every macro
-clock pin, ``wclk`` behind its gate included, must be 15 to 60 ps ahead of
-the mean register arrival of its branch at SS, and a twin whose pin falls
-short moves one level up, once. The clock check stops the flow where any
-pin is then still outside the window. The write gate adds 55 to 59 ps at SS, so its twin is expected to
-take that one move in every table. Its lead is also reported at FF.
-Register insertion is at most 300 ps and skew at most 30 ps at SS, and the
-root gates at the die center stay as they are, so the idle figure of 3.0
-stands.
+put the registers 33 ps apart. The write gate's clock pin hangs on a twin of
+its own in the same way, and the write gate stands beside the table's
+``wclk`` pin. Every macro clock pin, ``wclk`` behind its gate included, must
+be 15 to 60 ps ahead of the mean register arrival of its branch at SS, and a
+twin whose pin falls short moves one level up, once. The clock check stops
+the flow where any pin is then still outside the window. The write gate adds
+55 to 59 ps at SS, so its twin is expected to take that one move in every
+table. Its lead is also reported at FF. Register insertion is at most 300 ps
+and skew at most 30 ps at SS, and the root gates at the die center stay as
+they are, so the idle figure of 3.0 stands.
 
 17.8 Spare cells, scan, hold and threshold voltage
 ---------------------------------------------------
@@ -1634,12 +1642,13 @@ stands.
 The spare groups of 8.4 are placed on an 8 x 6 grid over the new core by the
 rule of 8.4, each at the free place nearest its grid point and beside the
 macro where the point lies under one (eight points fall on tables or their
-halos). The 48 groups of 576 cells take 72.8 um2, 1% to 2% of the
-standard-cell area without spares and taps, and every point of the rows
-lies within 15 um of a group in a straight line to its nearest cell. The eight scan chains are stitched by clock leaf as in 7.3, the
-``clk`` chains within 1% of each other. The hold plan of 10.1 and its repair
-margins stand, with at most 800 hold buffers, and the threshold-voltage plan
-of 16.6 keeps the recurrence cones out of power recovery.
+halos). The 48 groups of 576 cells take 72.8 um2, 1% to 2% of the standard-
+cell area without spares and taps, and every point of the rows lies within
+15 um of a group in a straight line to its nearest cell. The eight scan
+chains are stitched by clock leaf as in 7.3, the ``clk`` chains within 1% of
+each other. The hold plan of 10.1 and its repair margins stand, with at most
+800 hold buffers, and the threshold-voltage plan of 16.6 keeps the
+recurrence cones out of power recovery.
 
 The ADC inputs need most of the port hold buffers (255 of 302 in 3.0, two a
 bit), because their input registers sit on the deepest leaves of the tree,

@@ -127,6 +127,21 @@ were those of 3.0. Its pins were checked against the plan afterwards: the
 westmost south pin lay 4.86 um from the corner, and t6 keeps the end pins
 5 um in.
 
+The pictures of the release layout's placement and of its global routes'
+congestion are ``placed.png`` and ``congestion.png`` in this folder, and the
+routed layout is ``routed.png``. The tables stand at the east end of their
+slot columns, the north row mirrored, and the capture banks in the south of
+the east third. The congestion map is hottest along the history bus in the
+west half of the middle band, where the window selections tap it. No gcell
+edge overflowed after global routing, and the tightest area, at 92.3,
+100.3 um over table T3, used 92% of what detailed routing can fill.
+Trials t2 to t5 had the same floorplan. The picture of t1, with the north
+tables in R0, was not kept.
+
+.. image:: placed.png
+
+.. image:: congestion.png
+
 4 Clock of the release layout
 =============================
 

@@ -60,3 +60,4 @@ rel4-t6,a1258a9,final,13.9,0,13.0,0,0,4446.1,28725
 rel4-p1,uncommitted,cts,27.7,0,10.0,,,4443.9,28605
 rel4-p1,uncommitted,grt,12.3,0,10.0,0,,4443.7,28650
 record-4.0,aaf6255,signoff,21.2,0,11.2,0,0,4446.1,28725
+release-4.0,1929a5b,signoff,21.2,0,11.2,0,0,4446.1,28725

@@ -32,24 +32,24 @@ checkout. The repository holds no tags.
 | 2.0 | 9489651 | the function of 1.1, laid out again for power and area, with spare cells | `runs/release_2_0.rst` |
 | 2.1 | 6aa6aa7 | 2.0 with STATUS.TRIGGER_MISSED and ID 0x55430102, as a metal-only ECO of its layout | `runs/release_2_1.rst` |
 | 3.0 | 5925c6e | the function of 2.1 at 1.1 GHz, laid out again in the same outline and pins | `runs/release_3_0.rst` |
-| 4.0 | named by its release run | 3.0 with the tables in the two-port register file, laid out again in a smaller outline | `runs/derivative.rst` |
+| 4.0 | 1929a5b | 3.0 with the tables in the two-port register file, laid out again in a smaller outline | `runs/release_4_0.rst` |
 
 Every release is rebuilt from its own commit, where its patches, ECO stage
 and sign-off configuration are kept: `git checkout ec0916a && make release`
 builds and signs off 1.0, `git checkout 25484f9 && make release` builds 1.0,
 applies the 1.1 ECO to its layout and signs off both, `git checkout 9489651
 && make release` rebuilds 2.0, `git checkout 6aa6aa7 && make release`
-builds 2.0, applies the 2.1 ECO to its layout and signs off both, and
-`git checkout 5925c6e && make release` builds and signs off 3.0. On main,
-`make release` builds and signs off the 4.0 layout, and the commit on which
-its release run passes will be named here.
+builds 2.0, applies the 2.1 ECO to its layout and signs off both, `git
+checkout 5925c6e && make release` builds and signs off 3.0, and `git
+checkout 1929a5b && make release` builds and signs off 4.0. On main, `make
+release` signs off the 4.0 layout until the next release is named here.
 ## Targets and results
 
 The table gives each target of the specification at the 1.1 GHz grade and
 each goal of release 4.0 against the results of releases 3.0 and 4.0. The
-figures of 4.0 come from its recording sign-off run on the release layout
-(`runs/derivative.rst`), those of 3.0 from its release run
-(`runs/release_3_0.rst`) and the record of the speed grade
+figures of 4.0 come from its release run (`runs/release_4_0.rst`) and the
+record of the derivative (`runs/derivative.rst`), those of 3.0 from its
+release run (`runs/release_3_0.rst`) and the record of the speed grade
 (`runs/speed_grade.rst`), unless another record is named. The row at 1.0 GHz
 is computed, not run: each 0.909 ns setup figure plus the 91 ps of period.
 Every figure that depends on the SRAM macros is an estimate, because their
@@ -118,12 +118,17 @@ comes mostly from the interface's minimum input delay of 0 ps at the mean
 arrival with 5% OCV on both clock paths.
 
 A whole `make signoff` with `--record` on the release layout (trial t6, at
-commit aaf6255) gave `SIGNOFF PASS usedom_cdr-aligned` and `SIGNOFF PASS
-usedom_cdr-shifted` (29 passed each) and passed every own check: macro
-margin, floorplan and spares, clock report, final cells, scan chains and
-shift, reset X, idle power, crossings and abstract pins. Its figures renewed
-`runs/signoff.csv`. `make release` on a clean checkout names the release
-commit.
+commit aaf6255) renewed `runs/signoff.csv`. `make release` then ran on
+1929a5b from a clean checkout with an empty build folder and an empty HOME
+in 79 minutes. It built the layout, gave `SIGNOFF PASS usedom_cdr-aligned`
+and `SIGNOFF PASS usedom_cdr-shifted` (30 passed each, record 25 of 25)
+under the release bars, passed every own check and read every hand-off view
+back (`runs/release_4_0.rst`). Its final DEF equals that of the recording
+run byte for byte.
+
+CI: `bash .ci/run` with an empty HOME passed on a clean clone of 1929a5b in
+6.8 minutes (408 s), while the release run shared the machine (3.0: 6.7
+minutes at 3174fb4).
 
 ## Sources and testbench
 
@@ -156,10 +161,10 @@ scan plans, setup slack spent for power and 48 spare groups
 
 ## Closed, open and unchecked
 
-Closed: the plan of release 4.0 and its review, the table wrapper on the
-register file with its seeded faults, the layout in the smaller outline and
-its recording sign-off at both strap positions with every own check, and
-the goals of release 4.0, as in the table above. Every earlier release
+Closed: release 4.0 and its goals, as in the table above: the plan and its
+review, the table wrapper on the register file with its seeded faults, the
+layout in the smaller outline, and its release run at both strap positions
+with every own check and hand-off view. Every earlier release
 stays as closed before. `signoff/pending` has no rows.
 
 Open: the restart run of the testbench fails at 0.875 and 0.984 ns, two of
