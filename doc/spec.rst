@@ -507,8 +507,10 @@ cycle and a host access would take the place of that read.
 ``clk`` (1.1 GHz from release 3.0, 1.0 GHz before) and ``pclk`` (100 MHz)
 are asynchronous. The only crossing is
 the APB bridge: a request level goes to ``clk`` through a two-flop synchronizer
-with the held address and data qualified by it, and an acknowledge level
-returns the same way. The core-in-reset status crosses to ``pclk`` through its
+with the held address, data and staged low half qualified by it, and an
+acknowledge level returns the same way. The held fields load only when a
+setup is accepted and no reset clears them, so an APB reset that clears the
+staging register leaves the low half of a request already raised as it was. The core-in-reset status crosses to ``pclk`` through its
 own synchronizer.
 
 Three root clock gates sit near the die center and drive nearly the whole

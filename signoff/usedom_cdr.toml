@@ -80,9 +80,9 @@ reason = "request and acknowledge levels of the four-phase handshake, and the co
 
 [[crossing]]
 scheme = "qualified"
-from   = ["u_apb_bridge.hold_addr", "u_apb_bridge.hold_write", "u_apb_bridge.hold_wdata", "u_apb_bridge.table_low"]
+from   = ["u_apb_bridge.hold_addr", "u_apb_bridge.hold_write", "u_apb_bridge.hold_wdata", "u_apb_bridge.hold_low"]
 to     = ["u_apb_bridge.request_addr", "u_apb_bridge.request_write", "u_apb_bridge.request_wdata", "u_apb_bridge.request_low"]
-reason = "address, direction and data are held on the pclk side while the request is high and taken in clk only on the synchronized request"
+reason = "address, direction, data and staged low half load on the pclk side only at an accepted setup, which needs the request low, and no reset clears them, so they hold while the request is high, an APB reset included, and clk takes them only on the synchronized request"
 
 [[crossing]]
 scheme = "qualified"
@@ -107,6 +107,12 @@ says    = "CROSSING CHECK FAIL"
 patch   = "tb/faults/table_low_unqualified.patch"
 command = "make crossing-check"
 says    = "CROSSING CHECK FAIL"
+
+# The staged low half taken from the staging register, which an APB reset
+# clears while the core side may still take the request
+[[fault]]
+patch = "tb/faults/request_low_from_staging.patch"
+fails = "bench"
 
 # Faults of STATUS.TRIGGER_MISSED and ID, each of which the bench must fail
 [[fault]]
