@@ -152,17 +152,45 @@ check-final: $(CHECKS_DEF) scripts/check_final.tcl flow/cell_classes.tcl
 	@mkdir -p $(CHECKS_WORK)
 	CHECKS_WORK=$(CHECKS_WORK) $(LAYOUT_TCL) scripts/check_final.tcl 2>&1 | tee $(CHECKS_WORK)/check_final.log
 
-# Idle against full-load power, standard cells alone, at the typical corner.
-# An empty CHECKS_SPEF estimates the parasitics from placement.
+# Idle against full-load power, standard cells alone. The limit is judged at
+# SS (0.63 V, 100 C) on the 8 Gb/s workload at a 1.0 ns clk period, the full
+# load of the specification. The same ratio at the release's 0.909 ns period
+# is reported beside it, and the typical corner at 0.909 ns judges the power
+# goals. The SRAMs have typical views only. An empty CHECKS_SPEF or SS_SPEF
+# estimates the parasitics from placement.
 $(CHECKS_WORK)/load.vcd $(CHECKS_WORK)/idle.vcd &: $(CHECKS_WORK)/workload.vcd scripts/vcd_window.py
 	python3 scripts/vcd_window.py $(CHECKS_WORK)/usedom_cdr.v $< \
 		$(CHECKS_WORK)/load.vcd $(CHECKS_WORK)/idle.vcd
 
-idle-power: $(CHECKS_WORK)/load.vcd $(CHECKS_WORK)/idle.vcd scripts/idle_power.tcl
-	LIB_FILES="$(POWER_LIBS)" SDC_FILE=constraints/usedom_cdr_func.sdc SPEF_FILE=$(CHECKS_SPEF) \
-		RC_FILE=$(PLATFORM_DIR)/setRC.tcl LOAD_VCD=$(CHECKS_WORK)/load.vcd \
-		IDLE_VCD=$(CHECKS_WORK)/idle.vcd VCD_SCOPE=power_window/bench/dut \
-		$(LAYOUT_TCL) scripts/idle_power.tcl 2>&1 | tee $(CHECKS_WORK)/idle_power.log
+POWER_PERIOD  := 1.0
+POWER_WORK    := $(CHECKS_WORK)/power_$(POWER_PERIOD)
+SS_SPEF       ?= $(SIGNOFF_OUT)/parasitics/SS.spef
+SS_POWER_LIBS := $(foreach vt,LVT SLVT RVT,$(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_$(vt)_SS_nldm_2*.lib*)) \
+	$(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
+
+# The workload's windows at the full-load period, in a folder of their own
+$(POWER_WORK)/load.vcd $(POWER_WORK)/idle.vcd &: $(CHECKS_DEF)
+	$(MAKE) --no-print-directory CHECKS_WORK=$(POWER_WORK) BENCH_PERIOD=$(POWER_PERIOD) \
+		$(POWER_WORK)/load.vcd $(POWER_WORK)/idle.vcd
+
+IDLE_POWER     = POWER_CORNER=$(1) LIB_FILES="$(2)" SPEF_FILE=$(3) CLOCK_PERIOD_NS=$(4) \
+	LOAD_VCD=$(5)/load.vcd IDLE_VCD=$(5)/idle.vcd RATIO_LIMIT_PCT=$(6) LOAD_GOAL_MW=$(7) \
+	LEAKAGE_GOAL_MW=$(8) SDC_FILE=constraints/usedom_cdr_func.sdc RC_FILE=$(PLATFORM_DIR)/setRC.tcl \
+	VCD_SCOPE=power_window/bench/dut $(LAYOUT_TCL) scripts/idle_power.tcl
+
+idle-power: idle-power-ss idle-power-ss-grade idle-power-typical
+
+idle-power-ss: $(POWER_WORK)/load.vcd $(POWER_WORK)/idle.vcd scripts/idle_power.tcl
+	$(call IDLE_POWER,SS,$(SS_POWER_LIBS),$(SS_SPEF),$(POWER_PERIOD),$(POWER_WORK),15,,) \
+		2>&1 | tee $(CHECKS_WORK)/idle_power.log
+
+idle-power-ss-grade: $(CHECKS_WORK)/load.vcd $(CHECKS_WORK)/idle.vcd scripts/idle_power.tcl
+	$(call IDLE_POWER,SS,$(SS_POWER_LIBS),$(SS_SPEF),$(BENCH_PERIOD),$(CHECKS_WORK),,,) \
+		2>&1 | tee $(CHECKS_WORK)/idle_power_grade.log
+
+idle-power-typical: $(CHECKS_WORK)/load.vcd $(CHECKS_WORK)/idle.vcd scripts/idle_power.tcl
+	$(call IDLE_POWER,TT,$(POWER_LIBS),$(CHECKS_SPEF),$(BENCH_PERIOD),$(CHECKS_WORK),,19.4,0.05446) \
+		2>&1 | tee $(CHECKS_WORK)/idle_power_typical.log
 
 # Pin names, sides and order of the abstract against the abstract of release
 # 3.0, which is kept in tests/cases. Other differences are listed only.
@@ -209,4 +237,4 @@ clean: checks-clean
 	rm -rf build/synth build/eq build/signoff
 
 .PHONY: all signoff-early bench bench-periods signoff-layout signoff release signoff-run signoff-shifted ci ci-layout clean \
-	ir-sources check-final idle-power checks-clean abstract-check pin-positions
+	ir-sources check-final idle-power idle-power-ss idle-power-ss-grade idle-power-typical checks-clean abstract-check pin-positions

@@ -2,13 +2,15 @@
 # idle_power.tcl : standard-cell power, idle against full load
 # =============================================================================
 
-set ratio_limit_pct  15.0
 set coverage_min_pct 95.0
 
-# Release 3.0 goals: full load on the 8.8 Gb/s workload, and leakage no
-# higher than release 1.1's, measured the same way
-set load_goal_mw     19.4
-set leakage_goal_mw  0.05446
+# Limit and goals that this corner and workload judge, empty where none.
+# The release 3.0 goals (full load at most 19.4 mW, leakage at most
+# 0.05446 mW) hold at the typical corner on the 8.8 Gb/s workload.
+set corner           $::env(POWER_CORNER)
+set ratio_limit_pct  $::env(RATIO_LIMIT_PCT)
+set load_goal_mw     $::env(LOAD_GOAL_MW)
+set leakage_goal_mw  $::env(LEAKAGE_GOAL_MW)
 
 foreach lef $::env(LEF_FILES) {
   read_lef $lef
@@ -18,6 +20,10 @@ foreach lib $::env(LIB_FILES) {
 }
 read_def $::env(DEF_FILE)
 read_sdc $::env(SDC_FILE)
+
+# The activity comes from the dump, so the clock only needs the period at
+# which the workload ran
+create_clock -name clk -period [expr {$::env(CLOCK_PERIOD_NS) * 1000.0}] [get_ports clk]
 
 # Parasitics: extracted where a SPEF is given, else estimated from placement
 if {$::env(SPEF_FILE) ne ""} {
@@ -69,21 +75,30 @@ foreach window {load idle} vcd [list $::env(LOAD_VCD) $::env(IDLE_VCD)] {
 # -----------------------------------------------------------------------------
 set ratio [expr {100.0 * $cells(idle) / $cells(load)}]
 puts ""
+puts "corner                 $corner, clk period $::env(CLOCK_PERIOD_NS) ns"
 puts "parasitics             $parasitics"
 puts [format "%-22s %10s %10s" "standard cells (mW)" "full load" "idle"]
 foreach group {sequential combinational clock leakage} {
   puts [format "%-22s %10.3f %10.3f" $group $power(load,$group) $power(idle,$group)]
 }
-puts [format "full load              %8.3f mW  (goal at most %.1f mW)" $cells(load) $load_goal_mw]
+puts [format "full load              %8.3f mW" $cells(load)]
 puts [format "idle                   %8.3f mW" $cells(idle)]
-puts [format "leakage at full load   %8.4f mW  (goal at most %.4f mW)" $power(load,leakage) $leakage_goal_mw]
-puts [format "idle_power_ratio       %8.1f %%  (limit %.0f%%)" $ratio $ratio_limit_pct]
+puts [format "leakage at full load   %8.4f mW" $power(load,leakage)]
+puts [format "idle_power_ratio       %8.1f %%" $ratio]
 
-if {$ratio > $ratio_limit_pct} {
+if {$ratio_limit_pct ne ""} {
+  puts [format "ratio limit            %8.1f %%" $ratio_limit_pct]
+  if {$ratio > $ratio_limit_pct} {
+    puts "idle power above the limit"
+    incr failures
+  }
+}
+if {$load_goal_mw ne "" && $cells(load) > $load_goal_mw} {
+  puts [format "full-load goal of %.1f mW missed" $load_goal_mw]
   incr failures
 }
-if {$cells(load) > $load_goal_mw || $power(load,leakage) > $leakage_goal_mw} {
-  puts "release 3.0 power goal missed"
+if {$leakage_goal_mw ne "" && $power(load,leakage) > $leakage_goal_mw} {
+  puts [format "leakage goal of %.4f mW missed" $leakage_goal_mw]
   incr failures
 }
 if {$failures > 0} {
