@@ -219,12 +219,11 @@ trigger inputs are ignored, and the clock gates are held open. The APB side
 keeps running:
 
 - A transfer that starts while the core is in reset ends at once with
-  ``apb_slverr`` 1 and has no effect. The reset is seen on the ``pclk`` side
-  through a two-flop synchronizer, so a transfer that starts within about 2
-  ``pclk`` cycles after ``rst_n`` falls raises its request, waits and is
-  executed after the reset, and transfers are refused until 2 to 3 ``pclk``
-  cycles after the core reset ends (at least 8 ``clk`` cycles after ``rst_n``
-  rises).
+  ``apb_slverr`` 1 and has no effect. A transfer is refused when the
+  ``pclk`` edge that samples its setup phase is at least the third after the
+  core enters reset (``clk`` edge e + 2, specification section 7.2) and at
+  most the second after it leaves reset (``clk`` edge r + 10). A transfer set
+  up before that waits and is executed after the reset.
 - A transfer whose request was already raised when the reset came completes
   only on the acknowledge, so it waits through the reset, is executed after it
   and ends with OKAY (or with ``apb_slverr`` if its address is unmapped). A
@@ -241,10 +240,17 @@ keeps running:
 An APB reset (``presetn`` low) clears the ``pclk`` side of the bridge and the
 table staging register. The engine and all registers of section 3 are not
 affected, and the engine keeps running. LOCKED, LOCK_LOST, TRIGGER_MISSED and
-the count of the lock detector go on as if no reset had come. ``apb_ready`` is 0 during the reset.
-A transfer cut by the APB reset may or may not have been executed. After the
-reset the bridge waits for the acknowledge of any cut request to fall before
-it raises the next request.
+the count of the lock detector go on as if no reset had come. ``apb_ready``
+is 0 from the third rising ``pclk`` edge that samples ``presetn`` low until
+the reset ends. A transfer cut by the APB reset may or may not have been
+executed. A cut high-half table write that is executed stores the low half
+staged before the reset, and a cut low-half write leaves the staging
+register cleared. After the reset the bridge waits for the acknowledge of
+any cut request to fall before it raises the next request. The first
+transfer may start in the first ``pclk`` cycle after ``presetn`` rises. The
+acknowledge of a cut request has fallen by the end of the reset, so
+transfers then take 5 to 6 ``pclk`` cycles as in section 2, and one more
+when one starts in that first cycle.
 
 5.3 Conflicts
 -------------

@@ -112,6 +112,7 @@ with n = n_j. The candidates are formed in s6.27, so no term wraps. A drop can
 only occur with n = 8, at T near 2.0 and p near -2.0, that is when the data is
 faster than 8 UIs per span. Each drop increments SLIP_COUNT, sets the sticky
 STATUS.SLIP bit and marks span j+1, whose slot-0 error is then zeroed (2.6).
+A drop in the update that writes p_(j+1) is an event of cycle s + j + 1.
 The phase stays within -2.0 <= p < 7.0.
 
 At a start (section 4) p is loaded with 0 and T with UI_PERIOD clamped to
@@ -204,9 +205,9 @@ saturation of Tcorr does not change T_(j+1), because T stays within 2.0 to 6.0.
 2.8 Lock detector
 -----------------
 
-The lock detector tells software when the recovered stream can be trusted.
-It looks at the span error err_j and at whether span j had at least one
-counted transition: an e_k counted by 2.6, for k >= 1, with d_k different
+STATUS.LOCKED reports that the span error has stayed within a threshold
+for a window of spans. The lock detector looks at the span error err_j and
+at whether span j had at least one counted transition: an e_k counted by 2.6, for k >= 1, with d_k different
 from d_(k-1) and filter outputs y_k and y_(k-1) of opposite sign (one
 negative, the other zero or positive).
 A span with a counted transition is good when
@@ -217,16 +218,18 @@ and bad otherwise. STATUS.LOCKED is 1 once 2^LOCK_WINDOW good spans of the
 current run have followed each other, with no bad span between them. A span
 without a counted transition (a run of equal bits, or invalid data) carries
 no phase information, so it neither counts nor breaks the lock. The 64th such
-span in a row is taken as a lost signal and counts as a bad span. Without
-this rule, an input held at a constant level or marked invalid would give
-err_j = 0 in every span and reach LOCKED. The filter outputs must change
+span in a row counts as a bad span. Without this rule, an input held at a
+constant level or marked invalid would give err_j = 0 in every span and reach
+LOCKED. The detector measures the phase error only, so an input of noise
+alone can read LOCKED, and a lost signal is seen only when the input is held
+constant or marked invalid. The filter outputs must change
 sign because on a zero or constant input the DFE alone alternates its
 decisions when h1 is larger than the filter output, with edge values that
 cancel. The edge value itself is not used for this test, because a clean
 input sampled exactly at its crossings gives edge values of 0 on every
 transition. The transition from the previous span into slot 0 is not used,
 so no sign needs to be carried. PRBS31 has at most 31 equal bits in a row,
-which take at most 12 spans at 2.67 Gb/s and 4 at 8 Gb/s.
+which take at most 12 spans at 6 samples a UI and 4 at 2.
 
 LOCKED falls after the first bad span, in the first cycle without run and
 on a core reset. A fall caused by a bad span while the engine runs sets the
@@ -244,8 +247,8 @@ error. LOCK_WINDOW is 4 bits wide (0 to 15), which gives windows of 1 to
 unused while LOCKED is 1, so the span that completes a window of 2^15, which
 leaves it at 0, has no effect.
 
-The reset values are set from the sustained 8 Gb/s PRBS31 workload of
-section 11, which must reach LOCKED and hold it to its end:
+The reset values are set from the sustained PRBS31 workload of section 11,
+at 2 samples a UI, which must reach LOCKED and hold it to its end:
 
 ===========================================  ============  =============================
 Quantity                                     Value         Source
@@ -265,13 +268,15 @@ locked from cycle s + 269, 270 cycles after the start cycle m0 of section 4,
 and holds it to the end. Two of its first 258 spans have no counted
 transition, which puts the lock two spans after the earliest, s + 267.
 
-The threshold counts LSBs of the edge values, so it holds for the workload's
-signal swing and edge taps, whose edge values at the data center are some
-hundreds of LSBs. A phase half a UI off then gives about one full edge value
-on each of the four or so transitions of a span, far above 256. For a smaller
-swing, or for edge taps of lower gain, software scales LOCK_THRESHOLD down
-in proportion, because with the reset value a swing of a quarter of the ADC
-range can stay below the threshold at any phase.
+The threshold counts LSBs of the edge values. The reset value suits the
+workload at 2 samples a UI, whose edge value at the data center is about 90
+LSBs (a settled level of 90 LSBs through edge taps of gain 1.0 to 1.14). A span gives about
+8/T counted transitions at T samples a UI, four at 2, and a phase half a UI
+off gives about one full edge value on each, about 360 at the workload.
+Software scales LOCK_THRESHOLD from 256 by 2/T, and by the edge value at the
+data center over 90 for another swing or edge gain. With the reset value a
+swing of a quarter of the ADC range can stay below the threshold at any
+phase, and at 6 samples a UI an open loop can read LOCKED.
 
 3 Pipeline and timing
 =====================
@@ -464,11 +469,13 @@ both high, and ``cap_data`` holds while ``cap_valid`` is high and ``cap_ready``
 low. The first word of a segment is offered at most 8 cycles after the edge
 that closes the segment or the edge that transfers the previous segment's last
 word, whichever is later, and with
-``cap_ready`` held high the words follow one per cycle.
+``cap_ready`` held high the words follow one per cycle. After each transfer
+the next word of the segment is offered at once, so ``cap_valid`` stays 1
+until the segment's last word is transferred.
 
 A bank becomes free at the edge that transfers its last word. If no bank is
 being written at that time, the freed bank becomes the write bank and is armed,
-and it takes the capture words from the next cycle on.
+and it takes the capture words from the cycle that this edge begins.
 
 6 Memories
 ==========
@@ -548,7 +555,9 @@ A reset sequencer in ``clk`` stretches the synchronized core reset to at least
 8 cycles and holds every root gate open for that time and one cycle beyond,
 so that gated registers see the reset. When ``rst_n`` is first sampled low at
 edge e, the outputs are reset from cycle e + 3. When it is first sampled high
-again at edge r, the core is out of reset from cycle r + 10.
+again at edge r, the core is out of reset from cycle r + 10. The core is in
+reset from cycle e + 2 to cycle r + 9, and the east outputs of cycles e + 1
+and e + 2 are those of normal operation.
 
 The effect of each reset alone is given in the interface document, section 5.
 
@@ -806,14 +815,16 @@ spare cells                1% to 2% of the standard-cell area (8.4)
 10.3 Power
 ----------
 
-Full load is the sustained 8 Gb/s PRBS31 workload. The planned figures are
-about 40 mW in standard cells and 32 mW in macros (estimate). With
-``trig_run`` low and the readout drained, the standard-cell power is at most
-15% of the full-load figure, which is why the root gates sit near the clock
-root.
+Full load is the sustained PRBS31 workload at 2 samples a UI with a 1.0 ns
+``clk`` period (8 Gb/s). The planned figures are about 40 mW in standard
+cells and 32 mW in macros (estimate). With ``trig_run`` low and the readout
+drained, the standard-cell power is at most 15% of the full-load figure at
+SS (0.63 V, 100 C), with the parasitics extracted at that corner, which is
+why the root gates sit near the clock root. The same ratio at 0.909 ns
+(8.8 Gb/s) is reported beside it.
 
-The measured full-load figure of release 1.1 is 17.861 mW in standard cells
-(idle 7.1% of it), so the 40 mW above was an estimate.
+The measured full-load figure of release 1.1 at the typical corner is
+17.861 mW in standard cells, so the 40 mW above was an estimate.
 
 From release 2.0 the layout recovers power after global routing. Cells with
 setup slack to spare take the next higher threshold voltage (SLVT to LVT,
@@ -827,9 +838,9 @@ together. No cell is sized, clock-tree cells, clock gates and
 spare cells keep their cells, and so do the cells between each SRAM pin and
 the registers on either side, so that the SRAM margin is not spent. Hold is
 repaired again after it. Apart from the spare cells, RVT is used only here.
-The fewer hold buffers of 10.1 save the rest. Power is measured as in
-release 1.1: the workload's load window, the typical corner, the parasitics
-that the sign-off command extracts at that corner.
+The fewer hold buffers of 10.1 save the rest. The full-load power goals are
+measured at the typical corner on the workload's load window at 0.909 ns,
+with the parasitics that the sign-off command extracts at that corner.
 
 11 Verification
 ===============

@@ -209,8 +209,13 @@ Unchecked, or checked only in part:
   cells' pins, and extracted no device. The SRAMs are black boxes there.
 - Power counts no glitches, since its activity comes from a simulation
   without cell delays.
-- The lock threshold counts edge LSBs, so it holds for the workload's swing;
-  no run holds an open loop at a quarter of the ADC range (review L2).
+- LOCKED reports only that the span error has stayed within the threshold.
+  An input of noise alone can read LOCKED, and a lost signal is seen only
+  when the input is held constant or marked invalid. The reset threshold
+  suits 2 samples a UI and an edge value of 90 LSBs at the data center, so
+  software scales it by 2/T and for swing and edge gain. No run of the
+  testbench checks LOCKED with an open loop at a quarter of the ADC range or
+  at 6 samples a UI, or on an input of noise alone (review L2).
 
 ## Use
 
