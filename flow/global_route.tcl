@@ -7,6 +7,9 @@
 # -----------------------------------------------------------------------------
 # The flow's own repair at this stage is skipped, so that hold is repaired
 # with the options of the tool include (REPAIR_HOLD_ARGS), as after the tree.
+# Setup is repaired here and hold only after power recovery, because the
+# recovery's RVT cells slow the short paths, and hold buffers added before it
+# were left with some 20 ps to spare at the ADC inputs.
 set hold_args [expr {[info exists ::env(REPAIR_HOLD_ARGS)] ? $::env(REPAIR_HOLD_ARGS) : ""}]
 estimate_parasitics -global_routing
 repair_design
@@ -14,8 +17,7 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing
-repair_timing -setup_margin $::env(SETUP_SLACK_MARGIN) -hold_margin $::env(HOLD_SLACK_MARGIN) \
-  -repair_tns $::env(TNS_END_PERCENT) {*}$hold_args
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns $::env(TNS_END_PERCENT)
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental
