@@ -16,15 +16,20 @@ are given in the *Usedom-CDR engine specification* and the *Usedom-CDR
 interface* documents. Figures that rest on the SRAM macros are estimates,
 because the kit's views of those macros are typical-only.
 
-These notes describe release 4.0, a derivative of release 3.0 for a chip
-that places its four engines in less area. It has the function and the ID
+These notes describe release 4.1, release 4.0 with a mend in the APB
+bridge, laid out again in the footprint, pins, pin positions and feed
+points of 4.0. A high-half table write cut by an APB reset now stores the
+low half staged before the reset, if it is executed (*Usedom-CDR
+interface*, section 5.2). Release 4.0 is a derivative of release 3.0 for a
+chip that places its four engines in less area. It has the function and the ID
 (0x55430102) of releases 3.0 and 2.1, the same ports, pin sides and pin
 order, the same clocks and modes and the 1.1 GHz grade. The eight slot
 tables are the kit's two-port register file ``fakeregfile_128x64`` in place
 of the single-port ``fakeram7_128x64``, and the outline is derived again at
-46% (*Usedom-CDR engine specification*, section 17). What changes for the
-chip is listed below, and each section gives the figures of 4.0, with those
-of 3.0 where they differ.
+46% (*Usedom-CDR engine specification*, sections 17 and 18). What changes
+for the chip with 4.0 is listed below. The views, clock insertion, power,
+scan chains and SRAM factors give the figures of 4.1, and the other
+sections hold for both.
 
 - The footprint is 146.88 x 123.12 um (18,083.9 um2), 1,295 um2 or 6.7%
   smaller than that of 3.0 (section 3).
@@ -35,21 +40,21 @@ of 3.0 where they differ.
 - The feed points of the M7 supply pins move with the outline (section 6).
 - The SRAM timing requirement covers the register file's pin classes
   (section 9).
-- Standard-cell power at full load is 18.42 mW (3.0: 18.54 mW), and each
-  table is taken at 3.3 mW as before (section 7).
+- Standard-cell power at full load is 18.46 mW (4.0: 18.42 mW, 3.0:
+  18.54 mW), and each table is taken at 3.3 mW as before (section 7).
 
 Release 3.0 stays rebuilt from its own commit, 5925c6e, and drops into the
-place of 2.1. Release 4.0 needs the new footprint.
+place of 2.1. Release 4.0 needs the new footprint, and 4.1 drops into the
+place of 4.0.
 
 2 Views
 =======
 
-The views of release 4.0 come from the release run of commit 1929a5b
-(*Run: release 4.0*), where ``make release`` builds them into
-``build/handoff`` and reads each of them back. Those of
-releases 1.0, 1.1, 2.0, 2.1 and 3.0 are rebuilt from their own commits,
-ec0916a, 25484f9, 9489651, 6aa6aa7 and 5925c6e. Every pin of the 4.0
-abstract has the name, layer, direction, size and side of the 3.0 abstract,
+The views of release 4.1 come from its release run (*Run: release 4.1*),
+where ``make release`` builds them into ``build/handoff`` and reads each of
+them back. Those of releases 1.0, 1.1, 2.0, 2.1, 3.0 and 4.0 are rebuilt
+from their own commits, ec0916a, 25484f9, 9489651, 6aa6aa7, 5925c6e and
+1929a5b. Every pin of the 4.1 abstract has the name, layer, direction, size and side of the 3.0 abstract,
 and the pins of each side stand in the same order. The views are listed
 below.
 
@@ -129,22 +134,23 @@ Clock      Functional      Scan shift      Ports timed against it
 
 The clock insertion from each clock pin to the block's registers is given by
 the timing models, and the chip's tree must balance against it. At the
-sharpest clock edge the models of release 4.0 give the figures below (*Run:
-release 4.0*), from the earliest to the latest clock pin inside the block.
+sharpest clock edge the models of release 4.1 give the figures below (*Run:
+release 4.1*), from the earliest to the latest clock pin inside the block.
 The earliest ``clk`` pins are the SRAM clock pins, which are clocked ahead of
-their registers. Release 3.0 gave 144.2 to 211.5 ps at SS and 85.9 to
-123.4 ps at FF for ``clk``, and 64.7 to 68.6 ps and 38.3 to 41.3 ps for
+their registers. Release 4.0 gave 138.0 to 192.9 ps at SS and 80.9 to
+121.2 ps at FF for ``clk``, and 55.5 to 67.3 ps and 36.6 to 41.2 ps for
 ``pclk``.
 
 =========  ==================  ==================
 Clock      SS (ps)             FF (ps)
 =========  ==================  ==================
-``clk``    138.0 to 192.9      80.9 to 121.2
-``pclk``   55.5 to 67.3        36.6 to 41.2
+``clk``    130.2 to 194.7      78.2 to 121.1
+``pclk``   62.8 to 70.1        37.5 to 40.6
 =========  ==================  ==================
 
-The hand-off netlist with its SPEF and SDC gives the shortest ``clk`` period
-at SS as 887.8 ps, 21.2 ps under the 909 ps of the grade.
+The timing models give the shortest ``clk`` period between registers at SS
+as 889.1 ps, 19.9 ps under the 909 ps of the grade. With the port budgets
+the sign-off run leaves 8.9 ps at SS, on the path from ``cap_ready``.
 
 ``rst_n`` (core) and ``presetn`` (APB) are active low and asynchronous, and
 each may rise and fall at any time relative to either clock. Inside the
@@ -231,9 +237,9 @@ rule, and the sparsest set within the rule leaves 1.12%.
 7 Power
 =======
 
-Full load is the sustained PRBS31 workload of the testbench at the top rate,
-8.8 Gb/s at 1.1 GHz, and idle is the same bench with ``trig_run`` low and
-the readout drained. The figures below are at the typical corner with
+The workload is the sustained PRBS31 stream of the testbench at 2 samples
+a UI, 8.8 Gb/s at 1.1 GHz, and idle is the same bench with ``trig_run`` low
+and the readout drained. The figures below are at the typical corner with
 extracted parasitics and are estimates, because the SRAM views are
 typical-only. The macro figure at full load includes the specification's
 3.3 mW for each table and 4.4 mW for each capture bank on top of the
@@ -241,31 +247,33 @@ macros' own views (3 mW and 4 mW for release 2.1).
 
 =====================  ===========  ===========  ===========  ===========
 Item                   Full load    Idle         Full load    Idle
-                       (4.0)        (4.0)        (3.0)        (3.0)
+                       (4.1)        (4.1)        (4.0)        (4.0)
 =====================  ===========  ===========  ===========  ===========
-standard cells         18.42 mW     1.29 mW      18.54 mW     1.32 mW
+standard cells         18.46 mW     1.32 mW      18.42 mW     1.29 mW
 macros                 66.11 mW     1.29 mW      66.11 mW     1.29 mW
-total, one engine      84.52 mW     2.58 mW      84.65 mW     2.61 mW
+total, one engine      84.56 mW     2.61 mW      84.52 mW     2.58 mW
 =====================  ===========  ===========  ===========  ===========
 
 The full-load figures come from the power check of the whole sign-off run
-(*Run: two-port tables in a smaller outline*, *Run: release 3.0*), the idle
-ones from the idle power check. For release 4.0 the idle check measured
-1.293 mW idle against 18.695 mW at full load, 6.9% in the standard cells,
-where the specification allows 15% (3.0: 1.322 against 18.820 mW, 7.0%); its
-full-load figure comes from a simulation of the netlist and differs from the
-sign-off command's. The standard cells take 2.09 pJ a bit at full load (3.0:
-2.11). Each table's view draws 3.09 mW at full load, as the single-port
-table's did, because the write gate keeps ``wclk`` still while the engine
-runs. The idle macro figure is that of the macros' own views, without the
-specification's allowance. The standby budget counts all four engines, about
-10.3 mW idle.
+(*Run: release 4.1*, *Run: release 4.0*), the idle ones from the idle power
+check, whose own full-load figure comes from a simulation of the netlist and
+differs from the sign-off command's. The standard cells take 2.10 pJ a bit
+at full load (4.0: 2.09). Each table's view draws 3.09 mW at full load,
+because the write gate keeps ``wclk`` still while the engine runs. The idle
+macro figure is that of the macros' own views, without the specification's
+allowance. The standby budget counts all four engines, about 10.4 mW idle.
+
+The idle limit of 15% is judged at SS (0.63 V, 100 C) on the workload at a
+1.0 ns ``clk`` period, 8 Gb/s, where the standard cells draw 13.70 mW at
+full load and 1.19 mW idle, 8.7%, of which 0.25 mW is leakage. At 0.909 ns
+the same corner gives 15.17 and 1.28 mW, 8.4% (*Run: idle power*,
+section 3).
 
 8 Scan
 ======
 
-The block holds full scan in 8 chains of one clock each, 5,289 flip-flops in
-all (*Run: two-port tables in a smaller outline*). ``scan_en`` high selects
+The block holds full scan in 8 chains of one clock each, 5,321 flip-flops in
+all (*Run: release 4.1*). ``scan_en`` high selects
 shift and also opens every clock gate through its test enable, and it must
 be held low in functional operation. Both clocks run at 100 MHz in shift.
 The 96 spare flip-flops are on no chain.
@@ -273,15 +281,16 @@ The 96 spare flip-flops are on no chain.
 The chains are listed below. They are ordered leaf by leaf after the clock
 tree, as in release 2.0. Every scan flip-flop has only QN, so a chain whose
 flip-flops and stitching inverters add up to an odd count gives the
-complement of ``scan_in`` at its ``scan_out``. The lengths are those of
-release 3.0.
+complement of ``scan_in`` at its ``scan_out``. The ``clk`` chains have the
+lengths of release 3.0, and the ``pclk`` chain holds the 32 flip-flops that
+4.1 adds to the bridge.
 
 =====  =========  ====================  ==========================
 Chain  Clock      Flip-flops            ``scan_out``
 =====  =========  ====================  ==========================
 0-5    ``clk``    739 each              inverted
 6      ``clk``    733                   inverted
-7      ``pclk``   122                   true to ``scan_in``
+7      ``pclk``   154                   true to ``scan_in``
 =====  =========  ====================  ==========================
 
 Each chain runs from ``scan_in[k]`` to ``scan_out[k]``. No chain crosses
@@ -299,26 +308,26 @@ path of the final layout fails. The tables' pin classes are those of both
 ports: read address and enable on ``rclk``, write address, data and enable
 on ``wclk``, both clocks' minimum period and the read data. The mask is tied
 high on all 512 pins and has no path. The factors below are those of release
-4.0 at 0.909 ns (*Run: two-port tables in a smaller outline*). Release 3.0
-gave 2.32 at SS and 1.23 (tables) and 1.26 (banks) at FF. A production view
+4.1 at 0.909 ns (*Run: release 4.1*). Release 4.0 gave 2.03 (tables) and
+2.30 (banks) at SS and 1.22 and 1.24 at FF. A production view
 must stay within its typical figures times the factors below, in both modes.
 
 =======  =========================  =====================  =====================
 Corner   Need (kit's cells)         Tables                 Capture banks
 =======  =========================  =====================  =====================
-SS       1.43                       2.03                      2.30
-FF       1.00                       1.22                      1.24 (1.25 in shift)
+SS       1.43                       2.18                      2.35
+FF       1.00                       1.23                      1.26 (1.25 in shift)
 =======  =========================  =====================  =====================
 
 The binding figures are hold into the macros at FF, where the tables' write
-data limits them, and the write data's hold at SS. With the typical 50 ps
-hold check, a production FF view may ask for at most 61 ps of hold on a
-table input and 62 ps on a bank input (61 and 63 ps with release 3.0). The
+enable and the banks' data limit them, and the write data's hold at SS.
+With the typical 50 ps hold check, a production FF view may ask for at most
+61 ps of hold on a table input and 62 ps on a bank input. The
 kit's flip-flops hold for 3 to 6% less time at FF than at TT, which suggests
 that the FF views will not ask for more than the typical one, but this is an
-estimate until those views exist. Setup into the macros keeps at least
-228 ps at SS (table write data, from the bridge's held request on the
-ungated clock), and the read data at least 462 ps (3.0: 194 and 479 ps).
+estimate until those views exist. In the margin run, setup into the macros
+keeps at least 291 ps at SS (table write data), and the read data at least
+459 ps (capture banks).
 
 10 Spare cells
 ==============

@@ -1700,3 +1700,14 @@ macro clock pins at SS                 15 to 60 ps ahead of their branch,
 IR drop, straps aligned and shifted    at most 2% per rail
 SRAM margin factors                    at least 1.43 at SS, 1.00 at FF
 =====================================  ============================================
+
+18 Release 4.1
+==============
+
+Release 4.1 is release 4.0 with the staged low half of a table write held
+with the request in the APB bridge (7.1), laid out again from the RTL with
+every plan of section 17. The bridge adds 32 ``pclk`` flip-flops, which
+join the ``pclk`` scan chain. Global routing repairs setup before power
+recovery and hold only after it, because the recovery's RVT cells slow the
+short paths that hold buffers would otherwise have padded. The goals of 17.9
+apply, and the idle power is judged as 10.3 states it.

@@ -16,18 +16,31 @@ under a wrapper that dumps the nets of the engine in those two windows only.
 The netlist run must pass and print the same four figures. The dump is split
 into one VCD for each window, with every cell pin declared as an alias of its
 net, because the power tool reads activity at pins. OpenROAD then reads each
-window's VCD and reports power at the typical corner with extracted
-parasitics. Standard-cell power is the total less the macro and pad groups,
-and the idle figure must be at most 15% of the full-load one. Fewer than 95%
-of the pins annotated from the VCD also fails the check.
+window's VCD and reports power with extracted parasitics. Standard-cell
+power is the total less the macro and pad groups. Fewer than 95% of the
+pins annotated from the VCD fails the check.
 
-``make idle-power`` runs the flow, by default with the SPEF that the
-sign-off command extracts at the typical corner (``parasitics/TT.spef`` of
-its run). With ``CHECKS_SPEF`` empty it estimates the parasitics from
-placement instead.
+``make idle-power`` runs three such reports on the final layout:
 
-2 Runs
-======
+======================  ======  ===============  ================================
+Report                  Corner  ``clk`` period   Judged
+======================  ======  ===============  ================================
+``idle_power.log``      SS      1.0 ns           idle at most 15% of full load
+``idle_power_grade``    SS      0.909 ns         reported beside it
+``idle_power_typical``  TT      0.909 ns         full load at most 19.4 mW,
+                                                 leakage at most 0.05446 mW
+======================  ======  ===============  ================================
+
+SS is the kit's 0.63 V, 100 C view, read with the SPEF that the sign-off
+command extracts at SS (``parasitics/SS.spef`` of its run), and TT reads its
+TT SPEF. The run at 1.0 ns is the specification's full load, the workload
+at 2 samples a UI (8 Gb/s), in a folder of its own with its own RTL and
+netlist runs. The SRAMs have typical views only, so every figure is an
+estimate where it passes through their pins. With ``CHECKS_SPEF`` or
+``SS_SPEF`` empty the parasitics are estimated from placement instead.
+
+2 First runs, typical corner
+============================
 
 Both runs used the testbench of commit 72532fc, whose RTL run gave the
 windows 32285.1 to 35093.1 ns (full load, 2808 cycles) and 35164.1 to
@@ -72,7 +85,44 @@ control, the register file, the bridge and the east outputs), the ``pclk``
 side, and leakage. The 414 pins left without activity are those of the port
 buffers on bus ports, which the ports' own activity covers.
 
-3 Not covered
+3 Release 4.1: the corner of the requirement
+=============================================
+
+Until release 4.0 the check judged the ratio at the typical corner on the
+8.8 Gb/s workload at 0.909 ns, where the standard cells leak about an eighth of
+what they leak at SS and 100 C (0.023 against 0.198 mW at full load on the
+same layout), so it was weaker than the requirement. From release 4.1 it
+judges SS at 1.0 ns. The figures of the 4.1 recording run (commit 338692f,
+``make signoff``):
+
+::
+
+   corner                 SS, clk period 1.0 ns
+   parasitics             extracted (build/signoff/usedom_cdr-aligned/parasitics/SS.spef)
+   full load                13.698 mW
+   idle                      1.188 mW
+   leakage at full load     0.1978 mW
+   idle_power_ratio            8.7 %
+   ratio limit                15.0 %
+   IDLE POWER PASS
+
+==============  =============  =============  =============  =============
+Standard cells  4.0, TT,       4.1, TT,       4.1, SS,       4.1, SS,
+(mW)            0.909 ns       0.909 ns       0.909 ns       1.0 ns
+==============  =============  =============  =============  =============
+full load       18.695         18.735         15.166         13.698
+idle            1.293          1.318          1.279          1.188
+leakage, idle   not kept       0.029          0.247          0.247
+ratio           6.9%           7.0%           8.4%           8.7%
+==============  =============  =============  =============  =============
+
+The 4.0 column is its release run's figure. Leakage is about a fifth of the
+idle figure at SS, against a fiftieth at TT, so the ratio rises by 1.4 to
+1.7 points. The check was seen to fail twice on the 4.1 layout: with the
+full-load dump given as the idle window (ratio 100.0%, ``IDLE POWER FAIL``)
+and with an SS SPEF that does not exist (the script stops, exit 1).
+
+4 Not covered
 =============
 
 Glitches are not counted, because the netlist runs without delays.

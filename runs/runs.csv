@@ -61,3 +61,7 @@ rel4-p1,uncommitted,cts,27.7,0,10.0,,,4443.9,28605
 rel4-p1,uncommitted,grt,12.3,0,10.0,0,,4443.7,28650
 record-4.0,aaf6255,signoff,21.2,0,11.2,0,0,4446.1,28725
 release-4.0,1929a5b,signoff,21.2,0,11.2,0,0,4446.1,28725
+rel41-t1,6c130b3,final,10.8,0,13.2,0,0,4482.4,29095
+rel41-t1,6c130b3,signoff,9.2,0,12.2,0,0,4482.4,29095
+rel41-t2,338692f,final,10.8,0,13.2,0,0,4471.7,28960
+record-4.1,338692f,signoff,8.9,0,11.4,0,0,4471.7,28960

@@ -161,9 +161,9 @@ fails = "bench"
 patch = "tb/faults/table_reserved_mask_low.patch"
 fails = "bench"
 
-# Release 4.0 goals beside the specification's limits: hold at FF at least
-# +8 ps with at most 800 hold buffers (own check), and setup met at SS in both
-# modes at the 0.909 ns clk period
+# Goals of releases 4.0 and 4.1 beside the specification's limits: hold at
+# FF at least +8 ps with at most 800 hold buffers (own check), and setup met
+# at SS in both modes at the 0.909 ns clk period
 [[goal]]
 figure = "hold_slack_ns"
 min    = 0.008
