@@ -50,13 +50,13 @@ place of 4.0.
 2 Views
 =======
 
-The views of release 4.1 come from its release run (*Run: release 4.1*),
-where ``make release`` builds them into ``build/handoff`` and reads each of
-them back. Those of releases 1.0, 1.1, 2.0, 2.1, 3.0 and 4.0 are rebuilt
-from their own commits, ec0916a, 25484f9, 9489651, 6aa6aa7, 5925c6e and
-1929a5b. Every pin of the 4.1 abstract has the name, layer, direction, size and side of the 3.0 abstract,
-and the pins of each side stand in the same order. The views are listed
-below.
+The views of release 4.1 come from the release run of commit 3fe2575
+(*Run: release 4.1*), where ``make release`` builds them into
+``build/handoff`` and reads each of them back. Those of releases 1.0, 1.1,
+2.0, 2.1, 3.0 and 4.0 are rebuilt from their own commits, ec0916a, 25484f9,
+9489651, 6aa6aa7, 5925c6e and 1929a5b. Every pin of the 4.1 abstract has
+the name, layer, direction, size and side of the 3.0 abstract, and the pins
+of each side stand in the same order. The views are listed below.
 
 ===========================  ==============================================
 File                         Content

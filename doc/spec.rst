@@ -207,9 +207,9 @@ saturation of Tcorr does not change T_(j+1), because T stays within 2.0 to 6.0.
 
 STATUS.LOCKED reports that the span error has stayed within a threshold
 for a window of spans. The lock detector looks at the span error err_j and
-at whether span j had at least one counted transition: an e_k counted by 2.6, for k >= 1, with d_k different
-from d_(k-1) and filter outputs y_k and y_(k-1) of opposite sign (one
-negative, the other zero or positive).
+at whether span j had at least one counted transition: an e_k counted by
+2.6, for k >= 1, with d_k different from d_(k-1) and filter outputs y_k and
+y_(k-1) of opposite sign (one negative, the other zero or positive).
 A span with a counted transition is good when
 
     abs(err_j) <= LOCK_THRESHOLD
@@ -269,14 +269,15 @@ and holds it to the end. Two of its first 258 spans have no counted
 transition, which puts the lock two spans after the earliest, s + 267.
 
 The threshold counts LSBs of the edge values. The reset value suits the
-workload at 2 samples a UI, whose edge value at the data center is about 90
-LSBs (a settled level of 90 LSBs through edge taps of gain 1.0 to 1.14). A span gives about
-8/T counted transitions at T samples a UI, four at 2, and a phase half a UI
-off gives about one full edge value on each, about 360 at the workload.
-Software scales LOCK_THRESHOLD from 256 by 2/T, and by the edge value at the
-data center over 90 for another swing or edge gain. With the reset value a
-swing of a quarter of the ADC range can stay below the threshold at any
-phase, and at 6 samples a UI an open loop can read LOCKED.
+workload at 2 samples a UI, whose edge value at the data center is about
+90 LSBs (a settled level of 90 LSBs through edge taps of gain 1.0 to 1.14).
+A span gives about 8/T counted transitions at T samples a UI, four at 2,
+and a phase half a UI off gives about one full edge value on each, about
+360 at the workload. Software scales LOCK_THRESHOLD from 256 by 2/T, and by
+the edge value at the data center over 90 for another swing or edge gain.
+With the reset value a swing of a quarter of the ADC range can stay below
+the threshold at any phase, and at 6 samples a UI an open loop can read
+LOCKED.
 
 3 Pipeline and timing
 =====================
@@ -517,8 +518,8 @@ the APB bridge: a request level goes to ``clk`` through a two-flop synchronizer
 with the held address, data and staged low half qualified by it, and an
 acknowledge level returns the same way. The held fields load only when a
 setup is accepted and no reset clears them, so an APB reset that clears the
-staging register leaves the low half of a request already raised as it was. The core-in-reset status crosses to ``pclk`` through its
-own synchronizer.
+staging register leaves the low half of a request already raised as it was.
+The core-in-reset status crosses to ``pclk`` through its own synchronizer.
 
 Three root clock gates sit near the die center and drive nearly the whole
 ``clk`` tree:

@@ -140,3 +140,47 @@ register at every ``clk`` edge, which fails all twelve crossing runs. The
 new fault ``request_low_from_staging`` takes the low half from the
 staging register again and must fail the bench. The fault check passed 15
 of 15 in the recording run.
+
+5 Release run
+=============
+
+Release 4.1 is commit 3fe2575. ``make release`` ran in a fresh clone of that
+commit, beside the locked files, with an empty build folder and an empty
+HOME, on 8 threads for the layout and 4 for the checks, in 52 minutes, and
+ended with exit status 0. Its final DEF equals that of the recording run
+(sha256 97a72bee...), so the release compares with the recorded figures:
+
+::
+
+   PASS  faults       15 of 15 items passed
+   PASS  record       25 of 25 items passed
+   SIGNOFF PASS usedom_cdr-aligned: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+   SIGNOFF PASS usedom_cdr-shifted: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+   MACRO MARGIN PASS
+   FINAL CELLS PASS
+   clk chains: 733 to 739 flip-flops, 0.82% apart (at most 1%)
+   SCAN CHAINS PASS: 5321 flip-flops on 8 chains
+   SCAN SHIFT PASS: 8 chains, 5321 flip-flops
+   RESET X PASS
+   RESET X PASS
+   IDLE POWER PASS        (SS, 1.0 ns: 8.7%)
+   IDLE POWER PASS        (SS, 0.909 ns: 8.4%)
+   IDLE POWER PASS        (TT, 0.909 ns: 7.0%)
+   CROSSING CHECK PASS: 12 runs, assertions bound in the APB bridge
+   ABSTRACT PINS PASS: 433 pins, 431 signal pins (west 129, east 128, south 85, north 89) in the reference's order and 2 supply pins, size 146.88 x 123.12 um
+   HANDOFF VIEWS PASS
+   HANDOFF CORNERS PASS
+   HANDOFF NETLIST PASS   (four times)
+   HANDOFF GDS PASS
+
+The floorplan and clock reports passed at every stage. A clean clone of the
+same commit passed ``bash .ci/run`` with an empty HOME in 299 s while the
+release run shared the machine. ``make bench-periods`` on the 4.1 RTL
+passed the bench and the crossing check at 1.0 and 0.8 ns.
+
+6 Not checked
+=============
+
+The restart run at 0.875 and 0.984 ns was not run again. The SRAM figures
+rest on typical-only views, and every other item that the README lists as
+unchecked stays so.

@@ -65,3 +65,4 @@ rel41-t1,6c130b3,final,10.8,0,13.2,0,0,4482.4,29095
 rel41-t1,6c130b3,signoff,9.2,0,12.2,0,0,4482.4,29095
 rel41-t2,338692f,final,10.8,0,13.2,0,0,4471.7,28960
 record-4.1,338692f,signoff,8.9,0,11.4,0,0,4471.7,28960
+release-4.1,3fe2575,signoff,8.9,0,11.4,0,0,4471.7,28960

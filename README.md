@@ -6,9 +6,10 @@ at 1.1 GHz. It takes sixteen 8-bit ADC samples per cycle (17.6 GS/s), places
 up to eight unit intervals per cycle with a golden-PLL phase accumulator,
 interpolates and equalizes each through its own coefficient table, resolves
 the decisions with a two-tap speculative DFE and closes a type-II loop every
-cycle. A lock detector reports when the loop has settled. Two capture banks
-record phase and decisions around each trigger. It holds eight slots
-(8.8 Gb/s NRZ at the top rate) and ten SRAM macros.
+cycle. A lock detector reports when the phase error has stayed within a
+threshold. Two capture banks record phase and decisions around each
+trigger. It holds eight slots (8.8 Gb/s NRZ at the top rate) and ten SRAM
+macros.
 
 Release 4.1 is release 4.0 with a mend in the APB bridge: the staged low
 half of a table write now travels with the request, so that an APB reset
@@ -36,7 +37,7 @@ checkout. The repository holds no tags.
 | 2.1 | 6aa6aa7 | 2.0 with STATUS.TRIGGER_MISSED and ID 0x55430102, as a metal-only ECO of its layout | `runs/release_2_1.rst` |
 | 3.0 | 5925c6e | the function of 2.1 at 1.1 GHz, laid out again in the same outline and pins | `runs/release_3_0.rst` |
 | 4.0 | 1929a5b | 3.0 with the tables in the two-port register file, laid out again in a smaller outline | `runs/release_4_0.rst` |
-| 4.1 | see below | 4.0 with the bridge's staged low half held with the request, laid out again in the outline and pins of 4.0 | `runs/release_4_1.rst` |
+| 4.1 | 3fe2575 | 4.0 with the bridge's staged low half held with the request, laid out again in the outline and pins of 4.0 | `runs/release_4_1.rst` |
 
 Every release is rebuilt from its own commit, where its patches, ECO stage
 and sign-off configuration are kept: `git checkout ec0916a && make release`
@@ -45,9 +46,9 @@ applies the 1.1 ECO to its layout and signs off both, `git checkout 9489651
 && make release` rebuilds 2.0, `git checkout 6aa6aa7 && make release`
 builds 2.0, applies the 2.1 ECO to its layout and signs off both, `git
 checkout 5925c6e && make release` builds and signs off 3.0, `git checkout
-1929a5b && make release` builds and signs off 4.0. On main, `make release`
-signs off the 4.1 layout, whose release run is recorded in
-`runs/release_4_1.rst`.
+1929a5b && make release` builds and signs off 4.0, and `git checkout
+3fe2575 && make release` builds and signs off 4.1. On main, `make release`
+signs off the 4.1 layout until the next release is named here.
 
 ## Targets and results
 
@@ -109,7 +110,7 @@ and now takes it at every edge.
 
 The idle-power check now judges the ratio at SS (0.63 V, 100 C) with SS
 parasitics on the 8 Gb/s workload at 1.0 ns, the full load of the
-requirements, where the cells leak about eight times as much as at the
+specification, where the cells leak about eight times as much as at the
 typical corner: 8.7% against 7.0% at the typical corner on the same layout
 (`runs/idle_power.rst`, section 3).
 
@@ -124,7 +125,16 @@ on the port path from `cap_ready`, and the register skew grew from 19.9 to
 A whole `make signoff` with `--record` on t2 (commit 338692f) renewed
 `runs/signoff.csv` and passed: `SIGNOFF PASS usedom_cdr-aligned` and
 `SIGNOFF PASS usedom_cdr-shifted` (29 passed each, faults 15 of 15) and
-every own check.
+every own check. `make release` then ran on 3fe2575 from a clean checkout
+with an empty build folder and an empty HOME in 52 minutes: `SIGNOFF PASS`
+at both strap positions (30 passed each, record 25 of 25) under the release
+bars, every own check passed and every hand-off view read back
+(`runs/release_4_1.rst`, section 5). Its final DEF equals that of the
+recording run byte for byte. The bench and the crossing check also pass at
+1.0 and 0.8 ns (`make bench-periods`).
+
+CI: `bash .ci/run` with an empty HOME passed on a clean clone of 3fe2575 in
+299 s, while the release run shared the machine.
 
 ## Release 4.0
 
@@ -205,8 +215,8 @@ scan plans, setup slack spent for power and 48 spare groups
 
 Closed: release 4.1 and its goals, as in the table above: the bridge's
 held low half with its test and seeded fault, the idle-power check at SS
-on the full load of the requirements, the layout in the outline of 4.0 and
-its recording run at both strap positions with every own check and
+on the full load of the specification, the layout in the outline of 4.0 and
+its release run at both strap positions with every own check and
 hand-off view. Release 4.0 and every earlier release stay as closed before.
 `signoff/pending` has no rows.
 
